@@ -1,0 +1,614 @@
+Spurrite-CFA specification
+==========================
+
+Spurrite-CFA turns one mover position and one target wrench into the coil
+currents for one magnet array of a planar-motor wafer stage. The chip places
+four copies of the macro ``spurrite_cfa`` in an abutted west-to-east row, one
+for each magnet array of the mover. Each copy is one flat hard macro in IHP
+SG13G2, closed at 160 MHz, with ten SRAMs at four lanes.
+
+This document is the design specification. It fixes the function bit for bit,
+the units and their schedules, the clocks and resets, and the floorplan. The
+ports, the command and output words, the registers and the tables are in the
+interface document (:doc:`interface`). The reference model and the testbench
+are written from these two documents.
+
+Allocation
+----------
+
+Software first loads the coil tables and the registers over AXI4-Lite and then
+sets the enable bit. From then on, every servo sample arrives as command words
+on the west bus. The position words are broadcast to every instance, and the
+wrench words carry an array tag. The last wrench word tagged for this
+instance's array is the commit word. An accepted commit starts one allocation,
+which ends when the last current word has been transferred on the south
+stream.
+
+At an accepted commit, the instance copies the position, its wrench and every
+allocation setting (array number, array offset, footprint, phase gain and
+offset, damping) into working registers. The allocation uses only these copies,
+so a register write or a new sample that arrives while it runs affects only
+the next allocation. Pose and evaluation start at the accepted commit and
+never earlier, so the columns and Gram sums of a running allocation are never
+overwritten.
+
+The steps are:
+
+1. Pose computes sin and cos of rz, rotates the array offset into the stator
+   frame, and finds the base of the 8 x 6 candidate window.
+2. Selection issues the 48 candidates in order, reads each in-grid candidate's
+   geometry and harmonic records, forms its offset in the array frame and
+   tests it against the footprint. Active coils are numbered in issue order
+   (active index 0, 1, 2 and so on) and dealt to lane ``index mod LANES``.
+3. Each lane evaluates one coil every 7 cycles: phase, sin and cos of the
+   first, third and fifth harmonic, harmonic correction, one 6-entry column of
+   the force-current matrix A, its 21 Gram products, and stores the column.
+4. The Gram reduction adds the lanes' partial sums and passes them to the
+   solver, first column first.
+5. The solver forms G + lambda I and the wrench in FP32, factors it as L D
+   L-transpose with the wrench carried along, and back-substitutes to the six
+   multipliers y.
+6. Each lane forms every stored coil's current as the dot product of its column
+   with y.
+7. The output unit applies each coil's trims and limit from the limits memory
+   and sends two coils a word on the south stream, in active-index order.
+
+Commit rules
+~~~~~~~~~~~~
+
+A commit word is accepted when all of the following hold in the cycle that the
+decode sees it: the enable bit is set, the received-word mask is complete, no
+allocation is running, and the core is out of reset. Otherwise it is dropped:
+
+* while the enable bit is clear, with no flag;
+* while an allocation is running, with the sticky ``OVERRUN`` status bit;
+* with an incomplete mask, with the sticky ``INCOMPLETE`` status bit.
+
+Every commit word, accepted or dropped, clears the received-word mask. Where
+an allocation is running and the mask is also incomplete, only ``OVERRUN`` is
+set. A word of any type other than the commit word sets its bit of the mask
+and replaces the value held for it, so the last word of each type before the
+commit counts. Wrench words tagged for another array are ignored by the decode
+and never touch the mask.
+
+An allocation is running from the cycle after its commit is accepted until the
+cycle after its last current word is transferred (``cur_valid`` and
+``cur_ready`` both high with ``cur_last``). A commit that the decode sees in
+that last transfer cycle is still an overrun.
+
+Latency
+~~~~~~~
+
+The latency of an allocation is counted in ``clk`` cycles from the rising edge
+that samples the commit word on ``cmd_in_data`` to the rising edge at which the
+last current word is transferred. With four lanes, 48 active coils and
+``cur_ready`` held high it must not exceed 320 cycles. The testbench workload
+measures it with the commit word right after the position words.
+
+.. list-table:: Latency budget at four lanes and 48 active coils
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - commit word to pose ready
+     - 16
+   * - evaluation: 12 coils a lane at 7 cycles plus 22 of fill
+     - 106
+   * - Gram reduction ahead of the solver's first step
+     - 3
+   * - solver, from the first Gram beat to y
+     - 120
+   * - back-product and output: 48 coils at one a cycle plus 8
+     - 56
+   * - total
+     - 301
+
+Numeric definitions
+-------------------
+
+Every step ahead of the solver is integer arithmetic in two's complement. The
+results of the macro equal the reference model's bit for bit. The notation is:
+
+* ``a >>> s`` is the arithmetic right shift, which rounds toward minus
+  infinity.
+* ``rnd(a, s)`` is ``(a + 2^(s-1)) >>> s``, which rounds half up.
+* ``sat(a, n)`` clamps ``a`` to the n-bit signed range.
+* ``a[h:l]`` is a bit field; ``signed(...)`` reads it as two's complement.
+
+Every intermediate value is held exactly; the widths given are sufficient for
+every input in range.
+
+Constants
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``P``
+     - 2^23 nm
+     - coil pitch of the stator grid (16 x 16 coils)
+   * - ``K_NRAD``
+     - 70369
+     - nrad to rad x 2^32, with a shift of 14
+   * - ``K_SIXTH``
+     - 10923
+     - 1/6 with a shift of 16
+   * - ``A1``, ``A3``, ``A5``
+     - 102913, -42082, 4710
+     - polynomial for sin over a quarter turn, Q2.16
+   * - ``DAMPING_FLOOR``
+     - 2^41 (FP32 0x54000000)
+     - least damping that the register accepts
+
+Pose
+~~~~
+
+The working copies are ``x``, ``y`` (32 bits, 1 nm), ``rz`` (24 bits, 1 nrad),
+``ox``, ``oy`` (array offset, 32 bits, 1 nm)::
+
+  t   = (rz * K_NRAD) >>> 14            rz in rad, times 2^32
+  t2  = (t * t) >>> 32
+  t3  = (t2 * t) >>> 32
+  sn  = t - ((t3 * K_SIXTH) >>> 16)     sin(rz) times 2^32
+  cm  = -(t2 >>> 1)                     (cos(rz) - 1) times 2^32
+  px  = x + ox + ((ox * cm - oy * sn) >>> 32)
+  py  = y + oy + ((ox * sn + oy * cm) >>> 32)
+  bc  = (px >>> 23) - 4
+  br  = (py >>> 23) - 3
+
+``px`` and ``py`` are the array origin in the stator frame, held in 35 bits.
+``bc`` and ``br`` are the first column and row of the window.
+
+Candidates and the active test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidate ``k`` (0 to 47) lies at column ``c = bc + (k mod 8)`` and row
+``r = br + (k div 8)``. It is in the grid when both lie in 0 to 15, and its coil
+number is then ``n = 16 r + c``. A candidate outside the grid is inactive and its
+memories are not read. For an in-grid candidate, with its geometry word ``g``::
+
+  dxc    = signed(g[19:0])
+  dyc    = signed(g[39:20])
+  orient = g[40]
+  present = g[41]
+  gain   = g[63:48]                     unsigned, Q1.15
+  ex     = c * P + 2^22 + dxc - px
+  ey     = r * P + 2^22 + dyc - py
+  ax     = ex + ((ex * cm + ey * sn) >>> 32)
+  ay     = ey + ((ey * cm - ex * sn) >>> 32)
+
+The coil is active when ``present`` is 1, ``-FOOT_X < ax < FOOT_X`` and
+``-FOOT_Y < ay < FOOT_Y``. ``ax`` and ``ay`` are the coil's offset in the array
+frame; for an in-grid candidate they fit in 28 bits.
+
+Phase and harmonics
+~~~~~~~~~~~~~~~~~~~
+
+The coefficient ``c[j]`` (j = 0 to 15) is ``signed(h_m[16 q + 15 : 16 q])`` with
+``m = j div 4`` and ``q = j mod 4``, where ``h_m`` is the coil's word in harmonic
+memory ``m``::
+
+  u      = orient ? ay : ax
+  theta  = (((u * PHASE_GAIN) >>> 24) + PHASE_OFFSET + c[13]) mod 2^16
+  th1    = theta
+  th3    = 3 theta mod 2^16
+  th5    = 5 theta mod 2^16
+
+``PHASE_GAIN`` is unsigned (24 bits), ``PHASE_OFFSET`` 16 bits, and ``theta`` is the
+phase as a fraction of one magnet period, 2^16 to a period.
+
+For each ``th`` of th1, th3 and th5, sin and cos in Q1.16 come from one fixed
+polynomial over a quarter turn::
+
+  S(v):  v2 = (v * v) >>> 16
+         p3 = A3 + ((A5 * v2) >>> 16)
+         p1 = A1 + ((p3 * v2) >>> 16)
+         S  = (p1 * v) >>> 16
+
+  quad = th[15:14]
+  v    = th[13:0] * 4                   0 to 65532
+  w    = 65536 - v                      4 to 65536
+
+.. list-table::
+   :header-rows: 1
+
+   * - quad
+     - sin
+     - cos
+   * - 0
+     - S(v)
+     - S(w)
+   * - 1
+     - S(w)
+     - -S(v)
+   * - 2
+     - -S(v)
+     - -S(w)
+   * - 3
+     - -S(w)
+     - S(v)
+
+Write ``cos1, sin1, cos3, sin3, cos5, sin5`` for the six results (18-bit
+signed, at most 65541 in magnitude).
+
+Column of A
+~~~~~~~~~~~
+
+::
+
+  fp_raw = c[0]*cos1 + c[1]*sin1 + c[4]*cos3 + c[5]*sin3 + c[8]*cos5 + c[9]*sin5
+  fz_raw = c[2]*cos1 + c[3]*sin1 + c[6]*cos3 + c[7]*sin3 + c[10]*cos5 + c[11]*sin5
+  fq_raw = c[14]*cos1 + c[15]*sin1
+  fp = sat(((fp_raw >>> 10) * gain) >>> 15, 24)
+  fz = sat(((fz_raw >>> 10) * gain) >>> 15, 24)
+  fq = sat(((fq_raw >>> 10) * gain) >>> 15, 24)
+
+``fp`` is the propulsion force along the coil's phase axis, ``fq`` the small
+in-plane force across it, and ``fz`` the levitation force. A coil with
+``orient`` 0 has ``Fx = fp`` and ``Fy = fq``; one with ``orient`` 1 has
+``Fx = fq`` and ``Fy = fp``. Always ``Fz = fz``. With ``hz = c[12]``
+(the force's height below the array origin, 2^10 nm units),
+``lx = ax >>> 10`` and ``ly = ay >>> 10``::
+
+  Tx = sat((ly * Fz - hz * Fy) >>> 10, 24)
+  Ty = sat((hz * Fx - lx * Fz) >>> 10, 24)
+  Tz = sat((lx * Fy - ly * Fx) >>> 10, 24)
+
+The column is ``a = (Fx, Fy, Fz, Tx, Ty, Tz)``, entries 0 to 5, each 24-bit
+signed. Forces are in units of 2^-16 N/A, and torques in 2^-16 N/A times
+2^20 nm. The wrench uses the same units, so the currents come out in amperes
+without scaling.
+
+Gram sums
+~~~~~~~~~
+
+``G(i,j)`` for ``0 <= i <= j <= 5`` is the exact sum of ``a_i * a_j`` over every
+active coil of the allocation, in 54-bit signed integers. The 21 sums are
+passed to the solver in seven beats of three, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - entries
+   * - 0
+     - G(0,0), G(0,1), G(0,2)
+   * - 1
+     - G(0,3), G(0,4), G(0,5)
+   * - 2
+     - G(1,1), G(1,2), G(1,3)
+   * - 3
+     - G(1,4), G(1,5), G(2,2)
+   * - 4
+     - G(2,3), G(2,4), G(2,5)
+   * - 5
+     - G(3,3), G(3,4), G(3,5)
+   * - 6
+     - G(4,4), G(4,5), G(5,5)
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+The solver uses IEEE 754 binary32 with these operations and no others:
+
+* ``cvt(a)``: an integer to FP32, rounded to nearest even;
+* ``fma(a, b, c)``: ``a * b + c`` with one rounding, to nearest even;
+* ``mul(a, b)``: ``a * b`` rounded to nearest even (``fma(a, b, 0)``);
+* ``recip(d)``: ``1 / d`` rounded to nearest even;
+* ``neg(a)``: the sign bit inverted, exact.
+
+Denormals are flushed to zero. An input with a zero exponent field reads as
+zero. A result whose magnitude after rounding to 24 significant bits is below
+2^-126 becomes zero. A result beyond the largest finite value is an infinity.
+The sign of a zero result, and the bits of a NaN, are not specified, because
+no output depends on them.
+
+Solver
+~~~~~~
+
+The working damping is ``lambda`` (FP32, at least ``DAMPING_FLOOR``). The
+wrench ``w`` is six 24-bit signed words in the order Fx, Fy, Fz, Tx, Ty, Tz.
+The solver keeps an upper-triangular working array ``S(i,j)``, ``i <= j <= 5``,
+and a right-hand column ``S(i,6)``::
+
+  S(i,j) = cvt(G(i,j))                  i < j
+  S(i,i) = fma(cvt(G(i,i)), 1.0, lambda)
+  S(i,6) = cvt(w_i)
+
+  for k = 0 to 5:
+    d_k = S(k,k)
+    r_k = recip(d_k)
+    for i = k+1 to 5:
+      q_i  = mul(S(k,i), S(k,i))
+      l_ik = mul(S(k,i), r_k)
+    z_k = mul(S(k,6), r_k)
+    for i = k+1 to 5:
+      S(i,i) = fma(neg(q_i), r_k, S(i,i))
+      for j = i+1 to 5:
+        S(i,j) = fma(neg(l_ik), S(k,j), S(i,j))
+      S(i,6) = fma(neg(l_ik), S(k,6), S(i,6))
+
+  y_5 = z_5
+  for i = 4 down to 0:
+    acc = z_i
+    for j = 5 down to i+1:
+      acc = fma(neg(l_ji), y_j, acc)
+    y_i = acc
+
+The diagonal update uses ``q_i * r_k`` rather than ``l_ik * S(k,i)``, so the
+next pivot needs only one multiply-add after the reciprocal. Every update of
+one ``S`` entry happens in the order of ``k``, and the back substitution takes
+the terms in the order given, so the result is fixed regardless of the
+schedule.
+
+The allocation faults when any pivot ``d_k`` is not finite or is below
+``lambda / 2``, or when any ``y_i`` is not finite. Every exact pivot of
+G + lambda I is at least lambda, so a computed pivot below half of it means that
+roundoff has taken over. A faulted allocation sends a current of zero with the
+fault flag for every active coil and sets the sticky ``FAULT`` status bit.
+
+Block-floating y
+~~~~~~~~~~~~~~~~
+
+The solver passes y to the lanes as six 25-bit signed mantissas ``m_i`` with one
+shared exponent ``E``. ``E`` is the largest biased exponent field among the
+``y_i`` (0 when every ``y_i`` is zero). For a nonzero ``y_i`` with exponent field
+``e_i`` and 24-bit significand ``f_i`` (hidden bit included), ``m_i`` is
+``f_i / 2^(E - e_i)`` rounded to nearest even, with the sign of ``y_i``. A zero
+``y_i`` gives ``m_i = 0``.
+
+Currents
+~~~~~~~~
+
+For each active coil, with its column ``a`` and its limits word ``L``::
+
+  acc   = a_0*m_0 + a_1*m_1 + a_2*m_2 + a_3*m_3 + a_4*m_4 + a_5*m_5
+  s     = 140 - E
+  i_q   = rnd(acc, s)            if s > 0
+        = acc * 2^(-s)           if s <= 0
+  i_c   = sat(i_q, 24)
+  lim   = L[11:0]
+  g     = signed(L[23:12])
+  off   = signed(L[31:24])
+  i_g   = rnd(i_c * (16384 + g), 14)
+  i_t   = i_g + off
+  limq  = min(16 * lim, 32767)
+  cur   = min(max(i_t, -limq), limq)
+  sat   = (cur != i_t)
+
+``acc`` is exact (51 bits). ``cur`` is the coil current in units of 2^-10 A,
+16-bit signed. ``sat`` is the saturated flag of the output entry. ``g`` trims the
+amplifier gain by ``g / 2^14`` and ``off`` its offset by ``off`` LSB.
+
+Units and schedules
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - AXI4-Lite slave and registers
+     - ``u_axi``
+     - AXI protocol on ``s_axi_aclk``, register file, staging register, table
+       commit and fetch on ``clk``
+   * - command
+     - ``u_cmd``
+     - west input register and east pass-through, decode, mask, commit rules,
+       working copies, allocation state
+   * - pose
+     - ``u_pose``
+     - sin and cos of rz, offset rotation, window base
+   * - coil geometry and selection
+     - ``u_select``
+     - candidate issue, geometry and harmonic memories, array-frame offset,
+       active test, dispatch to the lanes
+   * - coil lane
+     - ``u_lane[i]``
+     - phase, polynomials, correction, column, Gram partials, lane memory,
+       back-product
+   * - Gram reduction
+     - ``u_gram``
+     - beat sequencing and the adder tree
+   * - solver
+     - ``u_solver``
+     - FP32 multiply-add pipeline, reciprocal, working array, sequencer,
+       block-floating y
+   * - output
+     - ``u_output``
+     - limits memory, current shift, trims, saturation, packing, stream
+
+``LANES`` is the top-level parameter, 2 to 5. It is 4, because three lanes
+would stretch an allocation to about 330 cycles, beyond the 320-cycle limit.
+
+Dispatch link
+~~~~~~~~~~~~~
+
+Selection deals a coil to a lane only when that lane's input slot is free, and
+otherwise holds its memory capture registers, so no record is queued or
+overwritten. Each lane has its own 96-bit link that carries one coil record in
+four beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+   * - 0
+     - coil number [7:0], orient [8], gain [24:9], ax [52:25], ay [80:53]
+   * - 1
+     - harmonic words of memories 0 and 1, bits 0 to 95 of the 256-bit record
+   * - 2
+     - bits 96 to 191
+   * - 3
+     - bits 192 to 255 in [63:0]
+
+The 256-bit record holds harmonic memory ``m``'s word in bits
+``64 m + 63 : 64 m``.
+
+.. include:: lane_schedule.rst
+
+.. include:: solver_schedule.rst
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk``
+     - 6.25 ns
+     - everything except the AXI protocol logic
+   * - AXI4-Lite
+     - ``s_axi_aclk``
+     - 12.5 ns
+     - the AXI protocol logic and its side of the register interface
+
+The chip divides ``s_axi_aclk`` from the same root as ``clk``, and its rising
+edges line up with every second ``clk`` edge at the macro's pins. The two clocks
+are timed together as synchronous, so transfers between them use a request and
+acknowledge handshake with no synchronizer. Both trees are built as one
+balanced structure, with insertion delay at most 3.0 ns to every flop and SRAM
+clock pin and skew at most 0.6 ns across both clocks.
+
+Each reset is synchronized in its own domain by a two-flop synchronizer, in
+assertion as well as in release. Every flop of the domain is cleared from the
+synchronized reset, so a clear always follows a clock edge and is timed by
+recovery and removal checks, and no live flop can sample a word that the other
+domain is clearing. Payload flops have no reset. In ``test_mode`` the
+synchronizers pass the reset port straight through.
+
+The minimum length of each reset is 8 cycles of its own clock (8 ``clk`` cycles
+for ``rst_n``, 8 ``s_axi_aclk`` cycles for ``s_axi_aresetn``). That covers the two
+synchronizer stages, the clear of every pipeline, and one full handshake of the
+register interface in the other clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is asserted (from its second ``clk`` edge low until the second
+edge after it is released):
+
+* the running allocation, if any, is abandoned; ``cur_valid`` is low, and no
+  further current word is sent;
+* the decode drops every command word; the received-word mask, the working
+  copies and every register of the core domain return to their reset values;
+* the pass-through register keeps forwarding every command word east, because
+  it has no reset;
+* the AXI slave still completes every access, but answers each one except to
+  ``ID`` with ``SLVERR`` and no effect (reads return 0). A table commit or fetch
+  that was waiting ends with ``SLVERR``.
+
+After the core reset the enable bit is clear, so no commit is accepted until
+software has loaded the registers again. The table memories keep their
+contents.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+While ``s_axi_aresetn`` is asserted, every AXI ready and valid output is low, and
+no transfer is accepted. Allocations and the pass-through carry on with the
+configuration that the core domain already holds. A register write that had
+been handed to the core before the reset is applied whole or not at all; its
+response is lost.
+
+Both resets
+~~~~~~~~~~~
+
+Both together act as each alone. Their order of release does not matter.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``clk`` 6.25 ns, ``s_axi_aclk`` 12.5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` 25 ns, ``s_axi_aclk`` 25 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``). Eight chains run from
+``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global
+placement. No chain mixes the two clocks. Clock gates are the kit's
+``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable.
+
+Memories
+--------
+
+All SRAMs are the kit's single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` macros on
+``clk``, each behind a wrapper that ties the BIST port off and ``A_DLY`` to 1 and
+registers the read data in capture flops placed at the macro's pins. A read
+presented in cycle n returns data in cycle n+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+     - written by
+     - read by
+   * - geometry
+     - 256x64
+     - 1
+     - each coil's centre correction, orientation and gain
+     - table commit
+     - selection, table fetch
+   * - harmonic
+     - 256x64
+     - 4
+     - each coil's 16 coefficients, 64 bits in each memory
+     - table commit
+     - selection, table fetch
+   * - lane column
+     - 256x48
+     - LANES
+     - the lane's stored columns, three words a coil
+     - its lane
+     - its lane
+   * - limits
+     - 256x32
+     - 1
+     - each coil's current limit and trims
+     - table commit
+     - output, table fetch
+
+A table commit writes the staged record of one coil into the geometry, the four
+harmonic and the limits memories in one cycle. It is performed in the first
+cycle in which no allocation is running, so an allocation sees each coil's
+record wholly old or wholly new. An allocation whose commit word is accepted in
+that same cycle sees the new record. While the current stream is stalled the
+allocation is still running, so a table commit waits, and its write response
+waits with it.
+
+Floorplan
+---------
+
+The die is 1.5 times taller than wide. Its area is set at RTL freeze so that
+the synthesized cell area, scan flops included, plus the SRAM area fills 63% of
+the core less the 250 x 250 um keep-out at the north-east corner. The keep-out
+holds no cell, wire or power stripe on any layer. The floorplan follows the
+data flow from north to south: the AXI slave, registers and pose in the north
+band west of the keep-out; the geometry and harmonic memories on the west and
+east edges of the upper half, one to a row; selection, the Gram reduction and
+the solver in the central column; lanes 0 and 1 in the upper half and lanes 2
+and 3 in the lower half, each with its lane memory flush with its outer edge;
+and the output unit with the limits memory along the south edge. The command
+pins sit at the same height on the west and east edges on Metal3. The flow
+scripts and the run records give the measured figures.
