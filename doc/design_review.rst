@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later from the plan and requirements alone. Each row gives the
+failing case that was shown, its severity, the change that answers it, and
+the test or run that covers it. A row whose test has not landed says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Six pivots of multiply-add, reciprocal and multiply plus six
+       back-substitution steps come to about 151 solver cycles with hand-offs,
+       and the allocation to about 329.
+     - high
+     - Each next pivot is formed as a(k+1,k+1) - u^2 r(k) with u squared while
+       the reciprocal runs, and results are forwarded. The solver schedule is
+       listed cycle by cycle within 120 cycles.
+     - the specification's Solver and Solver schedule sections; bench run
+       ``workload`` (``FIGURE alloc_cycles``)
+   * - R2
+     - One coil needs 61 to 67 multiplies; at seven multipliers the interval is
+       9 cycles and the allocation 332.
+     - high
+     - A modulo-7 schedule on about ten pipelined multipliers a lane, planned at
+       21,000 cells a lane.
+     - the specification's Lane schedule section; first synthesis record in
+       runs/
+   * - R3
+     - The planned bands were taller than the core, and the centre band was 98%
+       full.
+     - high
+     - Pose moved to the north band; every region is sized from its own cell
+       area, and the floorplan script prints each density and fails when the
+       regions do not fit.
+     - floorplan stage report (region densities)
+   * - R4
+     - Two 256x64 memories in one row at 40 um halos leave 54 um for a 330-bit
+       dispatch bus; 20 um halos around ten SRAMs failed global route on this
+       kit.
+     - high
+     - 40 um halos, 80 um channels, no two 256x64 in one row, and a central
+       dispatch channel of about 200 um reported in tracks.
+     - floorplan stage report; global route overflow in runs/
+   * - R5
+     - At one candidate a cycle lane 0 receives a coil every 4 cycles but starts
+       one every 7, so unstarted records pile up.
+     - medium
+     - Selection deals a coil only to a lane whose input slot is free and holds
+       its capture registers otherwise; each lane has its own 96-bit link.
+     - bench runs ``workload`` and ``random`` (every word against the model)
+   * - R6
+     - The latency table left out pipeline fill, so the total was 316 before the
+       FP32 conversion.
+     - medium
+     - The table counts the fill (301 cycles), and the workload measures the
+       worst case with the commit word right after the position.
+     - bench run ``workload``
+   * - R7
+     - After a core reset alone the array number is 0, so the instance answers
+       array 0's commits; a reset between position and wrench commits at
+       position (0, 0, 0).
+     - high
+     - An enable bit, clear after reset, gates commits, and a received-word mask
+       drops and flags an incomplete sample.
+     - bench runs ``resets`` and ``traffic``
+   * - R8
+     - An asynchronous clear reaches about 50 request and payload flops over a
+       few hundred picoseconds, and a core edge inside that spread writes a
+       partly zeroed word.
+     - high
+     - Each reset is synchronized in assertion and release, so every clear
+       follows a clock edge and is timed; payload flops have no reset.
+     - bench run ``resets`` (a reset in each cycle of a register hand-over);
+       recovery and removal checks at sign-off
+   * - R9
+     - A reset of the pass-through register starves the instances to the east
+       and can hand them a partly cleared word.
+     - high
+     - The pass-through register has no reset and keeps forwarding.
+     - bench run ``resets`` (forwarding through a core reset)
+   * - R10
+     - A rank-5 Gram matrix with damping 0 passed the pivot test in 969 of 2,000
+       cases, and an allocation with no coil carried no flag.
+     - high
+     - The pivot fault is raised below lambda / 2, the damping register has a
+       floor of 2^41, and an empty allocation sends one word with the empty
+       flag and ``cur_last``.
+     - bench runs ``traffic`` (rank-deficient, minimum damping) and ``random``
+       (empty allocations)
+   * - R11
+     - A coil record takes ten AXI writes over hundreds of cycles, so an
+       allocation in between sees new x with old y.
+     - medium
+     - A staging register holds the eleven words, and a commit writes every
+       memory of the coil in one cycle, between allocations.
+     - bench run ``traffic`` (table commits during allocations)
+   * - R12
+     - With ``cur_ready`` low the output keeps reading the limits memory, so a
+       limits commit gets no response for as long as the stall lasts.
+     - medium
+     - The outcome is specified: the commit and its response wait for the
+       allocation to end.
+     - bench run ``traffic`` (commit during a stalled stream)
+   * - R13
+     - A chain that crosses from ``clk`` to ``s_axi_aclk`` shifts only if the
+       chip drives both at the same period.
+     - medium
+     - No chain mixes the clocks.
+     - the floorplan and scan check in CI; the scan shift simulation (not
+       landed yet)
+   * - R14
+     - A macro at 2.8% passes 3%, and the chip's straps add their own drop.
+     - medium
+     - The macro's limit is 2% with the drop taken at the assumed strap
+       crossings; the chip keeps 1%.
+     - sign-off ``ir`` (not run yet)
+   * - R15
+     - The 256x48 read access leaves about 0.11 ns at the slow corner.
+     - medium
+     - Read data goes straight into capture flops at the pins, and the placed
+       timing reports every SRAM read path.
+     - placement stage timing report
+   * - R16
+     - At 123,000 cells the nearest-size rule picks three lanes and about 330
+       cycles.
+     - medium
+     - LANES stays at 4, because only four lanes meet the 320-cycle limit and
+       four fit the sign-off capacity.
+     - first synthesis record in runs/
+   * - S1
+     - An early start on the next sample's position overwrites the lane columns
+       of the allocation that is still running, so its back-product uses new
+       columns with old multipliers.
+     - high
+     - The early start is removed. Pose and evaluation begin at the accepted
+       commit, on working copies taken in that cycle.
+     - bench run ``review`` (position words during an allocation)
+   * - S2
+     - Synchronous clears driven by a reset that asserts asynchronously let the
+       core sample a torn register write.
+     - high
+     - Each reset is synchronized in assertion as well as release, and the
+       minimum reset length counts the added cycles.
+     - bench runs ``resets`` and ``review``
+   * - S3
+     - The nearest-size rule picks three lanes, which miss the 320-cycle limit.
+     - high
+     - LANES is 4, chosen for the latency limit.
+     - bench run ``workload``
+   * - S4
+     - A damping write during a solve changes the fault threshold and mixes two
+       damping values in one matrix.
+     - medium
+     - Every allocation setting is copied at the accepted commit and used until
+       the allocation ends.
+     - bench run ``review`` (damping write during a solve)
+   * - S5
+     - Nothing defined the current in a coil that leaves the active set.
+     - medium
+     - Each frame replaces the instance's previous set, and the amplifier link
+       drives to zero any coil absent from every instance's latest frame.
+     - the interface document, Current stream section (an integration rule)

@@ -1,0 +1,52 @@
+include = "signoff/spurrite_cfa.limits.toml"
+design = "design.json"
+
+# clk and s_axi_aclk come from one root, with aligned rising edges
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/synth/spurrite_cfa.v"
+def = "build/final/spurrite_cfa.def"
+gds = "build/final/spurrite_cfa.gds"
+
+# kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset port is synchronized in assertion and release by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode passes each reset port straight through, so scan controls the clears"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
