@@ -168,7 +168,9 @@ Registers
 
 The register file lives in the core domain and is reached through the AXI4-Lite
 slave. Addresses are byte addresses; accesses are 32-bit, and ``wstrb`` selects
-the bytes written. An address that is not listed answers ``SLVERR``. While the
+the bytes written. Address bits 1:0 are ignored. An address that is not listed
+answers ``SLVERR``. A write to a read-only register is ignored and a read of a
+write-only register returns 0, both with ``OKAY``. While the
 core is in reset every access except a read of ``ID`` answers ``SLVERR`` with no
 effect.
 
@@ -343,6 +345,9 @@ Where two requests can meet on one address or resource, the outcome is:
      - the slave waits for both; the order is free
    * - a read and a write presented in the same ``s_axi_aclk`` cycle
      - the write is performed first, so the read returns the written value
+   * - a read address that arrives while a write still lacks its address or
+       data
+     - the read is performed first
    * - a write to a register while an allocation runs
      - the register changes at once; the running allocation keeps its working
        copies, and the next allocation uses the new value
@@ -352,7 +357,8 @@ Where two requests can meet on one address or resource, the outcome is:
      - the table is written in that cycle, and the allocation sees the new
        record
    * - a write to a staging word while a commit or fetch waits
-     - the slave accepts no further access until the commit or fetch ends
+     - the slave accepts no further write until the commit or fetch ends,
+       and reads are still answered
    * - a commit word while an allocation runs
      - dropped, ``STATUS.OVERRUN`` set
    * - ``STATUS`` write of 1 in the cycle a flag is raised

@@ -5,7 +5,8 @@ Spurrite-CFA turns one mover position and one target wrench into the coil
 currents for one magnet array of a planar-motor wafer stage. The chip places
 four copies of the macro ``spurrite_cfa`` in an abutted west-to-east row, one
 for each magnet array of the mover. Each copy is one flat hard macro in IHP
-SG13G2, closed at 160 MHz, with ten SRAMs at four lanes.
+SG13G2, closed at 160 MHz. At the chosen two lanes it holds eight SRAMs (ten
+at four lanes).
 
 This document is the design specification. It fixes the function bit for bit,
 the units and their schedules, the clocks and resets, and the floorplan. The
@@ -82,8 +83,10 @@ Latency
 The latency of an allocation is counted in ``clk`` cycles from the rising edge
 that samples the commit word on ``cmd_in_data`` to the rising edge at which the
 last current word is transferred. With four lanes, 48 active coils and
-``cur_ready`` held high it must not exceed 320 cycles. The testbench workload
-measures it with the commit word right after the position words.
+``cur_ready`` held high it must not exceed 320 cycles. The evaluation and
+back-product steps scale with the lane count, so the same allocation takes
+about 430 cycles at two lanes. The testbench workload measures it with the
+commit word right after the position words.
 
 .. list-table:: Latency budget at four lanes and 48 active coils
    :header-rows: 1
@@ -422,16 +425,23 @@ Units and schedules
      - ``u_output``
      - limits memory, current shift, trims, saturation, packing, stream
 
-``LANES`` is the top-level parameter, 2 to 5. It is 4, because three lanes
-would stretch an allocation to about 330 cycles, beyond the 320-cycle limit.
+``LANES`` is the top-level parameter, 2 to 5, and is set to 2. The first
+synthesis at four lanes gave 249,116 cells, against a planned 105,000 and a
+sign-off capacity of about 150,000 cells on this kit, because a lane came to
+about 44,000 cells (the kit has no full-adder cell, so every multiplier is
+built from simple gates). Two lanes give 159,075 cells, the count nearest the
+plan, and stay within the range that the requirements accept. An allocation at
+two lanes takes about 430 cycles, as the requirements foresee for two lanes.
+The run records give both synthesis reports.
 
 Dispatch link
 ~~~~~~~~~~~~~
 
-Selection deals a coil to a lane only when that lane's input slot is free, and
-otherwise holds its memory capture registers, so no record is queued or
+Selection deals a coil to a lane only when that lane's input slot is free.
+Active records wait for their lane in a queue of five inside selection, and a
+candidate is issued only when the queue can take it, so no record is lost or
 overwritten. Each lane has its own 96-bit link that carries one coil record in
-four beats:
+four beats on consecutive cycles, with ``disp_valid`` high:
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +458,12 @@ four beats:
      - bits 192 to 255 in [63:0]
 
 The 256-bit record holds harmonic memory ``m``'s word in bits
-``64 m + 63 : 64 m``.
+``64 m + 63 : 64 m``. Bits of a beat that the table does not list are zero.
+
+Beat 0 is sent in a cycle in which the lane's ``lane_ready`` is high. A lane
+keeps ``lane_ready`` high until it sees beat 0 and must drop it no later than
+the cycle after beat 3. Selection does not look at that lane's ``lane_ready``
+from beat 1 until that cycle.
 
 .. include:: lane_schedule.rst
 
@@ -500,8 +515,9 @@ edge after it is released):
 
 * the running allocation, if any, is abandoned; ``cur_valid`` is low, and no
   further current word is sent;
-* the decode drops every command word; the received-word mask, the working
-  copies and every register of the core domain return to their reset values;
+* the decode drops every command word; the received-word mask and every
+  register of the core domain return to their reset values, and the working
+  copies are reloaded by the next accepted commit;
 * the pass-through register keeps forwarding every command word east, because
   it has no reset;
 * the AXI slave still completes every access, but answers each one except to
@@ -515,8 +531,9 @@ contents.
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-While ``s_axi_aresetn`` is asserted, every AXI ready and valid output is low, and
-no transfer is accepted. Allocations and the pass-through carry on with the
+While ``s_axi_aresetn`` is asserted (from its second ``s_axi_aclk`` edge low until
+the second edge after it is released), every AXI ready and valid output is low,
+and no transfer is accepted. Allocations and the pass-through carry on with the
 configuration that the core domain already holds. A register write that had
 been handed to the core before the reset is applied whole or not at all; its
 response is lost.
