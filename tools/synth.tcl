@@ -3,17 +3,16 @@
 # Arguments: file list, constraints, output folder, lane count
 lassign $argv file_list sdc_file out_dir lanes
 file mkdir $out_dir
-set_thread_count 8
 
 # Kit views at the slow corner, macros last
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memories {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach memory $memories {
-  read_lef -library $kit/sg13g2_sram/lef/$memory.lef
-  read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+source flow/settings.tcl
+set_thread_count $thread_count
+read_lef -tech $tech_lef
+read_lef -library $cell_lef
+read_liberty $slow_lib
+foreach lef $memory_lefs lib $memory_slow_libs {
+  read_lef -library $lef
+  read_liberty $lib
 }
 
 # Keep every flop a plain dfrbp_1 so that the scan swap finds its twin. Latches, tri-states, the other
