@@ -1,0 +1,78 @@
+# Spurrite-CFA build
+
+include tools/tools.mk
+
+LANES ?= 2
+FILE_LIST ?= rtl/files.f
+BUILD := build
+OPENROAD := openroad -exit -no_init
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+STAMP_DIR := $(BUILD)/stamps
+
+.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan clean FORCE
+all: place
+
+# Content stamps: each stage reruns only when the content of its inputs changes.
+# A stamp is rewritten only when the sums differ, so its time moves with the content alone.
+define stamp
+$(STAMP_DIR)/$(1).sum: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@echo "LANES=$(LANES)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
+FLOW_COMMON := flow/settings.tcl constraints/func.sdc
+$(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.cfg flow/outline.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
+
+# Synthesis
+synth: $(SYNTH_DIR)/spurrite_cfa.v
+$(SYNTH_DIR)/spurrite_cfa.v: $(STAMP_DIR)/synth.sum
+	@test -f $(FILE_LIST) || (echo "synth: $(FILE_LIST) is missing" && false)
+	$(SYNTHESIZE) $(FILE_LIST) constraints/func.sdc $(SYNTH_DIR) $(LANES) > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log && false)
+	@grep "^synthesis:" $(SYNTH_DIR).log
+	@cat $(SYNTH_DIR)/units.rpt
+
+# Outline, regenerated on request only since it is frozen at RTL freeze
+outline: $(SYNTH_DIR)/spurrite_cfa.v
+	tclsh flow/make_outline.tcl $(SYNTH_DIR)/units.rpt flow/settings.tcl flow/outline.tcl
+
+# Floorplan, pins, power grid and scan swap
+floorplan: $(FLOORPLAN_DIR)/scan.odb
+$(FLOORPLAN_DIR)/scan.odb: $(SYNTH_DIR)/spurrite_cfa.v $(STAMP_DIR)/floorplan.sum
+	@mkdir -p $(FLOORPLAN_DIR)
+	FLOW_NETLIST=$(SYNTH_DIR)/spurrite_cfa.v FLOW_OUT=$(FLOORPLAN_DIR) $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOORPLAN_DIR)/floorplan.log && false)
+	@grep -E "^(floorplan|pins):" $(FLOORPLAN_DIR)/floorplan.log
+	FLOW_IN=$(FLOORPLAN_DIR) FLOW_OUT=$(FLOORPLAN_DIR) $(LAYOUT) flow/scan_swap.tcl > $(FLOORPLAN_DIR)/scan_swap.log 2>&1 || (tail -20 $(FLOORPLAN_DIR)/scan_swap.log && false)
+	@grep -E "^scan swap:" $(FLOORPLAN_DIR)/scan_swap.log
+
+# Placement, scan stitching and placed timing
+place: $(PLACE_DIR)/place.def
+$(PLACE_DIR)/place.def: $(FLOORPLAN_DIR)/scan.odb $(STAMP_DIR)/place.sum
+	@mkdir -p $(PLACE_DIR)
+	FLOW_IN=$(FLOORPLAN_DIR) FLOW_OUT=$(PLACE_DIR) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || (tail -20 $(PLACE_DIR)/place.log && false)
+	@grep -E "^(place|scan stitch):" $(PLACE_DIR)/place.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DIR)/place.def
+	CHECK_DEF=$(PLACE_DIR)/place.def $(OPENROAD) flow/check_floorplan.tcl
+
+# The check must fail on a pin-order file with a moved pin
+test-check-floorplan: $(PLACE_DIR)/place.def
+	@if CHECK_DEF=$(PLACE_DIR)/place.def CHECK_PIN_ORDER=tests/cases/pin_order_moved_pin.cfg \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "test-check-floorplan: FAIL the check passed a moved pin"; exit 1; \
+	else grep -E "FAIL" $(BUILD)/check_floorplan_bad.log; echo "test-check-floorplan: PASS the check caught the moved pin"; fi
+
+# Later stages (cts, route, gds) follow place.
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(STAMP_DIR)
+
+FORCE:

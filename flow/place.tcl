@@ -1,0 +1,151 @@
+# Placement of spurrite_cfa
+
+source flow/settings.tcl
+set in_dir $::env(FLOW_IN)
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+set_thread_count $thread_count
+
+# Read the scan netlist at the slow corner
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $memory_lefs {
+  read_lef $lef
+}
+read_liberty $slow_lib
+foreach lib $memory_slow_libs {
+  read_liberty $lib
+}
+read_db $in_dir/scan.odb
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# Routing layers and the capacity the placer may count on
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+
+# Global placement
+global_placement -density $place_density -routability_driven
+puts "place: global placement done"
+
+# Stitch the chains by the placed locations
+source flow/scan_stitch.tcl
+
+# Repair drive and fanout, scan_en and the resets included, then legalise
+estimate_parasitics -placement
+repair_design
+
+# Hand each new cell to the nearest region, since all free core lies in some region
+set adopted 0
+set regions [$block getRegions]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne ""} continue
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach region $regions {
+    foreach box [$region getBoundaries] {
+      set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+      set distance [expr {$dx + $dy}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $region
+      }
+    }
+  }
+  [lindex [$best getGroups] 0] addInst $inst
+  incr adopted
+}
+puts "place: $adopted new cells joined their regions"
+detailed_placement
+improve_placement
+check_placement -verbose
+puts "place: legal"
+
+# Timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+set memories [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
+group_path -name sram_read -from $memories
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+
+set report [open $out_dir/timing.rpt w]
+puts $report [format "%-12s %10s %12s %8s" group wns_ns tns_ns failing]
+foreach group {clk s_axi_aclk sram_read inputs outputs} {
+  set worst 0.0
+  set sum 0.0
+  set failing 0
+  foreach path_end [find_timing_paths -path_delay max -path_group $group -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path_end slack]
+    set worst [expr {min($worst, $slack)}]
+    set sum [expr {$sum + $slack}]
+    incr failing
+  }
+  set worst_any [lindex [find_timing_paths -path_delay max -path_group $group -group_path_count 1] 0]
+  set shown [expr {$worst_any eq "" ? "none" : [format %.3f [get_property $worst_any slack]]}]
+  puts $report [format "%-12s %10s %12.3f %8d" $group $shown $sum $failing]
+  puts [format "place: group %-12s worst %8s ns, tns %10.3f ns, %d failing endpoints" $group $shown $sum $failing]
+}
+
+# Every SRAM read path
+puts $report "\nSRAM read paths"
+foreach memory $memories {
+  set path_end [lindex [find_timing_paths -path_delay max -from $memory -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    puts $report "[get_full_name $memory] no timed read path"
+    continue
+  }
+  set line [format "%-48s %8.3f ns to %s" [get_full_name $memory] [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]]]
+  puts $report $line
+  puts "place: sram $line"
+}
+
+# Failing endpoints by unit, for the owners of the RTL
+puts $report "\nFailing endpoints by unit"
+array set unit_worst {}
+array set unit_total {}
+array set unit_count {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set unit [expr {[string first . $endpoint] > 0 ? [lindex [split $endpoint .] 0] : "top"}]
+  set slack [get_property $path_end slack]
+  if {![info exists unit_worst($unit)]} {
+    set unit_worst($unit) 0.0
+    set unit_total($unit) 0.0
+    set unit_count($unit) 0
+  }
+  set unit_worst($unit) [expr {min($unit_worst($unit), $slack)}]
+  set unit_total($unit) [expr {$unit_total($unit) + $slack}]
+  incr unit_count($unit)
+}
+foreach unit [lsort [array names unit_worst]] {
+  set line [format "%-12s worst %8.3f ns, tns %10.3f ns, %6d endpoints" $unit $unit_worst($unit) $unit_total($unit) $unit_count($unit)]
+  puts $report $line
+  puts "place: unit $line"
+}
+
+# Worst paths over every group, with their units
+puts $report "\nWorst paths"
+set worst_paths {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1] {
+  lappend worst_paths [list [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+foreach path [lrange [lsort -real -index 0 $worst_paths] 0 39] {
+  puts $report [format "%8.3f %s -> %s" {*}$path]
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock -fields {fanout capacitance} > $out_dir/worst_paths.rpt
+report_design_area
+
+# Save
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+puts "place: saved $out_dir/place.odb"
