@@ -1,0 +1,54 @@
+// Integer to FP32 conversion
+
+module cfa_fp_from_int (
+  input  logic        clk,
+  input  logic [53:0] value,
+  output logic [31:0] result
+);
+
+  // Take the magnitude and count its leading zeros
+  logic [53:0] magnitude;
+  logic [5:0]  leading_zeros;
+
+  assign magnitude = value[53] ? 54'd0 - value : value;
+
+  always_comb begin
+    leading_zeros = 6'd54;
+    for (int bit_index = 0; bit_index < 54; bit_index++) begin
+      if (magnitude[bit_index]) begin
+        leading_zeros = 6'(53 - bit_index);
+      end
+    end
+  end
+
+  // Stage 1 register
+  logic [53:0] held_magnitude;
+  logic [5:0]  held_zeros;
+  logic        held_sign;
+
+  always_ff @(posedge clk) begin
+    held_magnitude <= magnitude;
+    held_zeros     <= leading_zeros;
+    held_sign      <= value[53];
+  end
+
+  // Normalize and round to nearest even
+  logic [53:0] normalized;
+  logic        round_up;
+  logic [24:0] rounded;
+  logic [7:0]  exponent;
+
+  assign normalized = held_magnitude << held_zeros;
+  assign round_up   = normalized[29] & ((normalized[28:0] != 29'd0) | normalized[30]);
+  assign rounded    = {1'b0, normalized[53:30]} + {24'd0, round_up};
+  assign exponent   = 8'd180 - {2'b00, held_zeros} + {7'd0, rounded[24]};
+
+  always_comb begin
+    if (held_zeros == 6'd54) begin
+      result = 32'd0;
+    end else begin
+      result = {held_sign, exponent, rounded[24] ? rounded[23:1] : rounded[22:0]};
+    end
+  end
+
+endmodule
