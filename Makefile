@@ -12,7 +12,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 STAMP_DIR := $(BUILD)/stamps
 
-.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack ci clean FORCE
 all: place
 
 # Content stamps: each stage reruns only when the content of its inputs changes.
@@ -76,3 +76,34 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(STAMP_DIR)
 
 FORCE:
+
+# Testbench on the RTL, every run
+bench:
+	tb/run.sh
+
+# Sign-off groups that need only the sources
+SIGNOFF_CONFIG := signoff/spurrite_cfa.toml
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/signoff/sources
+
+# Constraints and taps on the placed design
+signoff-early: $(PLACE_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def --out $(BUILD)/signoff/early
+
+# Placed slack against the pending list, and the same check on an empty list
+check-slack: $(PLACE_DIR)/place.def
+	tclsh flow/check_slack.tcl $(PLACE_DIR)/timing.rpt signoff/pending
+
+test-check-slack:
+	@if tclsh flow/check_slack.tcl tests/cases/timing_negative.rpt tests/cases/pending_empty; then \
+	  echo "test-check-slack: FAIL a negative group passed an empty pending list"; exit 1; \
+	else echo "test-check-slack: PASS the check caught the unlisted negative slack"; fi
+
+# Continuous integration: sources, the flow at full size as far as it goes, and the checks on it
+ci:
+	$(MAKE) signoff-sources
+	$(MAKE) place
+	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) check-slack test-check-slack
+	$(MAKE) signoff-early

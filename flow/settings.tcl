@@ -20,6 +20,9 @@ foreach master $memory_masters {
 }
 set site CoreSite
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # Floorplan
 set target_utilization 0.63

@@ -1,0 +1,1671 @@
+// Spurrite-CFA top-level testbench
+
+module spurrite_cfa_tb;
+  import cfa_model_pkg::*;
+  import cfa_expected_pkg::*;
+
+  // Register map
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_CONTROL      = 16'h0004;
+  localparam logic [15:0] REG_STATUS       = 16'h0008;
+  localparam logic [15:0] REG_ALLOC_COUNT  = 16'h000c;
+  localparam logic [15:0] REG_OFFSET_X     = 16'h0010;
+  localparam logic [15:0] REG_OFFSET_Y     = 16'h0014;
+  localparam logic [15:0] REG_FOOT_X       = 16'h0018;
+  localparam logic [15:0] REG_FOOT_Y       = 16'h001c;
+  localparam logic [15:0] REG_PHASE_GAIN   = 16'h0020;
+  localparam logic [15:0] REG_PHASE_OFFSET = 16'h0024;
+  localparam logic [15:0] REG_DAMPING      = 16'h0028;
+  localparam logic [15:0] REG_TABLE_COIL   = 16'h0030;
+  localparam logic [15:0] REG_TABLE_COMMIT = 16'h0034;
+  localparam logic [15:0] REG_TABLE_FETCH  = 16'h0038;
+  localparam logic [15:0] REG_STAGE        = 16'h0040;
+  localparam logic [31:0] ID_VALUE         = 32'h4346_4131;
+
+  localparam int OKAY   = 0;
+  localparam int SLVERR = 2;
+  localparam int LOST   = -1;
+
+  localparam int TOGETHER      = 0;
+  localparam int ADDRESS_FIRST = 1;
+  localparam int DATA_FIRST    = 2;
+
+  // Command word types
+  localparam logic [3:0] POS_X    = 4'd1;
+  localparam logic [3:0] POS_Y    = 4'd2;
+  localparam logic [3:0] POS_RZ   = 4'd3;
+  localparam logic [3:0] WRENCH_0 = 4'd4;
+  localparam logic [3:0] WRENCH_1 = 4'd5;
+  localparam logic [3:0] WRENCH_2 = 4'd6;
+
+  localparam longint PITCH = 64'sd8388608;
+
+  // Clocks
+  real  period_ns = 6.25;
+  logic clk = 1'b0;
+  logic s_axi_aclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Design under test
+  logic        rst_n = 1'b0;
+  logic        s_axi_aresetn = 1'b0;
+  logic        cmd_in_valid = 1'b0;
+  logic [63:0] cmd_in_data = '0;
+  logic        cmd_out_valid;
+  logic [63:0] cmd_out_data;
+  logic        cur_valid;
+  logic        cur_ready = 1'b1;
+  logic        cur_last;
+  logic [63:0] cur_data;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic [7:0]  scan_out;
+
+  spurrite_cfa dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .cmd_in_valid  (cmd_in_valid),
+    .cmd_in_data   (cmd_in_data),
+    .cmd_out_valid (cmd_out_valid),
+    .cmd_out_data  (cmd_out_data),
+    .cur_valid     (cur_valid),
+    .cur_ready     (cur_ready),
+    .cur_last      (cur_last),
+    .cur_data      (cur_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  cfa_axi_master axi (
+    .clk     (clk),
+    .aclk    (s_axi_aclk),
+    .aresetn (s_axi_aresetn),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .awaddr  (s_axi_awaddr),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .bresp   (s_axi_bresp),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .araddr  (s_axi_araddr),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp)
+  );
+
+  // Verdict
+  int errors = 0;
+  string test_name = "workload";
+
+  // Report a mismatch; the simulator stops at the first $error unless its error limit is raised
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("BENCH FAIL %0t %s", $time, message);
+      $error("%s", message);
+    end
+  endfunction
+
+  // Mirror of the tables, the registers and the command decode
+  coil_table_t tables;
+  bit          loaded [256];
+  settings_t   regs;
+  bit          enable = 0;
+  logic [31:0] staging [11];
+  logic [7:0]  table_coil = '0;
+  bit          table_in_flight = 0;
+  int          table_in_flight_coil = 0;
+  coil_record_t table_in_flight_record;
+
+  logic [4:0]  mask = '0;
+  sample_t     held;
+  bit          running = 0;
+  int          end_cycle = 0;
+  bit          flag_overrun = 0;
+  bit          flag_incomplete = 0;
+  bit          flag_fault = 0;
+  int          completed = 0;
+  int          allocations = 0;
+  int          max_latency = 0;
+  int          active_histogram [49];
+
+  expected_allocation pending [$];
+
+  // Clock edge counters
+  int cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 100;
+  int axi_low_edges = 0;
+  bit judging = 0;
+
+  function automatic void reset_registers();
+    regs.array_number = 2'd0;
+    regs.offset_x     = '0;
+    regs.offset_y     = '0;
+    regs.foot_x       = '0;
+    regs.foot_y       = '0;
+    regs.phase_gain   = '0;
+    regs.phase_offset = '0;
+    regs.damping      = DAMPING_FLOOR;
+    enable            = 0;
+    table_coil        = '0;
+    foreach (staging[i]) staging[i] = '0;
+    mask              = '0;
+    flag_overrun      = 0;
+    flag_incomplete   = 0;
+    flag_fault        = 0;
+    completed         = 0;
+  endfunction
+
+  initial begin
+    reset_registers();
+    foreach (loaded[i]) loaded[i] = 0;
+    foreach (active_histogram[i]) active_histogram[i] = 0;
+    held.x = '0;
+    held.y = '0;
+    held.rz = '0;
+    foreach (held.wrench[i]) held.wrench[i] = '0;
+  end
+
+  // Current stream monitor
+  bit          stream_held = 0;
+  logic [63:0] stream_held_data;
+  logic        stream_held_last;
+
+  function automatic string entry_text(logic [31:0] entry);
+    /*verilator no_inline_task*/
+    return $sformatf("coil %0d cur %0d valid %0d sat %0d fault %0d empty %0d array %0d top %0d",
+                     entry[23:16], $signed(entry[15:0]), entry[24], entry[25], entry[26], entry[27],
+                     entry[29:28], entry[31:30]);
+  endfunction
+
+  function automatic void check_word(logic last, logic [63:0] data);
+    expected_allocation allocation;
+    current_word_t      seen;
+    current_word_t      want;
+    bit                 primary_match;
+    bit                 alternative_match;
+    int                 latency;
+
+    if (pending.size() == 0) begin
+      fail($sformatf("unexpected current word %016x last %0d", data, last));
+      return;
+    end
+    allocation = pending[0];
+    seen.last = last;
+    seen.data = data;
+    if (!allocation.started) begin
+      allocation.started = 1;
+      allocation.alternative_viable = allocation.has_alternative;
+    end
+
+    // Compare with every candidate that is still viable
+    primary_match = allocation.primary_viable && allocation.index < allocation.primary.size() &&
+                    allocation.primary[allocation.index] == seen;
+    alternative_match = allocation.alternative_viable && allocation.index < allocation.alternative.size() &&
+                        allocation.alternative[allocation.index] == seen;
+    if (!primary_match && !alternative_match) begin
+      if (allocation.index < allocation.primary.size()) want = allocation.primary[allocation.index];
+      else want = '0;
+      $display("  expected [31:0] %s", entry_text(want.data[31:0]));
+      $display("  seen     [31:0] %s", entry_text(data[31:0]));
+      $display("  expected [63:32] %s", entry_text(want.data[63:32]));
+      $display("  seen     [63:32] %s", entry_text(data[63:32]));
+      fail($sformatf("allocation %0d word %0d: expected %016x last %0d, seen %016x last %0d",
+                     allocation.number, allocation.index, want.data, want.last, data, last));
+    end
+    // Keep comparing word by word after a mismatch
+    if (primary_match || alternative_match) begin
+      allocation.primary_viable = primary_match;
+      allocation.alternative_viable = alternative_match;
+    end
+    allocation.index++;
+
+    // Close the allocation at its last word
+    if (last) begin
+      if (primary_match || alternative_match) begin
+        latency = cycle - allocation.commit_cycle;
+        if (latency > max_latency && allocation.active_count == 48) max_latency = latency;
+      end
+      pending.pop_front();
+      running = 0;
+      end_cycle = cycle;
+      completed++;
+    end
+  endfunction
+
+  task automatic flush_core();
+    pending.delete();
+    running = 0;
+    stream_held = 0;
+    reset_registers();
+  endtask
+
+  logic        pass_valid = 1'b0;
+  logic [63:0] pass_data = '0;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // Pass-through, also in reset
+    if (cycle > 2) begin
+      if (cmd_out_valid !== pass_valid || (pass_valid && cmd_out_data !== pass_data)) begin
+        fail($sformatf("pass-through: expected valid %0d data %016x, seen valid %0d data %016x",
+                       pass_valid, pass_data, cmd_out_valid, cmd_out_data));
+      end
+    end
+    pass_valid = cmd_in_valid;
+    pass_data  = cmd_in_data;
+
+    // Current stream
+    if (judging) begin
+      if (core_low_edges >= 2) begin
+        if (cur_valid !== 1'b0) fail("cur_valid high during core reset");
+      end else begin
+        if ($isunknown(cur_valid)) fail("cur_valid unknown");
+        if (stream_held && (cur_valid !== 1'b1 || cur_data !== stream_held_data || cur_last !== stream_held_last)) begin
+          fail($sformatf("current word changed before its transfer: %016x last %0d to valid %0d %016x last %0d",
+                         stream_held_data, stream_held_last, cur_valid, cur_data, cur_last));
+        end
+        if (cur_valid === 1'b1 && cur_ready === 1'b1) check_word(cur_last, cur_data);
+      end
+      stream_held      = cur_valid === 1'b1 && cur_ready !== 1'b1;
+      stream_held_data = cur_data;
+      stream_held_last = cur_last;
+    end
+
+    // Core reset acts from its second edge
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 2) flush_core();
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+  end
+
+  // AXI outputs stay low in AXI reset
+  always @(posedge s_axi_aclk) begin
+    if (judging && axi_low_edges >= 2) begin
+      if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
+        fail("AXI ready or valid high during AXI reset");
+      end
+    end
+    if (!s_axi_aresetn) axi_low_edges++;
+    else axi_low_edges = 0;
+  end
+
+  // Command driver with its decode mirror
+  logic [63:0] command_queue [$];
+  bit          command_noise = 0;
+
+  function automatic logic [63:0] position_word(logic [3:0] kind, logic [31:0] value);
+    logic [63:0] word;
+    word = {kind, 28'($urandom), value};
+    return word;
+  endfunction
+
+  function automatic logic [63:0] wrench_word(logic [3:0] kind, logic [1:0] tag, logic [23:0] low, logic [23:0] high);
+    logic [63:0] word;
+    word = {kind, 2'($urandom), tag, 8'($urandom), high, low};
+    return word;
+  endfunction
+
+  function automatic logic [63:0] noise_word();
+    logic [63:0] word;
+    word = {$urandom, $urandom};
+    // Other types, or wrench words for other arrays
+    if (word[63:60] >= 4'd1 && word[63:60] <= 4'd3) word[63:60] = 4'd0;
+    if (word[63:60] >= 4'd4 && word[63:60] <= 4'd6 && word[57:56] == regs.array_number) word[57:56] = ~regs.array_number;
+    return word;
+  endfunction
+
+  function automatic bit core_ready_for_words();
+    return rst_n && core_high_edges >= 3;
+  endfunction
+
+  // Working copies and the expected words of an accepted commit
+  function automatic void accept_commit(int sample_cycle);
+    expected_allocation allocation;
+    allocation_t        result;
+
+    allocation = new();
+    allocation.number       = allocations;
+    allocation.commit_cycle = sample_cycle;
+    allocation.settings     = regs;
+    allocation.sample       = held;
+    check_loaded(regs, held);
+    result = evaluate(tables, regs, held);
+    allocation.active_count = result.active_count;
+    allocation.primary      = pack_words(result, regs);
+    if (table_in_flight) begin
+      allocation.alternative = alternative_words(regs, held);
+      allocation.has_alternative = allocation.alternative != allocation.primary;
+    end
+    if (result.fault) flag_fault = 1;
+    active_histogram[result.active_count]++;
+    pending.push_back(allocation);
+    allocations++;
+    running = 1;
+  endfunction
+
+  function automatic void decode_word(logic [63:0] word, int sample_cycle);
+    logic [3:0] kind;
+    kind = word[63:60];
+    if (!core_ready_for_words()) return;
+    if (kind >= 4'd4 && kind <= 4'd6 && word[57:56] != regs.array_number) return;
+    case (kind)
+      POS_X: begin held.x = word[31:0]; mask[0] = 1; end
+      POS_Y: begin held.y = word[31:0]; mask[1] = 1; end
+      POS_RZ: begin held.rz = word[23:0]; mask[2] = 1; end
+      WRENCH_0: begin held.wrench[0] = word[23:0]; held.wrench[1] = word[47:24]; mask[3] = 1; end
+      WRENCH_1: begin held.wrench[2] = word[23:0]; held.wrench[3] = word[47:24]; mask[4] = 1; end
+      WRENCH_2: begin
+        held.wrench[4] = word[23:0];
+        held.wrench[5] = word[47:24];
+        if (!enable) begin
+        end else if (running || (cycle - end_cycle) < 3) begin
+          if (!running) fail("bench: commit word too close to the end of an allocation");
+          flag_overrun = 1;
+        end else if (mask != 5'b11111) begin
+          flag_incomplete = 1;
+        end else begin
+          accept_commit(sample_cycle);
+        end
+        mask = '0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (command_queue.size() > 0) begin
+        cmd_in_valid = 1'b1;
+        cmd_in_data  = command_queue.pop_front();
+        decode_word(cmd_in_data, cycle + 1);
+      end else if (command_noise && $urandom_range(0, 3) == 0) begin
+        cmd_in_valid = 1'b1;
+        cmd_in_data  = noise_word();
+      end else begin
+        cmd_in_valid = 1'b0;
+        cmd_in_data  = {$urandom, $urandom};
+      end
+    end
+  end
+
+  task automatic drain_commands();
+    wait (command_queue.size() == 0);
+    @(negedge clk);
+  endtask
+
+  // Stream back-pressure
+  int ready_percent = 100;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (ready_percent >= 100) cur_ready = 1'b1;
+      else if (ready_percent <= 0) cur_ready = 1'b0;
+      else cur_ready = $urandom_range(0, 99) < ready_percent;
+    end
+  end
+
+  // Bus requests, served by a few processes so that the master's tasks are built once
+  typedef struct {
+    int          id;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;
+    bit          checked;
+  } bus_request_t;
+
+  bus_request_t write_requests [$];
+  bus_request_t read_requests [$];
+  int           bus_next_id = 0;
+  int           bus_response [64];
+  logic [31:0]  bus_read_data [64];
+  bit           bus_done [64];
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output int response, input bit checked = 0);
+    bus_request_t request;
+    request.id      = bus_next_id;
+    request.address = address;
+    request.data    = data;
+    request.strobe  = strobe;
+    request.order   = order;
+    request.checked = checked;
+    bus_next_id     = (bus_next_id + 1) % 64;
+    bus_done[request.id] = 0;
+    write_requests.push_back(request);
+    while (!bus_done[request.id]) @(negedge clk);
+    response = bus_response[request.id];
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output int response);
+    bus_request_t request;
+    request.id      = bus_next_id;
+    request.address = address;
+    request.data    = '0;
+    request.strobe  = '0;
+    request.order   = 0;
+    request.checked = 0;
+    bus_next_id     = (bus_next_id + 1) % 64;
+    bus_done[request.id] = 0;
+    read_requests.push_back(request);
+    while (!bus_done[request.id]) @(negedge clk);
+    response = bus_response[request.id];
+    data     = bus_read_data[request.id];
+  endtask
+
+  for (genvar server = 0; server < 2; server++) begin : g_bus_server
+    initial begin
+      bus_request_t request;
+      int           response;
+      logic [31:0]  data;
+      forever begin
+        while (write_requests.size() == 0 && read_requests.size() == 0) @(negedge clk);
+        if (server == 0 && write_requests.size() > 0 || read_requests.size() == 0) begin
+          request = write_requests.pop_front();
+          axi.write(request.address, request.data, request.strobe, request.order, response);
+          data = '0;
+          if (request.checked) check_write(request, response);
+        end else begin
+          request = read_requests.pop_front();
+          axi.read(request.address, data, response);
+        end
+        bus_response[request.id]  = response;
+        bus_read_data[request.id] = data;
+        bus_done[request.id]      = 1;
+      end
+    end
+  end
+
+  // Register access helpers
+  function automatic int random_order();
+    return $urandom_range(0, 2);
+  endfunction
+
+  function automatic bit damping_valid(logic [31:0] value);
+    return !value[31] && value[30:23] != 8'hff && value >= DAMPING_FLOOR;
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [15:0] address);
+    case (address)
+      REG_ID:           return ID_VALUE;
+      REG_CONTROL:      return {22'd0, regs.array_number, 7'd0, enable};
+      REG_ALLOC_COUNT:  return {16'd0, 16'(completed)};
+      REG_OFFSET_X:     return regs.offset_x;
+      REG_OFFSET_Y:     return regs.offset_y;
+      REG_FOOT_X:       return {4'd0, regs.foot_x};
+      REG_FOOT_Y:       return {4'd0, regs.foot_y};
+      REG_PHASE_GAIN:   return {8'd0, regs.phase_gain};
+      REG_PHASE_OFFSET: return {16'd0, regs.phase_offset};
+      REG_DAMPING:      return regs.damping;
+      REG_TABLE_COIL:   return {24'd0, table_coil};
+      default: begin
+        if (address >= REG_STAGE && address <= REG_STAGE + 16'h28) return staging[(address - REG_STAGE) / 4];
+        return 32'd0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit register_listed(logic [15:0] address);
+    if (address <= REG_DAMPING && address[1:0] == 2'd0) return 1;
+    if (address >= REG_TABLE_COIL && address <= REG_TABLE_FETCH && address[1:0] == 2'd0) return 1;
+    if (address >= REG_STAGE && address <= REG_STAGE + 16'h28 && address[1:0] == 2'd0) return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] result;
+    for (int i = 0; i < 4; i++) result[8 * i +: 8] = strobe[i] ? data[8 * i +: 8] : old[8 * i +: 8];
+    return result;
+  endfunction
+
+  // Expected response of a write, applied to the mirror when it is OKAY
+  function automatic int apply_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] merged;
+    if (!register_listed(address)) return SLVERR;
+    merged = merge(register_value(address), data, strobe);
+    case (address)
+      REG_CONTROL: begin
+        enable = merged[0];
+        regs.array_number = merged[9:8];
+      end
+      REG_STATUS: begin
+        logic [31:0] cleared;
+        cleared = data & {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+        if (cleared[8]) flag_overrun = 0;
+        if (cleared[9]) flag_incomplete = 0;
+        if (cleared[10]) flag_fault = 0;
+      end
+      REG_OFFSET_X:     regs.offset_x = merged;
+      REG_OFFSET_Y:     regs.offset_y = merged;
+      REG_FOOT_X:       regs.foot_x = merged[27:0];
+      REG_FOOT_Y:       regs.foot_y = merged[27:0];
+      REG_PHASE_GAIN:   regs.phase_gain = merged[23:0];
+      REG_PHASE_OFFSET: regs.phase_offset = merged[15:0];
+      REG_DAMPING: begin
+        if (!damping_valid(merged)) return SLVERR;
+        regs.damping = merged;
+      end
+      REG_TABLE_COIL:   table_coil = merged[7:0];
+      default: begin
+        if (address >= REG_STAGE) staging[(address - REG_STAGE) / 4] = merged;
+      end
+    endcase
+    return OKAY;
+  endfunction
+
+  // Mirror a checked write once its response has come
+  function automatic void check_write(bus_request_t request, int response);
+    int expected;
+    expected = apply_write(request.address, request.data, request.strobe);
+    if (response != expected) begin
+      fail($sformatf("write %04x data %08x strobe %x: response %0d, expected %0d", request.address,
+                     request.data, request.strobe, response, expected));
+    end
+  endfunction
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    int response;
+    bus_write(address, data, strobe, random_order(), response, 1);
+  endtask
+
+  task automatic check_register(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    int          response;
+    bus_read(address, data, response);
+    if (response != OKAY || data !== expected) begin
+      fail($sformatf("read %04x: data %08x response %0d, expected %08x OKAY", address, data, response, expected));
+    end
+  endtask
+
+  task automatic check_status(bit busy);
+    logic [31:0] data;
+    int          response;
+    bus_read(REG_STATUS, data, response);
+    if (response != OKAY || data[0] !== busy || data[10:8] !== {flag_fault, flag_incomplete, flag_overrun} ||
+        data[31:11] !== 0 || data[7:2] !== 0) begin
+      fail($sformatf("STATUS %08x response %0d, expected busy %0d fault %0d incomplete %0d overrun %0d",
+                     data, response, busy, flag_fault, flag_incomplete, flag_overrun));
+    end
+  endtask
+
+  // Table loading
+  function automatic coil_record_t random_record(int coil, bit present, int style);
+    /*verilator no_inline_task*/
+    coil_record_t record;
+    logic [15:0]  c [16];
+    int           first;
+    int           third;
+    int           fifth;
+    first = style == 1 ? 32767 : 3000;
+    third = style == 1 ? 32767 : 600;
+    fifth = style == 1 ? 32767 : 150;
+    for (int j = 0; j < 16; j++) c[j] = 16'($urandom_range(0, 2 * first) - first);
+    for (int j = 4; j < 8; j++) c[j] = 16'($urandom_range(0, 2 * third) - third);
+    for (int j = 8; j < 12; j++) c[j] = 16'($urandom_range(0, 2 * fifth) - fifth);
+    c[12] = 16'($urandom_range(0, style == 1 ? 65535 : 4000) - (style == 1 ? 32768 : 2000));
+    c[13] = 16'($urandom);
+    c[14] = 16'($urandom_range(0, 600) - 300);
+    c[15] = 16'($urandom_range(0, 600) - 300);
+    for (int m = 0; m < 4; m++) record.harmonic[m] = {c[4 * m + 3], c[4 * m + 2], c[4 * m + 1], c[4 * m]};
+    record.geometry = '0;
+    record.geometry[19:0]  = 20'($urandom_range(0, 32768) - 16384);
+    record.geometry[39:20] = 20'($urandom_range(0, 32768) - 16384);
+    record.geometry[40]    = ((coil % 16) + (coil / 16)) % 2 == 1;
+    record.geometry[41]    = present;
+    record.geometry[63:48] = style == 1 ? 16'($urandom) : 16'($urandom_range(28000, 37000));
+    record.limits[11:0]    = 12'($urandom_range(200, 4095));
+    record.limits[23:12]   = 12'($urandom_range(0, 1000) - 500);
+    record.limits[31:24]   = 8'($urandom_range(0, 40) - 20);
+    if (style == 1) record.limits = $urandom;
+    return record;
+  endfunction
+
+  task automatic stage_record(coil_record_t record);
+    logic [31:0] words [11];
+    int          order [11];
+    words[0] = record.geometry[31:0];
+    words[1] = record.geometry[63:32];
+    for (int m = 0; m < 4; m++) begin
+      words[2 + 2 * m] = record.harmonic[m][31:0];
+      words[3 + 2 * m] = record.harmonic[m][63:32];
+    end
+    words[10] = record.limits;
+    foreach (order[i]) order[i] = i;
+    order.shuffle();
+    foreach (order[i]) write_register(REG_STAGE + 16'(4 * order[i]), words[order[i]]);
+  endtask
+
+  function automatic coil_record_t staged_record();
+    coil_record_t record;
+    record.geometry = {staging[1], staging[0]};
+    for (int m = 0; m < 4; m++) record.harmonic[m] = {staging[3 + 2 * m], staging[2 + 2 * m]};
+    record.limits = staging[10];
+    return record;
+  endfunction
+
+  task automatic table_commit();
+    int response;
+    table_in_flight_record = staged_record();
+    table_in_flight_coil   = int'(table_coil);
+    table_in_flight        = 1;
+    add_alternatives();
+    bus_write(REG_TABLE_COMMIT, $urandom, 4'hf, random_order(), response);
+    if (response == OKAY) begin
+      tables[table_in_flight_coil] = table_in_flight_record;
+      loaded[table_in_flight_coil] = 1;
+    end else begin
+      fail($sformatf("TABLE_COMMIT coil %0d: response %0d", table_in_flight_coil, response));
+    end
+    table_in_flight = 0;
+  endtask
+
+  // Words of an allocation that sees the record of the table commit in flight
+  function automatic current_words_t alternative_words(settings_t settings, sample_t sample);
+    coil_record_t   saved;
+    current_words_t words;
+    saved = tables[table_in_flight_coil];
+    tables[table_in_flight_coil] = table_in_flight_record;
+    words = expected_words(tables, settings, sample);
+    tables[table_in_flight_coil] = saved;
+    return words;
+  endfunction
+
+  // A commit word accepted just before a table commit may still see the new record
+  function automatic void add_alternatives();
+    foreach (pending[i]) begin
+      if (!pending[i].started && !pending[i].has_alternative && cycle - pending[i].commit_cycle < 12) begin
+        pending[i].alternative = alternative_words(pending[i].settings, pending[i].sample);
+        pending[i].has_alternative = pending[i].alternative != pending[i].primary;
+      end
+    end
+  endfunction
+
+  task automatic load_coil(int coil, coil_record_t record);
+    stage_record(record);
+    write_register(REG_TABLE_COIL, 32'(coil));
+    table_commit();
+  endtask
+
+  task automatic fetch_check(int coil, coil_record_t expected_a, coil_record_t expected_b, string label);
+    int           response;
+    logic [31:0]  data;
+    coil_record_t seen;
+    write_register(REG_TABLE_COIL, 32'(coil));
+    bus_write(REG_TABLE_FETCH, $urandom, 4'hf, random_order(), response);
+    if (response != OKAY) fail($sformatf("%s: TABLE_FETCH response %0d", label, response));
+    for (int i = 0; i < 11; i++) begin
+      bus_read(REG_STAGE + 16'(4 * i), data, response);
+      if (response != OKAY) fail($sformatf("%s: staging read response %0d", label, response));
+      staging[i] = data;
+    end
+    seen = staged_record();
+    if (seen !== expected_a && seen !== expected_b) begin
+      fail($sformatf("%s: coil %0d fetched %016x %016x %08x, expected geometry %016x or %016x",
+                     label, coil, seen.geometry, seen.harmonic[0], seen.limits, expected_a.geometry,
+                     expected_b.geometry));
+    end
+  endtask
+
+  // Every in-grid candidate must have been loaded by this run
+  function automatic void check_loaded(settings_t settings, sample_t sample);
+    pose_t pose;
+    int    coil;
+    pose = compute_pose(settings, sample);
+    for (int k = 0; k < CANDIDATES; k++) begin
+      coil = candidate_coil(pose, k);
+      if (coil >= 0 && !loaded[coil]) fail($sformatf("bench: coil %0d read before it was loaded", coil));
+    end
+  endfunction
+
+  task automatic ensure_loaded(settings_t settings, sample_t sample, int style = 0, int absent_percent = 0);
+    pose_t pose;
+    int    coil;
+    pose = compute_pose(settings, sample);
+    for (int k = 0; k < CANDIDATES; k++) begin
+      coil = candidate_coil(pose, k);
+      if (coil >= 0 && !loaded[coil]) begin
+        load_coil(coil, random_record(coil, $urandom_range(0, 99) >= absent_percent, style));
+      end
+    end
+  endtask
+
+  task automatic load_region(int first_column, int last_column, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++) begin
+      for (int column = first_column; column <= last_column; column++) begin
+        if (!loaded[16 * row + column]) load_coil(16 * row + column, random_record(16 * row + column, 1, 0));
+      end
+    end
+  endtask
+
+  // Settings and samples
+  function automatic settings_t standard_settings(logic [1:0] array_number);
+    settings_t settings;
+    settings.array_number = array_number;
+    settings.offset_x     = 32'($urandom_range(0, 2000000) - 1000000);
+    settings.offset_y     = 32'($urandom_range(0, 2000000) - 1000000);
+    settings.foot_x       = 28'(5 * PITCH);
+    settings.foot_y       = 28'(4 * PITCH);
+    settings.phase_gain   = 24'($urandom_range(30000, 200000));
+    settings.phase_offset = 16'($urandom);
+    settings.damping      = DAMPING_FLOOR + 32'($urandom_range(0, 3 << 23));
+    return settings;
+  endfunction
+
+  task automatic configure(settings_t settings, bit enable_bit = 1);
+    write_register(REG_OFFSET_X, settings.offset_x);
+    write_register(REG_OFFSET_Y, settings.offset_y);
+    write_register(REG_FOOT_X, 32'(settings.foot_x));
+    write_register(REG_FOOT_Y, 32'(settings.foot_y));
+    write_register(REG_PHASE_GAIN, 32'(settings.phase_gain));
+    write_register(REG_PHASE_OFFSET, 32'(settings.phase_offset));
+    write_register(REG_DAMPING, settings.damping);
+    write_register(REG_CONTROL, {22'd0, settings.array_number, 7'd0, enable_bit});
+  endtask
+
+  // Place the array origin so that px lies in [px_low, px_high) and likewise py
+  function automatic sample_t sample_near(settings_t settings, longint px_low, longint px_high,
+                                          longint py_low, longint py_high);
+    sample_t sample;
+    longint  px;
+    longint  py;
+    px = px_low + longint'($urandom_range(0, 32'(px_high - px_low - 1)));
+    py = py_low + longint'($urandom_range(0, 32'(py_high - py_low - 1)));
+    sample.rz = 24'($urandom);
+    sample.x  = 32'(px - longint'($signed(settings.offset_x)));
+    sample.y  = 32'(py - longint'($signed(settings.offset_y)));
+    foreach (sample.wrench[i]) sample.wrench[i] = '0;
+    return sample;
+  endfunction
+
+  // Wrench of a set of target currents, so that the solution is well inside the limits
+  function automatic void choose_wrench(settings_t settings, inout sample_t sample, input int amperes = 12);
+    allocation_t result;
+    longint      total [6];
+    longint      current;
+    result = evaluate(tables, settings, sample);
+    foreach (total[i]) total[i] = 0;
+    for (int n = 0; n < result.active_count; n++) begin
+      current = longint'($urandom_range(0, 2 * 1024 * amperes)) - 1024 * amperes;
+      for (int i = 0; i < 6; i++) total[i] += (result.coils[n].column[i] * current) >>> 10;
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (result.active_count == 0) total[i] = longint'($urandom_range(0, 1 << 24)) - (1 << 23);
+      sample.wrench[i] = 24'(sat(total[i], 24));
+    end
+  endfunction
+
+  function automatic int active_count(settings_t settings, sample_t sample);
+    allocation_t result;
+    result = evaluate(tables, settings, sample);
+    return result.active_count;
+  endfunction
+
+  // Command sequences
+  task automatic queue_position(sample_t sample);
+    command_queue.push_back(position_word(POS_X, sample.x));
+    command_queue.push_back(position_word(POS_Y, sample.y));
+    command_queue.push_back(position_word(POS_RZ, {8'($urandom), sample.rz}));
+  endtask
+
+  task automatic queue_wrench_head(sample_t sample, logic [1:0] tag);
+    command_queue.push_back(wrench_word(WRENCH_0, tag, sample.wrench[0], sample.wrench[1]));
+    command_queue.push_back(wrench_word(WRENCH_1, tag, sample.wrench[2], sample.wrench[3]));
+  endtask
+
+  task automatic queue_commit(sample_t sample, logic [1:0] tag);
+    command_queue.push_back(wrench_word(WRENCH_2, tag, sample.wrench[4], sample.wrench[5]));
+  endtask
+
+  task automatic wait_idle(int margin = 4);
+    int start;
+    start = cycle;
+    while (running || cycle - end_cycle < margin) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("allocation did not end");
+        return;
+      end
+    end
+  endtask
+
+  // Send a whole sample once the previous allocation has ended, the commit right after the position
+  task automatic run_sample(sample_t sample, logic [1:0] tag);
+    queue_wrench_head(sample, tag);
+    drain_commands();
+    wait_idle();
+    queue_position(sample);
+    queue_commit(sample, tag);
+    drain_commands();
+  endtask
+
+  task automatic bring_up();
+    int core_cycles;
+    int axi_cycles;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    core_cycles = $urandom_range(8, 12);
+    axi_cycles  = $urandom_range(8, 10);
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (axi_cycles) @(posedge s_axi_aclk);
+        @(negedge clk);
+        s_axi_aresetn = 1'b1;
+      end
+    join
+    judging = 1;
+    repeat (4) @(posedge s_axi_aclk);
+    check_register(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic finish_run();
+    int start;
+    start = cycle;
+    drain_commands();
+    while (pending.size() > 0 && cycle - start < 40000) @(negedge clk);
+    if (pending.size() > 0) fail($sformatf("%0d allocations never completed", pending.size()));
+    $display("run %s: %0d allocations, %0d completed since the last core reset, %0d cycles", test_name,
+             allocations, completed, cycle);
+    for (int n = 0; n <= 48; n++) begin
+      if (active_histogram[n] > 0) $display("  %0d active coils: %0d allocations", n, active_histogram[n]);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // Sustained workload of 48 active coils
+  task automatic test_workload();
+    settings_t settings;
+    sample_t   sample;
+    int        count;
+    settings = standard_settings(2'($urandom));
+    $display("workload: loading coils of columns 3 to 12, rows 4 to 11");
+    load_region(3, 12, 4, 11);
+    configure(settings);
+    check_register(REG_CONTROL, {22'd0, settings.array_number, 7'd0, 1'b1});
+    if (!$value$plusargs("allocations=%d", count)) count = 40;
+    for (int n = 0; n < count; n++) begin
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      if (active_count(settings, sample) != 48) fail("bench: workload sample without 48 active coils");
+      run_sample(sample, settings.array_number);
+      if (n % 10 == 9) $display("workload: %0d allocations sent, largest latency %0d", n + 1, max_latency);
+    end
+    wait_idle();
+    check_register(REG_ALLOC_COUNT, 32'(completed));
+    check_status(0);
+    $display("FIGURE alloc_cycles %0d", max_latency);
+    // The 320-cycle bound holds at four lanes and is judged as a sign-off goal on this figure, so it stops no run here
+    if (max_latency == 0) fail("no latency measured");
+  endtask
+
+  // Random samples, coil counts from 0 to 48, positions at the edges and extremes
+  task automatic test_random();
+    settings_t settings;
+    sample_t   sample;
+    int        count;
+    int        choice;
+    longint    low_x;
+    longint    low_y;
+    command_noise = 1;
+    ready_percent = 70;
+    settings = standard_settings(2'($urandom));
+    configure(settings);
+    if (!$value$plusargs("allocations=%d", count)) count = 120;
+    for (int n = 0; n < count; n++) begin
+      choice = $urandom_range(0, 9);
+
+      // Footprint for a spread of coil counts
+      settings.foot_x = 28'($urandom_range(0, 32'(6 * PITCH)));
+      settings.foot_y = 28'($urandom_range(0, 32'(5 * PITCH)));
+      if (choice < 2) begin
+        settings.foot_x = 28'(5 * PITCH);
+        settings.foot_y = 28'(4 * PITCH);
+      end
+      if (n % 7 == 3) begin
+        settings.offset_x = 32'($urandom);
+        settings.offset_y = 32'($urandom);
+        write_register(REG_OFFSET_X, settings.offset_x);
+        write_register(REG_OFFSET_Y, settings.offset_y);
+      end
+      write_register(REG_FOOT_X, 32'(settings.foot_x));
+      write_register(REG_FOOT_Y, 32'(settings.foot_y));
+
+      // Position inside, at the edges, or far outside
+      if (choice < 4) begin
+        sample = sample_near(settings, 1 * PITCH, 15 * PITCH, 1 * PITCH, 15 * PITCH);
+      end else if (choice < 7) begin
+        low_x = $urandom_range(0, 1) ? -4 * PITCH : 12 * PITCH;
+        low_y = $urandom_range(0, 1) ? -3 * PITCH : 13 * PITCH;
+        if ($urandom_range(0, 1)) low_x = 2 * PITCH;
+        sample = sample_near(settings, low_x, low_x + 8 * PITCH, low_y, low_y + 6 * PITCH);
+      end else begin
+        sample = sample_near(settings, 0, 16 * PITCH, 0, 16 * PITCH);
+        case ($urandom_range(0, 3))
+          0: sample.x = $urandom_range(0, 1) ? 32'h7fff_ffff : 32'h8000_0000;
+          1: sample.y = $urandom_range(0, 1) ? 32'h7fff_ffff : 32'h8000_0000;
+          2: sample.rz = $urandom_range(0, 1) ? 24'h7f_ffff : 24'h80_0000;
+          default: begin
+            sample.x = 32'h8000_0000;
+            sample.y = 32'h7fff_ffff;
+            sample.rz = 24'h80_0000;
+          end
+        endcase
+      end
+      ensure_loaded(settings, sample, n % 5 == 4 ? 1 : 0, 15);
+      choose_wrench(settings, sample, 30);
+      run_sample(sample, settings.array_number);
+      if (n % 10 == 9) $display("random: %0d allocations sent", n + 1);
+    end
+    wait_idle();
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'(completed));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Register file, strobes, error responses and ordering
+  task automatic test_registers();
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          write_response;
+    int          read_response;
+    logic [15:0] writable [$];
+    logic [15:0] unlisted [$];
+    logic [31:0] bad_damping [$];
+    logic [31:0] good_damping [$];
+
+    $display("traffic: reset values");
+    check_register(REG_CONTROL, 32'd0);
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'd0);
+    check_register(REG_DAMPING, DAMPING_FLOOR);
+    for (logic [15:0] a = REG_OFFSET_X; a <= REG_PHASE_OFFSET; a += 4) check_register(a, 32'd0);
+    check_register(REG_TABLE_COIL, 32'd0);
+    for (int i = 0; i < 11; i++) check_register(REG_STAGE + 16'(4 * i), 32'd0);
+
+    $display("traffic: writes, strobes and unused bits");
+    writable = '{REG_CONTROL, REG_OFFSET_X, REG_OFFSET_Y, REG_FOOT_X, REG_FOOT_Y, REG_PHASE_GAIN,
+                 REG_PHASE_OFFSET, REG_TABLE_COIL};
+    for (int i = 0; i < 11; i++) writable.push_back(REG_STAGE + 16'(4 * i));
+    for (int pass = 0; pass < 3; pass++) begin
+      writable.shuffle();
+      foreach (writable[i]) begin
+        value = $urandom;
+        if (writable[i] == REG_CONTROL) value[0] = 1'b0;
+        write_register(writable[i], value, pass == 0 ? 4'hf : 4'($urandom_range(1, 15)));
+        check_register(writable[i], register_value(writable[i]));
+      end
+    end
+
+    $display("traffic: addresses that are not listed");
+    unlisted = '{16'h002c, 16'h003c, 16'h006c, 16'h0070, 16'h0100, 16'h4000, 16'h8000, 16'hfffc};
+    foreach (unlisted[i]) begin
+      bus_write(unlisted[i], $urandom, 4'hf, random_order(), write_response);
+      if (write_response != SLVERR) fail($sformatf("write %04x: response %0d, expected SLVERR", unlisted[i], write_response));
+      bus_read(unlisted[i], data, read_response);
+      if (read_response != SLVERR) fail($sformatf("read %04x: response %0d, expected SLVERR", unlisted[i], read_response));
+    end
+
+    $display("traffic: damping floor");
+    bad_damping = '{32'h53ff_ffff, 32'h0000_0000, 32'h8000_0000, 32'hd400_0000, 32'h7f80_0000, 32'h7fc0_0000,
+                    32'hff80_0000, 32'h0000_0001, 32'h3f80_0000, 32'h5380_0000};
+    good_damping = '{32'h5400_0000, 32'h5400_0001, 32'h6000_0000, 32'h7f7f_ffff, 32'h5480_0000};
+    foreach (bad_damping[i]) begin
+      write_register(REG_DAMPING, bad_damping[i]);
+      check_register(REG_DAMPING, regs.damping);
+      write_register(REG_DAMPING, good_damping[i % good_damping.size()]);
+      check_register(REG_DAMPING, regs.damping);
+    end
+    write_register(REG_DAMPING, 32'h5400_0000);
+    write_register(REG_DAMPING, 32'h5300_0000, 4'b1000);
+    write_register(REG_DAMPING, 32'h0000_00ff, 4'b0001);
+    check_register(REG_DAMPING, regs.damping);
+
+    $display("traffic: read and write in the same cycle");
+    for (int i = 0; i < 4; i++) begin
+      value = $urandom;
+      fork
+        bus_write(REG_OFFSET_Y, value, 4'hf, TOGETHER, write_response);
+        bus_read(REG_OFFSET_Y, data, read_response);
+      join
+      void'(apply_write(REG_OFFSET_Y, value, 4'hf));
+      if (write_response != OKAY || read_response != OKAY || data !== value) begin
+        fail($sformatf("read beside a write of OFFSET_Y: read %08x, written %08x", data, value));
+      end
+    end
+
+    $display("traffic: address before data, data before address, slow responses");
+    axi.response_delay = 4;
+    for (int i = 0; i < 6; i++) begin
+      value = $urandom;
+      bus_write(REG_OFFSET_X, value, 4'hf, i % 3, write_response);
+      void'(apply_write(REG_OFFSET_X, value, 4'hf));
+      if (write_response != OKAY) fail("OFFSET_X write refused");
+      check_register(REG_OFFSET_X, value);
+    end
+    axi.response_delay = 0;
+    check_register(REG_ID, ID_VALUE);
+  endtask
+
+  // Table commits and fetches against running allocations
+  task automatic test_tables(settings_t settings);
+    sample_t      sample;
+    coil_record_t old_record;
+    coil_record_t new_record;
+    int           coil;
+    int           stage_response;
+    int           commit_done;
+    int           stage_done;
+    logic [31:0]  data;
+    int           response;
+    pose_t        pose;
+
+    $display("traffic: table commit while the stream is stalled");
+    sample = sample_near(settings, 8 * PITCH, 9 * PITCH, 8 * PITCH, 9 * PITCH);
+    choose_wrench(settings, sample);
+    pose = compute_pose(settings, sample);
+    coil = candidate_coil(pose, 20);
+    old_record = tables[coil];
+    new_record = random_record(coil, 1, 0);
+    stage_record(new_record);
+    write_register(REG_TABLE_COIL, 32'(coil));
+    ready_percent = 0;
+    run_sample(sample, settings.array_number);
+    wait_cycles(300);
+    commit_done = 0;
+    stage_done = 0;
+    fork
+      begin
+        table_commit();
+        commit_done = cycle;
+      end
+      begin
+        wait_cycles(40);
+        bus_read(REG_STATUS, data, response);
+        if (response != OKAY || data[1:0] !== 2'b11) fail($sformatf("STATUS %08x response %0d while a table commit waits", data, response));
+        bus_write(REG_STAGE, 32'h1234_5678, 4'hf, TOGETHER, stage_response);
+        stage_done = cycle;
+      end
+      begin
+        wait_cycles(200);
+        if (commit_done != 0) fail("table commit ended while the allocation was still running");
+        ready_percent = 100;
+      end
+    join
+    void'(apply_write(REG_STAGE, 32'h1234_5678, 4'hf));
+    if (stage_response != OKAY || stage_done < commit_done) begin
+      fail($sformatf("staging write ended at %0d, before the table commit at %0d", stage_done, commit_done));
+    end
+    wait_idle();
+    run_sample(sample, settings.array_number);
+    wait_idle();
+    fetch_check(coil, new_record, new_record, "fetch after a stalled commit");
+
+    $display("traffic: table fetch while an allocation runs");
+    ready_percent = 30;
+    run_sample(sample, settings.array_number);
+    wait_cycles(20);
+    fetch_check(coil, new_record, new_record, "fetch during an allocation");
+    wait_idle();
+
+    $display("traffic: table commits racing commit words");
+    ready_percent = 100;
+    for (int i = 0; i < 16; i++) begin
+      coil = candidate_coil(pose, $urandom_range(0, 47));
+      new_record = random_record(coil, 1, 0);
+      new_record.geometry = tables[coil].geometry;
+      stage_record(new_record);
+      write_register(REG_TABLE_COIL, 32'(coil));
+      queue_wrench_head(sample, settings.array_number);
+      drain_commands();
+      wait_idle();
+      fork
+        table_commit();
+        begin
+          wait_cycles($urandom_range(0, 12));
+          queue_position(sample);
+          queue_commit(sample, settings.array_number);
+          drain_commands();
+        end
+      join
+    end
+    wait_idle();
+  endtask
+
+  // Stream, commit rules and solver corners
+  task automatic test_commit_rules(settings_t settings);
+    sample_t sample;
+    sample_t other;
+
+    $display("traffic: back-pressure on the stream");
+    ready_percent = 40;
+    for (int i = 0; i < 4; i++) begin
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      run_sample(sample, settings.array_number);
+    end
+    wait_idle();
+    ready_percent = 100;
+
+    $display("traffic: overrun");
+    sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+    choose_wrench(settings, sample);
+    run_sample(sample, settings.array_number);
+    other = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+    choose_wrench(settings, other);
+    wait_cycles(30);
+    queue_position(other);
+    queue_wrench_head(other, settings.array_number);
+    queue_commit(other, settings.array_number);
+    drain_commands();
+    wait_idle();
+    check_status(0);
+    write_register(REG_STATUS, 32'h0000_0100);
+    check_status(0);
+
+    $display("traffic: incomplete sample and a disabled instance");
+    command_queue.push_back(position_word(POS_X, sample.x));
+    command_queue.push_back(position_word(POS_RZ, {8'd0, sample.rz}));
+    queue_wrench_head(sample, settings.array_number);
+    queue_commit(sample, settings.array_number);
+    drain_commands();
+    wait_cycles(10);
+    check_status(0);
+    write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd0});
+    queue_position(sample);
+    queue_wrench_head(sample, settings.array_number);
+    queue_commit(sample, settings.array_number);
+    drain_commands();
+    wait_cycles(400);
+    check_status(0);
+    write_register(REG_STATUS, 32'hffff_ffff);
+    write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd1});
+    run_sample(sample, settings.array_number);
+    wait_idle();
+
+    $display("traffic: few coils at the least damping");
+    write_register(REG_DAMPING, DAMPING_FLOOR);
+    for (int i = 0; i < 10; i++) begin
+      write_register(REG_FOOT_X, 32'($urandom_range(32'(PITCH / 2), 32'(2 * PITCH))));
+      write_register(REG_FOOT_Y, 32'($urandom_range(32'(PITCH / 2), 32'(2 * PITCH))));
+      sample = sample_near(regs, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(regs, sample, 40);
+      if (i % 2 == 1) foreach (sample.wrench[j]) sample.wrench[j] = 24'($urandom);
+      run_sample(sample, settings.array_number);
+    end
+    wait_idle();
+
+    $display("traffic: large damping, reciprocals at the underflow threshold");
+    write_register(REG_FOOT_X, 32'(settings.foot_x));
+    write_register(REG_FOOT_Y, 32'(settings.foot_y));
+    foreach (sample.wrench[j]) sample.wrench[j] = 24'($urandom);
+    for (int i = 0; i < 5; i++) begin
+      case (i)
+        0: write_register(REG_DAMPING, 32'h7f7f_ffff);
+        1: write_register(REG_DAMPING, 32'h7e80_0000);
+        2: write_register(REG_DAMPING, 32'h7e80_0001);
+        3: write_register(REG_DAMPING, 32'h7e7f_ffff);
+        default: write_register(REG_DAMPING, 32'h5c00_0000);
+      endcase
+      run_sample(sample, settings.array_number);
+    end
+    wait_idle();
+    write_register(REG_DAMPING, settings.damping);
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'(completed));
+  endtask
+
+  task automatic test_traffic();
+    settings_t settings;
+    command_noise = 1;
+    test_registers();
+    settings = standard_settings(2'($urandom));
+    settings.offset_x = '0;
+    settings.offset_y = '0;
+    load_region(3, 12, 4, 11);
+    configure(settings);
+    test_commit_rules(settings);
+    test_tables(settings);
+  endtask
+
+  // Resets
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(int cycles);
+    @(negedge clk);
+    s_axi_aresetn = 1'b0;
+    repeat (cycles) @(posedge s_axi_aclk);
+    @(negedge clk);
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  task automatic check_core_registers_reset();
+    check_register(REG_CONTROL, 32'd0);
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'd0);
+    check_register(REG_OFFSET_X, 32'd0);
+    check_register(REG_FOOT_Y, 32'd0);
+    check_register(REG_DAMPING, DAMPING_FLOOR);
+    check_register(REG_STAGE + 16'h28, 32'd0);
+  endtask
+
+  // Write that a reset may cut off; the register then holds the old or the new value whole
+  task automatic write_across_reset(logic [15:0] address, logic [31:0] old_value, logic [31:0] new_value,
+                                    string label);
+    logic [31:0] data;
+    int          response;
+    bus_read(address, data, response);
+    if (response != OKAY) fail($sformatf("%s: read %04x response %0d", label, address, response));
+    if (data !== old_value && data !== new_value) begin
+      fail($sformatf("%s: %04x holds %08x, neither the old %08x nor the new %08x", label, address, data,
+                     old_value, new_value));
+    end
+    if (data === new_value) void'(apply_write(address, new_value, 4'hf));
+  endtask
+
+  bit loader_done = 0;
+
+  task automatic test_resets();
+    settings_t    settings;
+    sample_t      sample;
+    coil_record_t old_record;
+    coil_record_t new_record;
+    int           coil;
+    int           response;
+    logic [31:0]  value;
+    logic [31:0]  data;
+    pose_t        pose;
+
+    command_noise = 1;
+    settings = standard_settings(2'($urandom));
+    load_region(3, 12, 4, 11);
+    configure(settings);
+
+    $display("resets: core reset during allocations");
+    for (int i = 0; i < 8; i++) begin
+      ready_percent = i % 2 == 0 ? 100 : 50;
+      if (i >= 4) ready_percent = i == 7 ? 20 : 0;
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      run_sample(sample, settings.array_number);
+      if (i >= 4) begin
+        while (!cur_valid) @(negedge clk);
+        wait_cycles($urandom_range(0, 20));
+      end else begin
+        wait_cycles($urandom_range(2, 330));
+      end
+      core_reset(8 + i % 2);
+      ready_percent = 100;
+      wait_cycles(3);
+      if (i == 0) check_core_registers_reset();
+      configure(settings);
+      run_sample(sample, settings.array_number);
+      wait_idle();
+      check_register(REG_ALLOC_COUNT, 32'(completed));
+    end
+    ready_percent = 100;
+
+    $display("resets: tables keep their contents through a core reset");
+    pose = compute_pose(settings, sample);
+    coil = candidate_coil(pose, 11);
+    fetch_check(coil, tables[coil], tables[coil], "fetch after core reset");
+
+    $display("resets: accesses in the first cycle after a core reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    queue_position(sample);
+    @(negedge clk);
+    rst_n = 1'b1;
+    value = $urandom | 32'h0101_0101;
+    bus_write(REG_OFFSET_X, value, 4'hf, TOGETHER, response);
+    $display("resets: write in the first cycle after the core reset answered %0d", response);
+    if (response == OKAY) begin
+      void'(apply_write(REG_OFFSET_X, value, 4'hf));
+      check_register(REG_OFFSET_X, value);
+    end else if (response == SLVERR) begin
+      check_register(REG_OFFSET_X, 32'd0);
+    end else begin
+      fail($sformatf("write after core reset: response %0d", response));
+    end
+    configure(settings);
+
+    // Position words at the reset boundary may or may not count, and the commit shows which
+    held.x = sample.x;
+    held.y = sample.y;
+    held.rz = sample.rz;
+    mask[2:0] = 3'b111;
+    queue_wrench_head(sample, settings.array_number);
+    queue_commit(sample, settings.array_number);
+    drain_commands();
+    wait_cycles(500);
+    bus_read(REG_STATUS, data, response);
+    if (data[9]) begin
+      $display("resets: position words at the reset boundary were dropped, the commit was incomplete");
+      if (pending.size() != 1 || pending[0].started) fail("incomplete commit also sent currents");
+      pending.delete();
+      running = 0;
+      flag_incomplete = 1;
+      write_register(REG_STATUS, 32'h0000_0200);
+    end else begin
+      $display("resets: position words at the reset boundary were taken, the commit was accepted");
+      wait_idle();
+    end
+    check_status(0);
+
+    $display("resets: AXI reset during table writes");
+    for (int i = 0; i < 6; i++) begin
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      pose = compute_pose(settings, sample);
+      coil = candidate_coil(pose, $urandom_range(0, 47));
+      old_record = tables[coil];
+      new_record = random_record(coil, 1, 0);
+      new_record.geometry = old_record.geometry;
+      run_sample(sample, settings.array_number);
+      loader_done = 0;
+      fork
+        begin
+          fork
+            begin
+              logic [31:0] words [11];
+              int          loader_response;
+              words[0] = new_record.geometry[31:0];
+              words[1] = new_record.geometry[63:32];
+              for (int m = 0; m < 4; m++) begin
+                words[2 + 2 * m] = new_record.harmonic[m][31:0];
+                words[3 + 2 * m] = new_record.harmonic[m][63:32];
+              end
+              words[10] = new_record.limits;
+              loader_response = OKAY;
+              for (int w = 0; w < 11 && loader_response == OKAY; w++) begin
+                bus_write(REG_STAGE + 16'(4 * w), words[w], 4'hf, random_order(), loader_response);
+              end
+              if (loader_response == OKAY) bus_write(REG_TABLE_COIL, coil, 4'hf, random_order(), loader_response);
+              if (loader_response == OKAY) begin
+                table_in_flight_record = new_record;
+                table_in_flight_coil = coil;
+                table_in_flight = 1;
+                bus_write(REG_TABLE_COMMIT, 0, 4'hf, random_order(), loader_response);
+              end
+              loader_done = 1;
+            end
+          join_none
+          wait_cycles($urandom_range(20, 160));
+          axi_reset(8 + i % 2);
+        end
+      join
+      while (!loader_done) @(negedge clk);
+      value = $urandom;
+      bus_write(REG_PHASE_OFFSET, value, 4'hf, TOGETHER, response);
+      if (response != OKAY) fail($sformatf("write in the first cycle after AXI reset: response %0d", response));
+      void'(apply_write(REG_PHASE_OFFSET, value, 4'hf));
+      check_register(REG_PHASE_OFFSET, register_value(REG_PHASE_OFFSET));
+      wait_idle();
+      table_in_flight = 0;
+      fetch_check(coil, old_record, new_record, "fetch after AXI reset");
+      tables[coil] = staged_record();
+      write_register(REG_TABLE_COIL, 32'(coil));
+      for (int w = 0; w < 11; w++) void'(apply_write(REG_STAGE + 16'(4 * w), staging[w], 4'hf));
+      run_sample(sample, settings.array_number);
+      wait_idle();
+    end
+    write_register(REG_PHASE_OFFSET, 32'(settings.phase_offset));
+
+    $display("resets: core reset in each cycle of a register write");
+    for (int delay = 0; delay < 16; delay++) begin
+      configure(settings);
+      value = 32'h5a5a_5a5a ^ 32'($urandom) | 32'h0101_0101;
+      fork
+        bus_write(REG_OFFSET_Y, value, 4'hf, TOGETHER, response);
+        begin
+          wait (s_axi_awvalid);
+          wait_cycles(delay);
+          core_reset(8);
+        end
+      join
+      wait_cycles(3);
+      reset_registers();
+      write_across_reset(REG_OFFSET_Y, 32'd0, value, $sformatf("core reset %0d cycles into a write", delay));
+      if (response == SLVERR) check_register(REG_OFFSET_Y, 32'd0);
+    end
+
+    $display("resets: core reset in each cycle of a table commit");
+    configure(settings);
+    for (int delay = 0; delay < 16; delay++) begin
+      coil = candidate_coil(pose, delay);
+      old_record = tables[coil];
+      new_record = random_record(coil, 1, 0);
+      stage_record(new_record);
+      write_register(REG_TABLE_COIL, 32'(coil));
+      fork
+        bus_write(REG_TABLE_COMMIT, 0, 4'hf, TOGETHER, response);
+        begin
+          wait (s_axi_awvalid);
+          wait_cycles(delay);
+          core_reset(8);
+        end
+      join
+      wait_cycles(3);
+      fetch_check(coil, old_record, new_record, $sformatf("core reset %0d cycles into a table commit", delay));
+      tables[coil] = staged_record();
+      configure(settings);
+    end
+
+    $display("resets: both resets at their least length, from traffic");
+    for (int i = 0; i < 6; i++) begin
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      run_sample(sample, settings.array_number);
+      value = $urandom | 32'h0101_0101;
+      loader_done = 0;
+      fork
+        begin
+          int loader_response;
+          bus_write(REG_OFFSET_X, value, 4'hf, random_order(), loader_response);
+          loader_done = 1;
+        end
+      join_none
+      wait_cycles($urandom_range(0, 200));
+      fork
+        core_reset(8);
+        begin
+          wait_cycles($urandom_range(0, 6));
+          axi_reset(8);
+        end
+      join
+      while (!loader_done) @(negedge clk);
+      wait_cycles(4);
+      reset_registers();
+      write_across_reset(REG_OFFSET_X, 32'd0, value, "both resets during a write");
+      check_register(REG_CONTROL, 32'd0);
+      check_register(REG_ALLOC_COUNT, 32'd0);
+      check_register(REG_DAMPING, DAMPING_FLOOR);
+      configure(settings);
+      run_sample(sample, settings.array_number);
+      wait_idle();
+    end
+    check_status(0);
+  endtask
+
+  // Cases from the second plan review
+  task automatic test_review();
+    settings_t settings;
+    sample_t   sample;
+    sample_t   next;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int          response;
+
+    settings = standard_settings(2'($urandom));
+    load_region(3, 12, 4, 11);
+    configure(settings);
+
+    $display("review: next sample arriving during an allocation");
+    for (int i = 0; i < 6; i++) begin
+      ready_percent = i < 3 ? 100 : 60;
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      next = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, next);
+      run_sample(sample, settings.array_number);
+      wait_cycles($urandom_range(1, 280));
+      queue_position(next);
+      queue_wrench_head(next, settings.array_number);
+      drain_commands();
+      wait_idle();
+      queue_commit(next, settings.array_number);
+      drain_commands();
+      wait_idle();
+    end
+    ready_percent = 100;
+    check_status(0);
+
+    $display("review: AXI reset in each cycle of a register write");
+    for (int delay = 0; delay < 16; delay++) begin
+      old_value = regs.offset_y;
+      new_value = ~old_value;
+      fork
+        bus_write(REG_OFFSET_Y, new_value, 4'hf, TOGETHER, response);
+        begin
+          wait (s_axi_awvalid);
+          wait_cycles(delay);
+          axi_reset(8);
+        end
+      join
+      wait_cycles(2);
+      write_across_reset(REG_OFFSET_Y, old_value, new_value, $sformatf("AXI reset %0d cycles into a write", delay));
+    end
+    write_register(REG_OFFSET_Y, settings.offset_y);
+
+    $display("review: damping and footprint written during a solve");
+    for (int i = 0; i < 6; i++) begin
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample);
+      if (i % 2 == 1) foreach (sample.wrench[j]) sample.wrench[j] = 24'($urandom);
+      run_sample(sample, settings.array_number);
+      wait_cycles($urandom_range(60, 200));
+      write_register(REG_DAMPING, i % 2 == 0 ? 32'h5c00_0000 + $urandom_range(0, 1 << 22) : DAMPING_FLOOR);
+      if (i == 4) write_register(REG_FOOT_X, 32'(PITCH));
+      run_sample(sample, settings.array_number);
+      wait_idle();
+      write_register(REG_FOOT_X, 32'(settings.foot_x));
+    end
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'(completed));
+  endtask
+
+  // Watchdog and run selection
+  initial begin
+    int     seed;
+    int     limit_us;
+    process this_process;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    this_process = process::self();
+    this_process.srandom(seed);
+    void'($urandom(seed));
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 2000;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0d us", test_name, limit_us));
+        $display("BENCH FAIL watchdog");
+        $error("watchdog");
+        $finish;
+      end
+    join_none
+    $display("run %s, seed %0d", test_name, seed);
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "traffic":  test_traffic();
+      "resets":   test_resets();
+      "review":   test_review();
+      default:    fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
