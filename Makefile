@@ -12,7 +12,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 STAMP_DIR := $(BUILD)/stamps
 
-.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack ci clean FORCE
+.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack fourstate test-fourstate ci clean FORCE
 all: place
 
 # Content stamps: each stage reruns only when the content of its inputs changes.
@@ -100,9 +100,19 @@ test-check-slack:
 	  echo "test-check-slack: FAIL a negative group passed an empty pending list"; exit 1; \
 	else echo "test-check-slack: PASS the check caught the unlisted negative slack"; fi
 
+# Four-state reset check, and the same check with the resets left off
+fourstate:
+	tools/fourstate.sh
+
+test-fourstate:
+	@if BUILD_DIR=$(BUILD)/fourstate_bad tools/fourstate.sh +no_reset; then \
+	  echo "test-fourstate: FAIL unknown outputs passed"; exit 1; \
+	else echo "test-fourstate: PASS the check caught the unknown outputs"; fi
+
 # Continuous integration: sources, the flow at full size as far as it goes, and the checks on it
 ci:
 	$(MAKE) signoff-sources
+	$(MAKE) fourstate test-fourstate
 	$(MAKE) place
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) check-slack test-check-slack
