@@ -59,6 +59,7 @@ module spurrite_cfa_tb;
   // Design under test
   logic        rst_n = 1'b0;
   logic        s_axi_aresetn = 1'b0;
+  logic        test_mode = 1'b0;
   logic        cmd_in_valid = 1'b0;
   logic [63:0] cmd_in_data = '0;
   logic        cmd_out_valid;
@@ -117,7 +118,7 @@ module spurrite_cfa_tb;
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out)
   );
@@ -1566,6 +1567,19 @@ module spurrite_cfa_tb;
       wait_idle();
     end
     check_status(0);
+
+    // Bypass the reset synchronizers, as scan does, and keep working
+    $display("resets: test mode passes both reset ports straight through");
+    test_mode = 1'b1;
+    wait_cycles(4);
+    check_register(REG_ID, 32'h4346_4131);
+    sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+    choose_wrench(settings, sample);
+    run_sample(sample, settings.array_number);
+    wait_idle();
+    check_status(0);
+    test_mode = 1'b0;
+    wait_cycles(4);
   endtask
 
   // Cases from the second plan review
