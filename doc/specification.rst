@@ -73,9 +73,9 @@ commit counts. Wrench words tagged for another array are ignored by the decode
 and never touch the mask.
 
 An allocation is running from the cycle after its commit is accepted until the
-cycle after its last current word is transferred (``cur_valid`` and
+second cycle after its last current word is transferred (``cur_valid`` and
 ``cur_ready`` both high with ``cur_last``). A commit that the decode sees in
-that last transfer cycle is still an overrun.
+that last transfer cycle or in the cycle after it is still an overrun.
 
 Latency
 ~~~~~~~
@@ -94,17 +94,17 @@ commit word right after the position words.
    * - step
      - cycles
    * - commit word to pose ready
-     - 16
-   * - evaluation: 12 coils a lane at 7 cycles plus 22 of fill
-     - 106
+     - 17
+   * - evaluation: 12 coils a lane at 7 cycles plus 24 of fill
+     - 108
    * - Gram reduction ahead of the solver's first step
      - 3
    * - solver, from the first Gram beat to y
      - 120
-   * - back-product and output: 48 coils at one a cycle plus 8
-     - 56
+   * - back-product and output: 48 coils at one a cycle plus 9
+     - 57
    * - total
-     - 301
+     - 305
 
 Numeric definitions
 -------------------

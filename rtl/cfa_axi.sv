@@ -397,18 +397,23 @@ module cfa_axi (
     end
   end
 
-  // Keep the status flags, a new flag winning over its clear
+  // Keep the status flags, a new flag winning over its clear. The count takes alloc_done a cycle
+  // late, because the pulse crosses the macro from the output unit.
+  logic alloc_done_seen;
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       status_overrun <= 1'b0;
       status_incomplete <= 1'b0;
       status_fault <= 1'b0;
+      alloc_done_seen <= 1'b0;
       alloc_count <= '0;
     end else begin
+      alloc_done_seen <= alloc_done;
       status_overrun <= flag_overrun || (status_overrun && !(status_clear && write_data[8]));
       status_incomplete <= flag_incomplete || (status_incomplete && !(status_clear && write_data[9]));
       status_fault <= flag_fault || (status_fault && !(status_clear && write_data[10]));
-      if (alloc_done) begin
+      if (alloc_done_seen) begin
         alloc_count <= alloc_count + 16'd1;
       end
     end

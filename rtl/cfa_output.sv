@@ -30,7 +30,7 @@ module cfa_output #(
 );
 
   // Entries that may be in flight or queued, counted from the take
-  localparam int ENTRY_DEPTH = 6;
+  localparam int ENTRY_DEPTH = 7;
   localparam int POINTER_BITS = $clog2(ENTRY_DEPTH);
   localparam int COUNT_BITS = $clog2(ENTRY_DEPTH + 1);
 
@@ -117,7 +117,17 @@ module cfa_output #(
     end
   end
 
-  assign take    = emitting & (taken != coil_total) & lane_valid & (reserved < COUNT_BITS'(ENTRY_DEPTH));
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+
+  // The count of reserved entries takes each take a cycle late, from valid_1, so the room test
+  // allows for the take in flight and the take itself stays off the counter's adder
+  logic room;
+
+  assign room    = valid_1 ? (reserved < COUNT_BITS'(ENTRY_DEPTH - 1)) : (reserved < COUNT_BITS'(ENTRY_DEPTH));
+  assign take    = emitting & (taken != coil_total) & lane_valid & room;
   assign bp_take = lane_pointer & {LANES{take}};
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -151,23 +161,22 @@ module cfa_output #(
   assign tbl_limits_rdata = limits;
 
   // Pipeline valid flags
-  logic valid_1;
-  logic valid_2;
-  logic valid_3;
-
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
     end else if (alloc_start) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
     end else begin
       valid_1 <= take;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
+      valid_4 <= valid_3;
     end
   end
 
@@ -184,97 +193,127 @@ module cfa_output #(
     end
   end
 
-  // Scale by the block exponent and saturate to 24 bits
+  // Shift by the block exponent, both ways
   logic signed [50:0] acc_right;
-  logic signed [51:0] acc_rounded;
   logic signed [24:0] acc_narrow;
   logic signed [48:0] acc_left;
-  logic signed [23:0] scaled;
-
-  assign acc_right   = acc_1 >>> shift_amount;
-  assign acc_rounded = (52'(acc_right) + 52'sd1) >>> 1;
-  assign acc_narrow  = (acc_1 > 51'sd16777215) ? 25'sd16777215
-                     : (acc_1 < -51'sd16777216) ? -25'sd16777216
-                     : 25'(acc_1);
-  assign acc_left    = 49'(acc_narrow) <<< shift_amount[4:0];
-
-  always_comb begin
-    if (shift_right) begin
-      if (acc_rounded > 52'sd8388607) begin
-        scaled = 24'sd8388607;
-      end else if (acc_rounded < -52'sd8388608) begin
-        scaled = -24'sd8388608;
-      end else begin
-        scaled = 24'(acc_rounded);
-      end
-    end else begin
-      if (acc_left > 49'sd8388607) begin
-        scaled = 24'sd8388607;
-      end else if (acc_left < -49'sd8388608) begin
-        scaled = -24'sd8388608;
-      end else begin
-        scaled = 24'(acc_left);
-      end
-    end
-  end
-
-  logic signed [23:0] scaled_2;
+  logic signed [50:0] right_2;
+  logic signed [48:0] left_2;
   logic [7:0]         coil_2;
   logic               last_2;
 
+  assign acc_right  = acc_1 >>> shift_amount;
+  assign acc_narrow = (acc_1 > 51'sd16777215) ? 25'sd16777215
+                    : (acc_1 < -51'sd16777216) ? -25'sd16777216
+                    : 25'(acc_1);
+  assign acc_left   = 49'(acc_narrow) <<< shift_amount[4:0];
+
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      scaled_2 <= scaled;
-      coil_2   <= coil_1;
-      last_2   <= last_1;
+      right_2 <= acc_right;
+      left_2  <= acc_left;
+      coil_2  <= coil_1;
+      last_2  <= last_1;
     end
   end
 
-  // Apply the gain trim, partial products first
-  logic [14:0]        trim_gain;
-  logic [26:0]        trim_low;
-  logic signed [27:0] trim_high;
+  // Round and saturate to 24 bits. The saturation tests look at the shifted value itself, so
+  // that only the low bits wait for the rounding increment.
+  logic [24:0]        rounded_low;
+  logic signed [23:0] scaled;
+
+  assign rounded_low = right_2[24:0] + 25'd1;
+
+  always_comb begin
+    if (shift_right) begin
+      if (right_2 > 51'sd16777214) begin
+        scaled = 24'sd8388607;
+      end else if (right_2 < -51'sd16777217) begin
+        scaled = -24'sd8388608;
+      end else begin
+        scaled = rounded_low[24:1];
+      end
+    end else begin
+      if (left_2 > 49'sd8388607) begin
+        scaled = 24'sd8388607;
+      end else if (left_2 < -49'sd8388608) begin
+        scaled = -24'sd8388608;
+      end else begin
+        scaled = 24'(left_2);
+      end
+    end
+  end
+
+  // Capture the scaled value and the coil's limits word here, since the limits memory is placed
+  // away from this logic and its data can't also cross a multiplier in the same cycle
+  logic signed [23:0] scaled_3;
+  logic [14:0]        gain_3;
   logic signed [7:0]  offset_3;
   logic [14:0]        limit_3;
   logic [7:0]         coil_3;
   logic               last_3;
 
-  assign trim_gain = 15'(15'd16384 + 15'(signed'(limits[23:12])));
-
   always_ff @(posedge clk) begin
     if (valid_2) begin
-      trim_low  <= scaled_2[11:0] * trim_gain;
-      trim_high <= signed'(scaled_2[23:12]) * signed'({1'b0, trim_gain});
-      offset_3  <= limits[31:24];
-      limit_3   <= limits[11] ? 15'd32767 : {limits[10:0], 4'd0};
-      coil_3    <= coil_2;
-      last_3    <= last_2;
+      scaled_3 <= scaled;
+      gain_3   <= 15'(15'd16384 + 15'(signed'(limits[23:12])));
+      offset_3 <= limits[31:24];
+      limit_3  <= limits[11] ? 15'd32767 : {limits[10:0], 4'd0};
+      coil_3   <= coil_2;
+      last_3   <= last_2;
+    end
+  end
+
+  // Apply the gain trim, partial products first. The biases for the rounding, the offset trim and
+  // the two limit tests are formed beside them.
+  logic [26:0]        trim_low;
+  logic signed [27:0] trim_high;
+  logic signed [39:0] bias_round;
+  logic signed [39:0] bias_high;
+  logic signed [39:0] bias_low;
+  logic signed [15:0] limit_high_4;
+  logic signed [15:0] limit_low_4;
+  logic [7:0]         coil_4;
+  logic               last_4;
+
+  always_ff @(posedge clk) begin
+    if (valid_3) begin
+      trim_low     <= scaled_3[11:0] * gain_3;
+      trim_high    <= signed'(scaled_3[23:12]) * signed'({1'b0, gain_3});
+      bias_round   <= 40'sd8192 + (40'(offset_3) <<< 14);
+      bias_high    <= 40'sd8192 + (40'(offset_3) <<< 14) - (40'(signed'({1'b0, limit_3})) <<< 14) - 40'sd16384;
+      bias_low     <= 40'sd8192 + (40'(offset_3) <<< 14) + (40'(signed'({1'b0, limit_3})) <<< 14);
+      limit_high_4 <= signed'({1'b0, limit_3});
+      limit_low_4  <= -signed'({1'b0, limit_3});
+      coil_4       <= coil_3;
+      last_4       <= last_3;
     end
   end
 
   // Round, add the offset trim and clamp to the limit. The offset is added at bit 14 ahead of
-  // the shift, which gives the same result as adding it after the rounding.
+  // the shift, which gives the same result as adding it after the rounding. Each limit test is
+  // the sign of its own sum, so that no compare waits for the rounded value.
+  logic signed [39:0] product_sum;
   logic signed [39:0] trimmed_sum;
-  logic signed [25:0] trimmed;
-  logic signed [25:0] limit_high;
-  logic signed [25:0] limit_low;
+  logic signed [39:0] above_sum;
+  logic signed [39:0] below_sum;
   logic signed [15:0] current;
   logic               clamped;
 
-  assign trimmed_sum = (40'(trim_high) <<< 12) + 40'(trim_low) + 40'sd8192 + (40'(offset_3) <<< 14);
-  assign trimmed     = 26'(trimmed_sum >>> 14);
-  assign limit_high  = 26'(limit_3);
-  assign limit_low   = -limit_high;
+  assign product_sum = (40'(trim_high) <<< 12) + 40'(trim_low);
+  assign trimmed_sum = product_sum + bias_round;
+  assign above_sum   = product_sum + bias_high;
+  assign below_sum   = product_sum + bias_low;
 
   always_comb begin
-    current = 16'(trimmed);
+    current = trimmed_sum[29:14];
     clamped = 1'b0;
-    if (trimmed > limit_high) begin
-      current = 16'(limit_high);
+    if (!above_sum[39]) begin
+      current = limit_high_4;
       clamped = 1'b1;
     end
-    if (trimmed < limit_low) begin
-      current = 16'(limit_low);
+    if (below_sum[39]) begin
+      current = limit_low_4;
       clamped = 1'b1;
     end
     if (fault) begin
@@ -291,10 +330,13 @@ module cfa_output #(
   logic [COUNT_BITS-1:0]   queued;
   logic [25:0]             first;
   logic [25:0]             second;
+  logic                    skid_valid;
+  logic                    skid_last;
+  logic [63:0]             skid_data;
 
   always_ff @(posedge clk) begin
-    if (valid_3) begin
-      entries[write_pointer] <= {last_3, clamped, coil_3, current};
+    if (valid_4) begin
+      entries[write_pointer] <= {last_4, clamped, coil_4, current};
     end
   end
 
@@ -302,23 +344,25 @@ module cfa_output #(
   assign first     = entries[read_pointer];
   assign second    = entries[read_next];
 
-  // Load a word when the stream register is free
-  logic                  stream_free;
+  // Form a word whenever the skid register is free
   logic                  pair_ready;
   logic                  empty_ready;
   logic                  load;
   logic [COUNT_BITS-1:0] consumed;
   logic [31:0]           first_entry;
   logic [31:0]           second_entry;
+  logic [63:0]           word_data;
+  logic                  word_last;
 
-  assign stream_free = ~cur_valid | cur_ready;
   assign pair_ready  = (queued >= COUNT_BITS'(2)) | ((queued == COUNT_BITS'(1)) & first[25]);
   assign empty_ready = emitting & (coil_total == 6'd0) & ~empty_sent;
-  assign load        = stream_free & (pair_ready | empty_ready);
-  assign consumed    = (pair_ready & stream_free) ? (first[25] ? COUNT_BITS'(1) : COUNT_BITS'(2)) : '0;
+  assign load        = ~skid_valid & (pair_ready | empty_ready);
+  assign consumed    = (pair_ready & ~skid_valid) ? (first[25] ? COUNT_BITS'(1) : COUNT_BITS'(2)) : '0;
 
   assign first_entry  = {2'b00, work_array, 1'b0, fault, first[24], 1'b1, first[23:0]};
   assign second_entry = first[25] ? 32'd0 : {2'b00, work_array, 1'b0, fault, second[24], 1'b1, second[23:0]};
+  assign word_data    = empty_ready ? {32'd0, 2'b00, work_array, 1'b1, 27'd0} : {second_entry, first_entry};
+  assign word_last    = empty_ready | first[25] | second[25];
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -334,7 +378,7 @@ module cfa_output #(
       reserved      <= '0;
       empty_sent    <= 1'b0;
     end else begin
-      if (valid_3) begin
+      if (valid_4) begin
         write_pointer <= (write_pointer == POINTER_BITS'(ENTRY_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (consumed == COUNT_BITS'(1)) begin
@@ -343,38 +387,59 @@ module cfa_output #(
       if (consumed == COUNT_BITS'(2)) begin
         read_pointer <= (read_next == POINTER_BITS'(ENTRY_DEPTH - 1)) ? '0 : read_next + 1'b1;
       end
-      queued   <= queued + COUNT_BITS'(valid_3) - consumed;
-      reserved <= reserved + COUNT_BITS'(take) - consumed;
+      queued   <= queued + COUNT_BITS'(valid_4) - consumed;
+      reserved <= reserved + COUNT_BITS'(valid_1) - consumed;
       if (load & empty_ready) begin
         empty_sent <= 1'b1;
       end
     end
   end
 
-  // Stream register
+  // Stream and skid registers. The cur_ready input only enables the stream register and steers a
+  // new word into the skid register, because it arrives late in the cycle from the south edge.
+  logic output_free;
+
+  assign output_free = ~cur_valid | cur_ready;
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      cur_valid <= 1'b0;
-      cur_last  <= 1'b0;
-    end else if (load) begin
-      cur_valid <= 1'b1;
-      cur_last  <= empty_ready | first[25] | second[25];
-    end else if (cur_ready) begin
-      cur_valid <= 1'b0;
-      cur_last  <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (empty_ready) begin
-        cur_data <= {32'd0, 2'b00, work_array, 1'b1, 27'd0};
-      end else begin
-        cur_data <= {second_entry, first_entry};
+      cur_valid  <= 1'b0;
+      cur_last   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_free) begin
+        cur_valid <= skid_valid | load;
+        cur_last  <= skid_valid ? skid_last : load & word_last;
+      end
+      if (output_free) begin
+        skid_valid <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  assign alloc_done = cur_valid & cur_ready & cur_last;
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      if (skid_valid) begin
+        cur_data <= skid_data;
+      end else begin
+        cur_data <= word_data;
+      end
+    end
+    if (load & ~output_free) begin
+      skid_data <= word_data;
+      skid_last <= word_last;
+    end
+  end
+
+  // Register the end of the allocation, one cycle after the last transfer
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      alloc_done <= 1'b0;
+    end else begin
+      alloc_done <= cur_valid & cur_ready & cur_last;
+    end
+  end
 
 endmodule

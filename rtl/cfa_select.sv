@@ -34,7 +34,7 @@ module cfa_select #(
 );
 
   // Records that may wait for a lane, counted from issue
-  localparam int QUEUE_DEPTH = 5;
+  localparam int QUEUE_DEPTH = 7;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
@@ -46,6 +46,40 @@ module cfa_select #(
   logic selecting;
   logic issuing;
   logic done_now;
+
+  // Keep the footprint, the pose and the footprint bounds for the allocation
+  logic [27:0]        foot_x;
+  logic [27:0]        foot_y;
+  logic signed [10:0] base_column;
+  logic signed [26:0] origin_x;
+  logic signed [26:0] origin_y;
+  logic signed [18:0] cm;
+  logic signed [26:0] sn;
+  logic signed [29:0] foot_x_above;
+  logic signed [29:0] foot_x_below;
+  logic signed [29:0] foot_y_above;
+  logic signed [29:0] foot_y_below;
+
+  always_ff @(posedge clk) begin
+    if (alloc_start) begin
+      foot_x <= work_foot_x;
+      foot_y <= work_foot_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pose_valid) begin
+      base_column  <= pose_bc;
+      origin_x     <= pose_px[26:0];
+      origin_y     <= pose_py[26:0];
+      cm           <= pose_cm[18:0];
+      sn           <= pose_sn[26:0];
+      foot_x_above <= 30'(foot_x) - 30'sd1;
+      foot_x_below <= -30'(foot_x);
+      foot_y_above <= 30'(foot_y) - 30'sd1;
+      foot_y_below <= -30'(foot_y);
+    end
+  end
 
   // Candidate issue
   logic [2:0]         window_column;
@@ -81,7 +115,7 @@ module cfa_select #(
     end else if (advance) begin
       if (window_column == 3'd7) begin
         window_column <= '0;
-        column        <= pose_bc;
+        column        <= base_column;
         window_row    <= window_row + 3'd1;
         row           <= row + 11'sd1;
         if (window_row == 3'd5) begin
@@ -114,10 +148,13 @@ module cfa_select #(
   logic       valid_3;
   logic       valid_4;
   logic       valid_5;
+  logic       valid_6;
   logic [3:0] column_1;
   logic [3:0] row_1;
   logic [3:0] column_2;
   logic [3:0] row_2;
+  logic signed [26:0] base_x_2;
+  logic signed [26:0] base_y_2;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -126,18 +163,21 @@ module cfa_select #(
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
     end else if (alloc_start) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
     end else begin
       valid_1 <= issue;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
       valid_5 <= valid_4;
+      valid_6 <= valid_5;
     end
   end
 
@@ -149,6 +189,8 @@ module cfa_select #(
     if (valid_1) begin
       column_2 <= column_1;
       row_2    <= row_1;
+      base_x_2 <= signed'({column_1, 1'b1, 22'd0}) - origin_x;
+      base_y_2 <= signed'({row_1, 1'b1, 22'd0}) - origin_y;
     end
   end
 
@@ -157,11 +199,13 @@ module cfa_select #(
   logic signed [26:0] stator_dx;
   logic signed [26:0] stator_dy;
 
-  assign stator_dx = signed'({column_2, 1'b1, 22'd0}) + 27'(signed'(geometry[19:0])) - signed'(pose_px[26:0]);
-  assign stator_dy = signed'({row_2, 1'b1, 22'd0}) + 27'(signed'(geometry[39:20])) - signed'(pose_py[26:0]);
+  assign stator_dx = base_x_2 + 27'(signed'(geometry[19:0]));
+  assign stator_dy = base_y_2 + 27'(signed'(geometry[39:20]));
 
   logic signed [26:0] ex_3;
   logic signed [26:0] ey_3;
+  logic signed [26:0] ex_sine_3;
+  logic signed [26:0] ey_sine_3;
   logic [7:0]         coil_3;
   logic               orient_3;
   logic               present_3;
@@ -171,6 +215,8 @@ module cfa_select #(
     if (valid_2) begin
       ex_3      <= stator_dx;
       ey_3      <= stator_dy;
+      ex_sine_3 <= stator_dx;
+      ey_sine_3 <= stator_dy;
       coil_3    <= {row_2, column_2};
       orient_3  <= geometry[40];
       present_3 <= geometry[41];
@@ -178,21 +224,31 @@ module cfa_select #(
     end
   end
 
-  // Rotate into the array frame, partial products first
-  logic signed [18:0] cm;
-  logic signed [26:0] sn;
+  // Rotate into the array frame, partial products first. Each offset is cut into three 9-bit
+  // slices, the top one signed, to keep every multiplier within one cycle. The sine products take
+  // their own copy of the offsets, which halves the load on each register.
+  logic signed [9:0]  ex_slice [3];
+  logic signed [9:0]  ey_slice [3];
+  logic signed [9:0]  ex_sine_slice [3];
+  logic signed [9:0]  ey_sine_slice [3];
 
-  assign cm = pose_cm[18:0];
-  assign sn = pose_sn[26:0];
+  assign ex_slice[0]      = signed'({1'b0, ex_3[8:0]});
+  assign ex_slice[1]      = signed'({1'b0, ex_3[17:9]});
+  assign ex_slice[2]      = 10'(signed'(ex_3[26:18]));
+  assign ey_slice[0]      = signed'({1'b0, ey_3[8:0]});
+  assign ey_slice[1]      = signed'({1'b0, ey_3[17:9]});
+  assign ey_slice[2]      = 10'(signed'(ey_3[26:18]));
+  assign ex_sine_slice[0] = signed'({1'b0, ex_sine_3[8:0]});
+  assign ex_sine_slice[1] = signed'({1'b0, ex_sine_3[17:9]});
+  assign ex_sine_slice[2] = 10'(signed'(ex_sine_3[26:18]));
+  assign ey_sine_slice[0] = signed'({1'b0, ey_sine_3[8:0]});
+  assign ey_sine_slice[1] = signed'({1'b0, ey_sine_3[17:9]});
+  assign ey_sine_slice[2] = 10'(signed'(ey_sine_3[26:18]));
 
-  logic signed [32:0] ex_low_cm;
-  logic signed [31:0] ex_high_cm;
-  logic signed [40:0] ey_low_sn;
-  logic signed [39:0] ey_high_sn;
-  logic signed [32:0] ey_low_cm;
-  logic signed [31:0] ey_high_cm;
-  logic signed [40:0] ex_low_sn;
-  logic signed [39:0] ex_high_sn;
+  logic signed [28:0] ex_cm [3];
+  logic signed [36:0] ex_sn [3];
+  logic signed [28:0] ey_cm [3];
+  logic signed [36:0] ey_sn [3];
   logic signed [26:0] ex_4;
   logic signed [26:0] ey_4;
   logic [7:0]         coil_4;
@@ -202,32 +258,28 @@ module cfa_select #(
 
   always_ff @(posedge clk) begin
     if (valid_3) begin
-      ex_low_cm  <= signed'({1'b0, ex_3[13:0]}) * cm;
-      ex_high_cm <= signed'(ex_3[26:14]) * cm;
-      ey_low_sn  <= signed'({1'b0, ey_3[13:0]}) * sn;
-      ey_high_sn <= signed'(ey_3[26:14]) * sn;
-      ey_low_cm  <= signed'({1'b0, ey_3[13:0]}) * cm;
-      ey_high_cm <= signed'(ey_3[26:14]) * cm;
-      ex_low_sn  <= signed'({1'b0, ex_3[13:0]}) * sn;
-      ex_high_sn <= signed'(ex_3[26:14]) * sn;
-      ex_4       <= ex_3;
-      ey_4       <= ey_3;
-      coil_4     <= coil_3;
-      orient_4   <= orient_3;
-      present_4  <= present_3;
-      gain_4     <= gain_3;
+      for (int k = 0; k < 3; k++) begin
+        ex_cm[k] <= ex_slice[k] * cm;
+        ex_sn[k] <= ex_sine_slice[k] * sn;
+        ey_cm[k] <= ey_slice[k] * cm;
+        ey_sn[k] <= ey_sine_slice[k] * sn;
+      end
+      ex_4      <= ex_3;
+      ey_4      <= ey_3;
+      coil_4    <= coil_3;
+      orient_4  <= orient_3;
+      present_4 <= present_3;
+      gain_4    <= gain_3;
     end
   end
 
-  // Sum the partial products into the array-frame offset
-  logic signed [54:0] rotation_x;
-  logic signed [54:0] rotation_y;
-
-  assign rotation_x = (55'(ex_high_cm) <<< 14) + 55'(ex_low_cm) + (55'(ey_high_sn) <<< 14) + 55'(ey_low_sn);
-  assign rotation_y = (55'(ey_high_cm) <<< 14) + 55'(ey_low_cm) - (55'(ex_high_sn) <<< 14) - 55'(ex_low_sn);
-
-  logic signed [27:0] ax_5;
-  logic signed [27:0] ay_5;
+  // Sum the cosine and the sine products apart
+  logic signed [54:0] x_cos_5;
+  logic signed [54:0] x_sin_5;
+  logic signed [54:0] y_cos_5;
+  logic signed [54:0] y_sin_5;
+  logic signed [26:0] ex_5;
+  logic signed [26:0] ey_5;
   logic [7:0]         coil_5;
   logic               orient_5;
   logic               present_5;
@@ -235,8 +287,12 @@ module cfa_select #(
 
   always_ff @(posedge clk) begin
     if (valid_4) begin
-      ax_5      <= 28'(ex_4) + 28'(rotation_x >>> 32);
-      ay_5      <= 28'(ey_4) + 28'(rotation_y >>> 32);
+      x_cos_5   <= 55'(ex_cm[0]) + (55'(ex_cm[1]) <<< 9) + (55'(ex_cm[2]) <<< 18);
+      x_sin_5   <= 55'(ey_sn[0]) + (55'(ey_sn[1]) <<< 9) + (55'(ey_sn[2]) <<< 18);
+      y_cos_5   <= 55'(ey_cm[0]) + (55'(ey_cm[1]) <<< 9) + (55'(ey_cm[2]) <<< 18);
+      y_sin_5   <= 55'(ex_sn[0]) + (55'(ex_sn[1]) <<< 9) + (55'(ex_sn[2]) <<< 18);
+      ex_5      <= ex_4;
+      ey_5      <= ey_4;
       coil_5    <= coil_4;
       orient_5  <= orient_4;
       present_5 <= present_4;
@@ -244,22 +300,78 @@ module cfa_select #(
     end
   end
 
-  // Test against the footprint
-  logic signed [28:0] foot_x;
-  logic signed [28:0] foot_y;
+  // Form the turn, keeping the bits from 32 up
+  logic signed [54:0] rotation_x;
+  logic signed [54:0] rotation_y;
+
+  assign rotation_x = x_cos_5 + x_sin_5;
+  assign rotation_y = y_cos_5 - y_sin_5;
+
+  logic signed [22:0] turn_x_6;
+  logic signed [22:0] turn_y_6;
+  logic signed [26:0] ex_6;
+  logic signed [26:0] ey_6;
+  logic [7:0]         coil_6;
+  logic               orient_6;
+  logic               present_6;
+  logic [15:0]        gain_6;
+
+  always_ff @(posedge clk) begin
+    if (valid_5) begin
+      turn_x_6  <= rotation_x[54:32];
+      turn_y_6  <= rotation_y[54:32];
+      ex_6      <= ex_5;
+      ey_6      <= ey_5;
+      coil_6    <= coil_5;
+      orient_6  <= orient_5;
+      present_6 <= present_5;
+      gain_6    <= gain_5;
+    end
+  end
+
+  // Add the turn and test against the footprint. Each bound is the sign of its own sum, so that
+  // no compare waits for the offset.
+  logic signed [27:0] ax_6;
+  logic signed [27:0] ay_6;
+  logic signed [29:0] x_above_sum;
+  logic signed [29:0] x_below_sum;
+  logic signed [29:0] y_above_sum;
+  logic signed [29:0] y_below_sum;
   logic               within_footprint;
-  logic               push;
-  logic               release_credit;
 
-  assign foot_x = signed'({1'b0, work_foot_x});
-  assign foot_y = signed'({1'b0, work_foot_y});
+  assign ax_6 = 28'(ex_6) + 28'(turn_x_6);
+  assign ay_6 = 28'(ey_6) + 28'(turn_y_6);
 
-  assign within_footprint = present_5
-                & (29'(ax_5) > -foot_x) & (29'(ax_5) < foot_x)
-                & (29'(ay_5) > -foot_y) & (29'(ay_5) < foot_y);
+  assign x_above_sum = 30'(ex_6) + 30'(turn_x_6) + foot_x_above;
+  assign x_below_sum = 30'(ex_6) + 30'(turn_x_6) + foot_x_below;
+  assign y_above_sum = 30'(ey_6) + 30'(turn_y_6) + foot_y_above;
+  assign y_below_sum = 30'(ey_6) + 30'(turn_y_6) + foot_y_below;
 
-  assign push           = valid_5 & within_footprint;
-  assign release_credit = valid_5 & ~within_footprint;
+  assign within_footprint = present_6 & ~x_above_sum[29] & x_below_sum[29] & ~y_above_sum[29] & y_below_sum[29];
+
+  // Register the outcome, so that the queue and the credits start from flops
+  logic        push;
+  logic        release_credit;
+  logic [80:0] record;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      push           <= 1'b0;
+      release_credit <= 1'b0;
+    end else if (alloc_start) begin
+      push           <= 1'b0;
+      release_credit <= 1'b0;
+    end else begin
+      push           <= valid_6 & within_footprint;
+      release_credit <= valid_6 & ~within_footprint;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_6) begin
+      record <= {ay_6, ax_6, gain_6, orient_6, coil_6};
+    end
+  end
 
   // Queue of active records in beat 0 format
   logic [80:0]             queue [QUEUE_DEPTH];
@@ -270,12 +382,25 @@ module cfa_select #(
   logic                    head_valid;
   logic                    start;
 
-  assign head       = queue[read_pointer];
+  logic [POINTER_BITS-1:0] head_pointer;
+
   assign head_valid = queued != '0;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[write_pointer] <= {ay_5, ax_5, gain_5, orient_5, coil_5};
+      queue[write_pointer] <= record;
+    end
+  end
+
+  // Keep a copy of the head entry in its own register, so that beat 0 leaves from a flop and not
+  // from the queue multiplexer. A record pushed into the slot that becomes the head goes straight in.
+  assign head_pointer = start ? next_pointer : read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (push && write_pointer == head_pointer) begin
+      head <= record;
+    end else begin
+      head <= queue[head_pointer];
     end
   end
 
@@ -309,28 +434,30 @@ module cfa_select #(
   // the lane is not looked at again until the cycle after beat 3, when it must have dropped it.
   logic [LANES-1:0] lane_pointer;
   logic [3:0]       beat [LANES];
+  logic [LANES-1:0] lane_engaged;
+  logic [LANES-1:0] lane_linked;
   logic [LANES-1:0] lane_open;
   logic             beats_active;
   logic             armed;
 
-  always_comb begin
-    beats_active = 1'b0;
-    for (int i = 0; i < LANES; i++) begin
-      lane_open[i] = lane_ready[i] & (beat[i] == 4'd0);
-      beats_active = beats_active | (beat[i][2:0] != 3'd0);
-    end
-  end
-
-  assign start = head_valid & armed & ((lane_pointer & lane_open) != '0);
+  // Flags kept beside the beat registers: lane_engaged is beat != 0 and lane_linked is
+  // beat[2:0] != 0, so that the start decision waits on flops only
+  assign lane_open    = lane_ready & ~lane_engaged;
+  assign beats_active = lane_linked != '0;
+  assign start        = head_valid & armed & ((lane_pointer & lane_open) != '0);
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       lane_pointer <= LANES'(1);
+      lane_engaged <= '0;
+      lane_linked  <= '0;
       for (int i = 0; i < LANES; i++) begin
         beat[i] <= '0;
       end
     end else if (alloc_start) begin
       lane_pointer <= LANES'(1);
+      lane_engaged <= '0;
+      lane_linked  <= '0;
       for (int i = 0; i < LANES; i++) begin
         beat[i] <= '0;
       end
@@ -339,7 +466,9 @@ module cfa_select #(
         lane_pointer <= {lane_pointer[LANES-2:0], lane_pointer[LANES-1]};
       end
       for (int i = 0; i < LANES; i++) begin
-        beat[i] <= {beat[i][2:0], start & lane_pointer[i]};
+        beat[i]         <= {beat[i][2:0], start & lane_pointer[i]};
+        lane_engaged[i] <= (beat[i][2:0] != 3'd0) | (start & lane_pointer[i]);
+        lane_linked[i]  <= (beat[i][1:0] != 2'd0) | (start & lane_pointer[i]);
       end
     end
   end
@@ -435,8 +564,8 @@ module cfa_select #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      beat_select[i] = {beat[i][2:0], lane_pointer[i] & (beat[i][2:0] == 3'd0)};
-      disp_valid[i] = (start & lane_pointer[i]) | (beat[i][2:0] != 3'd0);
+      beat_select[i] = {beat[i][2:0], lane_pointer[i] & ~lane_linked[i]};
+      disp_valid[i] = (start & lane_pointer[i]) | lane_linked[i];
       disp_data[96*i +: 96] = '0;
       for (int b = 0; b < 4; b++) begin
         disp_data[96*i +: 96] = disp_data[96*i +: 96] | (beat_data[b] & {96{beat_select[i][b]}});
@@ -445,7 +574,7 @@ module cfa_select #(
   end
 
   // Finish after the last beat, or after the last candidate when none is active
-  assign done_now = selecting & ~issuing & ~(valid_1 | valid_2 | valid_3 | valid_4 | valid_5)
+  assign done_now = selecting & ~issuing & ~(valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | valid_6 | push | release_credit)
                   & ~head_valid & ~beats_active;
 
   always_ff @(posedge clk or negedge core_reset_n) begin

@@ -352,6 +352,7 @@ module spurrite_cfa_tb;
   // Command driver with its decode mirror
   logic [63:0] command_queue [$];
   bit          command_noise = 0;
+  int          control_writes = 0;
 
   function automatic logic [63:0] position_word(logic [3:0] kind, logic [31:0] value);
     logic [63:0] word;
@@ -371,6 +372,8 @@ module spurrite_cfa_tb;
     // Other types, or wrench words for other arrays
     if (word[63:60] >= 4'd1 && word[63:60] <= 4'd3) word[63:60] = 4'd0;
     if (word[63:60] >= 4'd4 && word[63:60] <= 4'd6 && word[57:56] == regs.array_number) word[57:56] = ~regs.array_number;
+    // The array number may change under a CONTROL write, so no wrench noise goes out until its response
+    if (word[63:60] >= 4'd4 && word[63:60] <= 4'd6 && control_writes > 0) word[63:60] = 4'd0;
     return word;
   endfunction
 
@@ -494,9 +497,11 @@ module spurrite_cfa_tb;
     request.checked = checked;
     bus_next_id     = (bus_next_id + 1) % 64;
     bus_done[request.id] = 0;
+    if (address == REG_CONTROL) control_writes++;
     write_requests.push_back(request);
     while (!bus_done[request.id]) @(negedge clk);
     response = bus_response[request.id];
+    if (address == REG_CONTROL) control_writes--;
   endtask
 
   task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output int response);
