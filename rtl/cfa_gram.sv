@@ -15,10 +15,11 @@ module cfa_gram #(
   output logic [161:0]          gram_data
 );
 
-  logic         started;
-  logic         partial_valid;
-  logic [2:0]   partial_beat;
-  logic [161:0] total;
+  logic                 started;
+  logic [2:0]           beat_valid_delay;
+  logic [2:0]           beat_delay [3];
+  logic [LANES*162-1:0] partial_hold;
+  logic [161:0]         total;
 
   // Request the seven beats once every lane is done
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -40,20 +41,29 @@ module cfa_gram #(
     end
   end
 
-  // Follow each beat to the lanes' partials and on to the solver
+  // Follow each beat through the lane's request register, its partial and the hold here
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      partial_valid <= 1'b0;
+      beat_valid_delay <= '0;
       gram_valid <= 1'b0;
     end else begin
-      partial_valid <= gram_beat_valid;
-      gram_valid <= partial_valid;
+      beat_valid_delay <= {beat_valid_delay[1:0], gram_beat_valid};
+      gram_valid <= beat_valid_delay[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_beat <= gram_beat;
-    gram_index <= partial_beat;
+    beat_delay[0] <= gram_beat;
+    beat_delay[1] <= beat_delay[0];
+    beat_delay[2] <= beat_delay[1];
+    gram_index <= beat_delay[2];
+  end
+
+  // Hold the lanes' partials next to the adders
+  always_ff @(posedge clk) begin
+    if (beat_valid_delay[1]) begin
+      partial_hold <= lane_partial;
+    end
   end
 
   // Add the lanes' partials, three exact sums a beat
@@ -61,13 +71,13 @@ module cfa_gram #(
     total = '0;
     for (int entry = 0; entry < 3; entry++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        total[54 * entry +: 54] = total[54 * entry +: 54] + lane_partial[162 * lane + 54 * entry +: 54];
+        total[54 * entry +: 54] = total[54 * entry +: 54] + partial_hold[162 * lane + 54 * entry +: 54];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
+    if (beat_valid_delay[2]) begin
       gram_data <= total;
     end
   end

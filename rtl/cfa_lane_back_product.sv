@@ -16,6 +16,7 @@ module cfa_lane_back_product #(
   input  logic [149:0]           y_mant,
   output logic                   read_request,
   output logic [7:0]             read_address,
+  output logic                   product_ahead,
   output logic                   product_valid,
   output logic signed [24:0]     mantissa_even,
   output logic signed [24:0]     mantissa_odd,
@@ -31,6 +32,7 @@ module cfa_lane_back_product #(
 
   localparam int INDEX_WIDTH = $clog2(COIL_LIMIT);
   localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam int PLACE_WIDTH = $clog2(QUEUE_DEPTH);
 
   logic [7:0]             coil_store [COIL_LIMIT];
   logic [149:0]           mantissa;
@@ -56,8 +58,11 @@ module cfa_lane_back_product #(
   logic signed [50:0]     coil_sum;
 
   logic [QUEUE_WIDTH-1:0] queue_count;
+  logic [QUEUE_WIDTH-1:0] queue_next;
   logic [50:0]            queue_acc [QUEUE_DEPTH];
   logic [7:0]             queue_coil [QUEUE_DEPTH];
+  logic [PLACE_WIDTH-1:0] read_place;
+  logic [PLACE_WIDTH-1:0] write_place;
   logic                   push;
   logic                   pop;
   logic [7:0]             push_coil;
@@ -132,16 +137,17 @@ module cfa_lane_back_product #(
     sum_word_3 <= read_word_2;
   end
 
-  // Pick the mantissas of entries 2w and 2w+1
-  always_comb begin
-    case (read_word_2)
-      2'd0:    {mantissa_odd, mantissa_even} = mantissa[49:0];
-      2'd1:    {mantissa_odd, mantissa_even} = mantissa[99:50];
-      default: {mantissa_odd, mantissa_even} = mantissa[149:100];
+  // Pick the mantissas of entries 2w and 2w+1 while the memory reads
+  always_ff @(posedge clk) begin
+    case (read_word_1)
+      2'd0:    {mantissa_odd, mantissa_even} <= mantissa[49:0];
+      2'd1:    {mantissa_odd, mantissa_even} <= mantissa[99:50];
+      default: {mantissa_odd, mantissa_even} <= mantissa[149:100];
     endcase
   end
 
   // The lane's Gram multipliers form the products while the memory data is held
+  assign product_ahead = read_valid_1;
   assign product_valid = read_valid_2;
 
   // Sum the partial products into the coil's dot product
@@ -155,46 +161,66 @@ module cfa_lane_back_product #(
     end
   end
 
-  // Queue results in coil order, head at place 0
+  // Queue results in coil order in a ring, so that a take moves only the read place
+  // bp_valid is a register of its own, because it crosses to the output unit and back as bp_take.
   assign push = sum_valid_3 && (sum_word_3 == 2'd2);
   assign pop = bp_take && bp_valid;
+  assign queue_next = queue_count + QUEUE_WIDTH'(push) - QUEUE_WIDTH'(pop);
   // Read zero past the last place, which a lane never reaches
   assign push_coil = (32'(pushed_count) < COIL_LIMIT) ? coil_store[pushed_count[INDEX_WIDTH-1:0]] : 8'd0;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       queue_count <= '0;
+      bp_valid <= 1'b0;
       reserved <= '0;
       pushed_count <= '0;
+      read_place <= '0;
+      write_place <= '0;
     end else if (alloc_start) begin
       queue_count <= '0;
+      bp_valid <= 1'b0;
       reserved <= '0;
       pushed_count <= '0;
+      read_place <= '0;
+      write_place <= '0;
     end else begin
-      queue_count <= queue_count + QUEUE_WIDTH'(push) - QUEUE_WIDTH'(pop);
+      queue_count <= queue_next;
+      bp_valid <= (queue_next != '0);
       reserved <= reserved + QUEUE_WIDTH'(start_coil) - QUEUE_WIDTH'(pop);
       if (y_valid) begin
         pushed_count <= '0;
       end else if (push) begin
         pushed_count <= pushed_count + 1'b1;
       end
+      if (push) begin
+        write_place <= (32'(write_place) == QUEUE_DEPTH - 1) ? '0 : write_place + 1'b1;
+      end
+      if (pop) begin
+        read_place <= (32'(read_place) == QUEUE_DEPTH - 1) ? '0 : read_place + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int place = 0; place < QUEUE_DEPTH; place++) begin
-      if (push && (QUEUE_WIDTH'(place) == queue_count - QUEUE_WIDTH'(pop))) begin
+      if (push && (32'(write_place) == place)) begin
         queue_acc[place] <= coil_sum;
         queue_coil[place] <= push_coil;
-      end else if (pop && (place + 1 < QUEUE_DEPTH)) begin
-        queue_acc[place] <= queue_acc[(place + 1) % QUEUE_DEPTH];
-        queue_coil[place] <= queue_coil[(place + 1) % QUEUE_DEPTH];
       end
     end
   end
 
-  assign bp_valid = (queue_count != '0);
-  assign bp_acc = queue_acc[0];
-  assign bp_coil = queue_coil[0];
+  // Present the head of the queue
+  always_comb begin
+    bp_acc = '0;
+    bp_coil = '0;
+    for (int place = 0; place < QUEUE_DEPTH; place++) begin
+      if (32'(read_place) == place) begin
+        bp_acc = queue_acc[place];
+        bp_coil = queue_coil[place];
+      end
+    end
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module cfa_lane_gram_chain (
   input  logic                    clk,
+  input  logic                    product_clk,
   input  logic                    chain_clk,
   input  logic                    product_enable,
   input  logic                    fresh,
@@ -28,11 +29,15 @@ module cfa_lane_gram_chain (
     .partial_high (partial_high)
   );
 
+  // Sum the two partial products
+  always_ff @(posedge product_clk) begin
+    product <= 54'(partial_low) + (54'(partial_high) <<< 13);
+  end
+
   // Add the product to the oldest sum and rotate it to the front
-  // The chain clock runs only in the seven cycles of a coil's products, so every
+  // The chain clock runs only in the seven cycles after a coil's products, so every
   // sum returns to its own position after each coil.
   assign previous = fresh ? 54'sd0 : $signed(entry[6]);
-  assign product = 54'(partial_low) + (54'(partial_high) <<< 13);
 
   always_ff @(posedge chain_clk) begin
     entry[0] <= previous + product;

@@ -1,11 +1,15 @@
 // Quarter-turn sine pipeline
 
-module cfa_lane_sine (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic [13:0] fraction,
-  output logic [16:0] sine_v,
-  output logic [16:0] sine_w
+module cfa_lane_sine #(
+  parameter int COPIES = 1
+) (
+  input  logic                    clk,
+  input  logic                    enable,
+  input  logic                    hold_w,
+  input  logic [13:0]             fraction,
+  output logic [COPIES-1:0][16:0] sine_v,
+  output logic [COPIES-1:0][16:0] sine_w,
+  output logic [16:0]             sine_turn
 );
 
   localparam logic [16:0] A1_COEFFICIENT = 17'd102913;
@@ -77,14 +81,24 @@ module cfa_lane_sine (
   end
 
   // Multiply by v = 4t and by w = 4(16384 - t)
+  // Keep a copy of the result for each pair of multipliers, to split the load.
   assign fraction_complement = 14'd0 - fraction_3;
   assign sine_term_v = linear_v_3 * fraction_3;
   assign sine_term_w = linear_w_3 * fraction_complement;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sine_v <= sine_term_v[30:14];
-      sine_w <= (fraction_3 == 14'd0) ? FULL_SCALE : sine_term_w[30:14];
+      for (int copy = 0; copy < COPIES; copy++) begin
+        sine_v[copy] <= sine_term_v[30:14];
+        sine_w[copy] <= (fraction_3 == 14'd0) ? FULL_SCALE : sine_term_w[30:14];
+      end
+    end
+  end
+
+  // Pass S(v) and then, on hold_w, the S(w) already out to a multiplier that takes them in turn
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      sine_turn <= hold_w ? sine_w[0] : sine_term_v[30:14];
     end
   end
 
