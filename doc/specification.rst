@@ -95,16 +95,16 @@ commit word right after the position words.
      - cycles
    * - commit word to pose ready
      - 17
-   * - evaluation: 12 coils a lane at 7 cycles plus 24 of fill
-     - 108
+   * - evaluation: 12 coils a lane at 7 cycles plus 26 of fill
+     - 110
    * - Gram reduction ahead of the solver's first step
-     - 3
+     - 5
    * - solver, from the first Gram beat to y
-     - 120
+     - 122
    * - back-product and output: 48 coils at one a cycle plus 9
      - 57
    * - total
-     - 305
+     - 311
 
 Numeric definitions
 -------------------

@@ -35,34 +35,29 @@ puts "place: global placement done"
 # Stitch the chains by the placed locations
 source flow/scan_stitch.tcl
 
+# Release the region fences once global placement has set each unit's area. Repair buffers then
+# legalise beside their drivers; kept in full fences they were pushed up to 2.3 mm away.
+set released 0
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+    incr released
+  }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "place: $released cells released from their regions"
+
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement
 repair_design
 
-# Hand each new cell to the nearest region, since all free core lies in some region
-set adopted 0
-set regions [$block getRegions]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne ""} continue
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 1e18
-  foreach region $regions {
-    foreach box [$region getBoundaries] {
-      set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
-      set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
-      set distance [expr {$dx + $dy}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $region
-      }
-    }
-  }
-  [lindex [$best getGroups] 0] addInst $inst
-  incr adopted
-}
-puts "place: $adopted new cells joined their regions"
+# Repair setup on the placed netlist; the slack before it is logged for the RTL owners
+puts "place: worst setup slack before repair [format %.3f [sta::worst_slack -max]] ns"
+repair_timing -setup -setup_margin 0.05
+puts "place: worst setup slack after repair [format %.3f [sta::worst_slack -max]] ns"
+
 detailed_placement
 improve_placement
 check_placement -verbose
