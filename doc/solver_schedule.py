@@ -15,6 +15,14 @@ def entry(code):
         return 'r (recip. reg.)'
     if code == 'ZERO':
         return '0'
+    if code == 'FMA_WRITE':
+        return 'result reg. (sel.)'
+    if code == 'RECIP_WRITE':
+        return 'r (sel.)'
+    if code == 'DAMPED':
+        return 'damping reg. (sel.)'
+    if code.startswith('CONVERTED'):
+        return 'cvt reg. %s (sel.)' % code[-1]
     if code.startswith('Q'):
         return 'q(%s)' % code[1]
     return '%s(%s,%s)' % ('l' if code[0] == 'L' else 'S', code[1], code[2])
@@ -25,19 +33,21 @@ def main():
 
     # read the issue, conversion and reciprocal tables
     issues = {}
-    for match in re.finditer(r"7'd(\d+): issue = '\{1'b1, 1'b(\d), (\w+), (\w+), (\w+), (\w+)\};", text):
+    for match in re.finditer(r"7'd(\d+): issue(?:_at)? = '\{1'b1, 1'b(\d), (\w+), (\w+), (\w+), (\w+)\};", text):
         step, negate, a, b, c, dest = match.groups()
         product = '%s%s * %s' % ('-' if negate == '1' else '', entry(a), entry(b))
         addend = '' if c == 'ZERO' else ' + ' + entry(c)
         issues[int(step)] = '%s = %s%s' % (entry(dest), product, addend)
-    recip_line = re.search(r"(7'd\d+(?:, 7'd\d+)+): recip_table = 1'b1;", text)
-    if not issues or not recip_line:
+    recip_line = re.search(r"(7'd\d+(?:, 7'd\d+)+): recip_start <= 1'b1;", text)
+    slot_table = re.search(r"CONVERT_SLOT \[3\]\[9\] = '\{(.*?)\};", text, re.S)
+    if not issues or not recip_line or not slot_table:
         sys.exit('solver_schedule: issue table not found in %s' % SOURCE)
     recips = [int(value) for value in re.findall(r"7'd(\d+)", recip_line.group(1))]
-    converts = {int(step): slots for step, slots in
-                re.findall(r"7'd(\d+):\s+convert_slot = \{(\w+, \w+, \w+)\};", text)}
-    dampings = {int(step): slot for step, slot in
-                re.findall(r"7'd(\d+):\s+damping_slot = (\w+);", text)}
+    lanes = [re.findall(r'\w+', row) for row in re.findall(r"'\{([^{}]*)\}", slot_table.group(1))]
+    # each phase converts in the cycle after its beat and is written a cycle later
+    converts = {phase + 2: [lane[phase] for lane in lanes] for phase in range(9)}
+    dampings = {int(step): 'S%d%d' % (int(index), int(index)) for index, step in
+                re.findall(r"damping_phase\[(\d)\]\s+<= next_active & \(next_step == 7'd(\d+)\);", text)}
     last = int(re.search(r"LAST_STEP = 7'd(\d+);", text).group(1))
 
     # print one row a cycle
@@ -47,16 +57,17 @@ def main():
         if step <= 6:
             other.append('Gram beat %d in' % step)
         if step in converts:
-            names = [entry(name) for name in reversed(converts[step].split(', '))]
-            other.append('cvt -> ' + ', '.join(names))
+            other.append('cvt reg. -> ' + ', '.join(entry(name) for name in converts[step]))
         if step in dampings:
             other.append('%s + lambda, align' % entry(dampings[step]))
         if step - 1 in dampings:
             other.append('%s + lambda, add and round' % entry(dampings[step - 1]))
+        if step - 2 in dampings:
+            other.append('damping reg. -> %s' % entry(dampings[step - 2]))
         if step in recips:
             pivot = recips.index(step)
-            other.append('recip d%d start, pivot test' % pivot)
-            other.append('(d%d from %s)' % (pivot, 'S(0,0)' if pivot == 0 else 'result reg.'))
+            other.append('recip d%d start, pivot held for the test' % pivot)
+            other.append('(d%d from %s)' % (pivot, 'damping reg.' if pivot == 0 else 'result reg.'))
         for pivot, begin in enumerate(recips):
             if step == begin + RECIP_CYCLES:
                 other.append('r%d -> S(%d,%d)' % (pivot, pivot, pivot))

@@ -220,25 +220,29 @@ foreach inst [$block getInsts] {
 verdict scan_swap [expr {[llength $other_flops] == 0}] \
   [expr {[llength $other_flops] ? "[llength $other_flops] flops not $scan_flop, such as [lrange $other_flops 0 2]" : "every flop is $scan_flop"}]
 
-# Follow a net through repair buffers to the next scan input or scan output port
+# Follow a net through repair buffers and inverter pairs to the next scan input or scan output port
 proc scan_successor {net} {
-  set nets [list $net]
+  set nets [list [list $net 0]]
   for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set further {}
-    foreach current $nets {
+    foreach entry $nets {
+      lassign $entry current inverted
       foreach bterm [$current getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
+        if {[string match scan_out* [$bterm getName]] && !$inverted} {
           return [list "" [$bterm getName]]
         }
       }
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {$master eq $::scan_flop && [[$iterm getMTerm] getName] eq "SCD"} {
+        if {$master eq $::scan_flop && [[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
           return [list $inst ""]
         }
         if {[string match sg13g2_buf_* $master] && [$iterm isInputSignal]} {
-          lappend further [[$inst findITerm X] getNet]
+          lappend further [list [[$inst findITerm X] getNet] $inverted]
+        }
+        if {[string match sg13g2_inv_* $master] && [$iterm isInputSignal]} {
+          lappend further [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         }
       }
     }

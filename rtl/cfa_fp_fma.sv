@@ -6,7 +6,11 @@ module cfa_fp_fma (
   input  logic [31:0] b,
   input  logic [31:0] c,
   input  logic        negate,
-  output logic [31:0] result
+  input  logic [2:0]  forward_enable,
+  output logic [31:0] result,
+  output logic [31:0] selection,
+  output logic [31:0] pivot,
+  output logic [2:0][31:0] forward
 );
 
   // Unpack with denormals read as zero
@@ -199,30 +203,50 @@ module cfa_fp_fma (
   end
 
   // Round to nearest even, flush and saturate
-  logic        [24:0] rounded;
-  logic signed [10:0] final_exponent;
+  // A carry out of the rounding leaves the fraction zero, so only the exponent
+  // needs it. Both exponents are tested while the fraction is incremented.
+  logic               round_up;
+  logic               carry;
+  logic        [22:0] rounded;
+  logic signed [10:0] exponent_up;
+  logic               underflow;
+  logic               overflow;
+  logic        [7:0]  exponent_field;
   logic        [31:0] packed_result;
 
-  assign rounded        = {1'b0, s3_mantissa} + {24'd0, s3_guard & (s3_sticky | s3_mantissa[0])};
-  assign final_exponent = s3_exponent + {10'd0, rounded[24]};
+  assign round_up       = s3_guard & (s3_sticky | s3_mantissa[0]);
+  assign carry          = round_up & (&s3_mantissa);
+  assign rounded        = s3_mantissa[22:0] + {22'd0, round_up};
+  assign exponent_up    = s3_exponent + 11'sd1;
+  assign underflow      = carry ? (exponent_up <= 11'sd0) : (s3_exponent <= 11'sd0);
+  assign overflow       = carry ? (exponent_up >= 11'sd255) : (s3_exponent >= 11'sd255);
+  assign exponent_field = carry ? exponent_up[7:0] : s3_exponent[7:0];
 
   always_comb begin
     if (s3_nan) begin
       packed_result = 32'h7FC0_0000;
     end else if (s3_inf) begin
       packed_result = {s3_special_sign, 31'h7F80_0000};
-    end else if (s3_zero | (final_exponent <= 11'sd0)) begin
+    end else if (s3_zero | underflow) begin
       packed_result = {s3_sign, 31'd0};
-    end else if (final_exponent >= 11'sd255) begin
+    end else if (overflow) begin
       packed_result = {s3_sign, 31'h7F80_0000};
     end else begin
-      packed_result = {s3_sign, final_exponent[7:0], rounded[24] ? rounded[23:1] : rounded[22:0]};
+      packed_result = {s3_sign, exponent_field, rounded[22:0]};
     end
   end
 
-  // Stage 4: result register
+  // Stage 4: result register and its copies
+  // The copies feed the operand selection and the reciprocal, so that their
+  // paths do not share the net that runs over the working array. Each forward
+  // copy holds the result only when the next issue takes it into that port.
   always_ff @(posedge clk) begin
-    result <= packed_result;
+    result    <= packed_result;
+    selection <= packed_result;
+    pivot     <= packed_result;
+    for (int port = 0; port < 3; port++) begin
+      forward[port] <= forward_enable[port] ? packed_result : 32'd0;
+    end
   end
 
 endmodule

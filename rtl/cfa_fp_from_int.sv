@@ -33,14 +33,25 @@ module cfa_fp_from_int (
   end
 
   // Normalize and round to nearest even
-  logic [53:0] normalized;
+  // The sticky bit is taken from the magnitude with a mask that the zero count
+  // sets, in parallel with the shift.
+  logic [24:0] normalized;
+  logic [53:0] sticky_mask;
+  logic        sticky;
   logic        round_up;
   logic [24:0] rounded;
   logic [7:0]  exponent;
 
-  assign normalized = held_magnitude << held_zeros;
-  assign round_up   = normalized[29] & ((normalized[28:0] != 29'd0) | normalized[30]);
-  assign rounded    = {1'b0, normalized[53:30]} + {24'd0, round_up};
+  assign normalized = 25'((held_magnitude << held_zeros) >> 29);
+  always_comb begin
+    for (int bit_index = 0; bit_index < 54; bit_index++) begin
+      sticky_mask[bit_index] = bit_index + int'(held_zeros) < 29;
+    end
+  end
+
+  assign sticky     = (held_magnitude & sticky_mask) != 54'd0;
+  assign round_up   = normalized[0] & (sticky | normalized[1]);
+  assign rounded    = {1'b0, normalized[24:1]} + {24'd0, round_up};
   assign exponent   = 8'd180 - {2'b00, held_zeros} + {7'd0, rounded[24]};
 
   always_comb begin

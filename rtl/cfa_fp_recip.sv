@@ -5,8 +5,10 @@ module cfa_fp_recip (
   input  logic        core_reset_n,
   input  logic        start,
   input  logic [31:0] divisor,
+  input  logic [2:0]  forward_enable,
   output logic        done,
-  output logic [31:0] result
+  output logic [31:0] result,
+  output logic [2:0][31:0] forward
 );
 
   // Unpack and classify the divisor
@@ -46,19 +48,50 @@ module cfa_fp_recip (
   // First two digits by constant compares
   // floor(2^28 / m) - 16 counts the bounds floor(2^28 / (16 + k)) that m does
   // not exceed, so the setup cycle needs no remainder subtraction in series.
+  // The bounds fall as k rises, so the compares form a thermometer code, and
+  // the count is read off it with a tree of multiplexers.
+  logic [15:1] below_bound;
   logic [3:0]  first_digits;
   logic [24:0] first_remainder;
 
   always_comb begin
-    first_digits = 4'd0;
     for (int k = 1; k < 16; k++) begin
-      if ({5'd0, mantissa} <= 29'((29'd1 << 28) / 29'(16 + k))) begin
-        first_digits = first_digits + 4'd1;
-      end
+      below_bound[k] = {5'd0, mantissa} <= 29'((29'd1 << 28) / 29'(16 + k));
     end
   end
 
-  assign first_remainder = 25'(29'h1000_0000 - {1'b0, mantissa, 4'b0000} - 29'(first_digits) * {5'd0, mantissa});
+  logic [3:2] digits_high;
+  logic       digit_one;
+
+  assign digits_high[3] = below_bound[8];
+  assign digits_high[2] = digits_high[3] ? below_bound[12] : below_bound[4];
+  assign digit_one      = below_bound[{digits_high, 2'b10}];
+  assign first_digits   = {digits_high, digit_one, below_bound[{digits_high, digit_one, 1'b1}]};
+
+  // Form 2^28 - (16 + digits) * m modulo 2^25, in which 2^28 vanishes. The
+  // multiples for the upper two digit bits are prepared while the compares
+  // settle, and the lower two bits choose among four differences.
+  logic [3:0][24:0] upper_part;
+  logic [3:0][24:0] lower_part;
+  logic [24:0]      upper_chosen;
+  logic [3:0][24:0] remainder_choice;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      upper_part[j] = 25'(28'd0 - {mantissa, 4'b0000} - 28'(j) * {2'b00, mantissa, 2'b00});
+      lower_part[j] = 25'(25'(j) * {1'b0, mantissa});
+    end
+  end
+
+  assign upper_chosen = upper_part[digits_high];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      remainder_choice[k] = upper_chosen - lower_part[k];
+    end
+  end
+
+  assign first_remainder = remainder_choice[first_digits[1:0]];
 
   // Two radix-4 digits a cycle
   // The remainder stays below the divisor, so each digit is the count of the
@@ -67,6 +100,8 @@ module cfa_fp_recip (
   logic [25:0] divisor_triple;
   logic [24:0] remainder;
   logic [23:0] quotient;
+  logic [19:0] quotient_up;
+  logic [19:0] quotient_low_up;
   logic [7:0]  exponent_held;
   logic        sign_held;
   logic        zero_held;
@@ -99,38 +134,49 @@ module cfa_fp_recip (
 
   logic [26:0] first_step;
   logic [26:0] second_step;
+  logic [3:0]  new_digits;
 
   assign first_step  = radix4_step(remainder, divisor_held, divisor_triple);
   assign second_step = radix4_step(first_step[24:0], divisor_held, divisor_triple);
+  assign new_digits  = {first_step[26:25], second_step[26:25]};
 
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor_held   <= mantissa;
-      divisor_triple <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
-      remainder      <= first_remainder;
-      quotient       <= {20'd0, first_digits};
-      exponent_held  <= divisor[30:23];
-      sign_held      <= divisor[31];
-      zero_held      <= divisor_zero;
-      max_held       <= divisor_max;
-      nan_held       <= divisor_max & ~power_of_two;
-      exact_held     <= power_of_two;
+      divisor_held    <= mantissa;
+      divisor_triple  <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
+      remainder       <= first_remainder;
+      quotient        <= {20'd0, first_digits};
+      quotient_up     <= 20'd1;
+      quotient_low_up <= (first_digits == 4'hF) ? 20'h10 : {16'd0, first_digits + 4'd1};
+      exponent_held   <= divisor[30:23];
+      sign_held       <= divisor[31];
+      zero_held       <= divisor_zero;
+      max_held        <= divisor_max;
+      nan_held        <= divisor_max & ~power_of_two;
+      exact_held      <= power_of_two;
     end else if (busy & (count != 3'd5)) begin
-      remainder <= second_step[24:0];
-      quotient  <= {quotient[19:0], first_step[26:25], second_step[26:25]};
+      remainder       <= second_step[24:0];
+      quotient        <= {quotient[19:0], new_digits};
+      quotient_up     <= quotient_low_up;
+      quotient_low_up <= (new_digits == 4'hF) ? {quotient_low_up[15:0], 4'h0} : {quotient[15:0], new_digits + 4'd1};
     end
   end
 
   // Round the quotient 1.q[23:1] with guard q[0]
-  // Only a power of two could carry out of the mantissa, and it takes its own path.
+  // Only a power of two could carry out of the mantissa, and it takes its own
+  // path. quotient_low_up follows quotient[19:0] + 1 as the digits shift in,
+  // and quotient_up takes it on each shift, so it holds quotient[23:4] + 1. The
+  // rounding then only adds into the lowest three bits and chooses the upper ones.
   logic        round_up;
+  logic        low_carry;
   logic [22:0] rounded;
   logic [8:0]  biased;
   logic [31:0] packed_result;
 
-  assign round_up = quotient[0] & ((remainder != 25'd0) | quotient[1]);
-  assign rounded  = quotient[23:1] + {22'd0, round_up};
-  assign biased   = exact_held ? 9'd254 - {1'b0, exponent_held} : 9'd253 - {1'b0, exponent_held};
+  assign round_up  = quotient[0] & ((remainder != 25'd0) | quotient[1]);
+  assign low_carry = round_up & (&quotient[3:1]);
+  assign rounded   = {low_carry ? quotient_up : quotient[23:4], quotient[3:1] + {2'd0, round_up}};
+  assign biased    = exact_held ? 9'd254 - {1'b0, exponent_held} : 9'd253 - {1'b0, exponent_held};
 
   always_comb begin
     if (nan_held) begin
@@ -151,6 +197,13 @@ module cfa_fp_recip (
   always_ff @(posedge clk) begin
     if (busy & (count == 3'd5)) begin
       result <= packed_result;
+    end
+  end
+
+  // Copy the result for each operand port that takes it as it appears
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 3; port++) begin
+      forward[port] <= (forward_enable[port] & busy & (count == 3'd5)) ? packed_result : 32'd0;
     end
   end
 

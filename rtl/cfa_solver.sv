@@ -70,6 +70,12 @@ module cfa_solver (
   localparam logic [5:0] FROM_FMA = 6'd48;
   localparam logic [5:0] FROM_RECIP = 6'd49;
   localparam logic [5:0] ZERO = 6'd50;
+  localparam logic [5:0] FMA_WRITE = 6'd51;
+  localparam logic [5:0] RECIP_WRITE = 6'd52;
+  localparam logic [5:0] CONVERTED0 = 6'd53;
+  localparam logic [5:0] CONVERTED1 = 6'd54;
+  localparam logic [5:0] CONVERTED2 = 6'd55;
+  localparam logic [5:0] DAMPED = 6'd56;
 
   localparam logic [6:0] LAST_STEP = 7'd121;
 
@@ -95,12 +101,23 @@ module cfa_solver (
     end
   end
 
-  // Look up the issue and reciprocal tables one cycle ahead
-  logic       table_active;
+  // Decode the control one cycle ahead, and the issue table three cycles ahead
+  logic       next_active;
+  logic [6:0] next_step;
   logic [6:0] table_step;
 
-  assign table_active = start | (active & (step != LAST_STEP));
-  assign table_step   = start ? 7'd1 : step + 7'd1;
+  assign next_active = start | (active & (step != LAST_STEP));
+  assign next_step   = start ? 7'd1 : step + 7'd1;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      table_step <= 7'd0;
+    end else if (start) begin
+      table_step <= 7'd4;
+    end else if (active) begin
+      table_step <= table_step + 7'd1;
+    end
+  end
 
   // Gate the datapath clock outside a solve
   logic datapath_clk;
@@ -112,7 +129,23 @@ module cfa_solver (
     .gated_clk   (datapath_clk)
   );
 
+  // Hold the damping and the pivot bound for the whole allocation
+  logic [30:0] damping;
+  logic [30:0] pivot_bound;
+
+  always_ff @(posedge clk) begin
+    if (alloc_start) begin
+      damping     <= work_damping[30:0];
+      pivot_bound <= {work_damping[30:23] - 8'd1, work_damping[22:0]};
+    end
+  end
+
   // Multiply-add issue table
+  // Operands are selected in the cycle before their issue. Array slots are read
+  // then, along with the values that the array takes at the end of that cycle
+  // (FMA_WRITE, RECIP_WRITE, CONVERTED0 to CONVERTED2, DAMPED). FROM_FMA and
+  // FROM_RECIP are taken from the result registers at issue. The entry is read
+  // three cycles ahead, and the one for cycle 3 is loaded at Gram beat 0.
   typedef struct packed {
     logic       valid;
     logic       negate;
@@ -122,293 +155,427 @@ module cfa_solver (
     logic [5:0] dest;
   } issue_t;
 
+  function automatic issue_t issue_at(input logic [6:0] at);
+    case (at)
+      7'd3: issue_at = '{1'b1, 1'b0, CONVERTED1, CONVERTED1, ZERO, Q1};
+      7'd4: issue_at = '{1'b1, 1'b0, CONVERTED2, CONVERTED2, ZERO, Q5};
+      7'd5: issue_at = '{1'b1, 1'b0, S03, S03, ZERO, Q3};
+      7'd8: issue_at = '{1'b1, 1'b0, S02, S02, ZERO, Q2};
+      7'd9: issue_at = '{1'b1, 1'b0, S04, S04, ZERO, Q4};
+      7'd11: issue_at = '{1'b1, 1'b0, FROM_RECIP, S04, ZERO, L40};
+      7'd12: issue_at = '{1'b1, 1'b0, RECIP_WRITE, S01, ZERO, L10};
+      7'd13: issue_at = '{1'b1, 1'b1, Q3, S00, S33, S33};
+      7'd14: issue_at = '{1'b1, 1'b0, S00, S02, ZERO, L20};
+      7'd15: issue_at = '{1'b1, 1'b1, FROM_FMA, S06, S46, S46};
+      7'd16: issue_at = '{1'b1, 1'b1, FROM_FMA, S04, S14, S14};
+      7'd17: issue_at = '{1'b1, 1'b1, FMA_WRITE, S02, S12, S12};
+      7'd18: issue_at = '{1'b1, 1'b1, FROM_FMA, S04, S24, S24};
+      7'd19: issue_at = '{1'b1, 1'b1, Q1, S00, S11, S11};
+      7'd20: issue_at = '{1'b1, 1'b1, L10, S03, S13, S13};
+      7'd21: issue_at = '{1'b1, 1'b1, L20, S05, S25, S25};
+      7'd22: issue_at = '{1'b1, 1'b0, FMA_WRITE, FMA_WRITE, ZERO, Q2};
+      7'd23: issue_at = '{1'b1, 1'b1, Q2, S00, S22, S22};
+      7'd24: issue_at = '{1'b1, 1'b1, L20, S06, S26, S26};
+      7'd25: issue_at = '{1'b1, 1'b1, L40, S05, S45, S45};
+      7'd26: issue_at = '{1'b1, 1'b1, L20, S03, S23, S23};
+      7'd27: issue_at = '{1'b1, 1'b0, S00, S03, ZERO, L30};
+      7'd28: issue_at = '{1'b1, 1'b1, L10, S06, S16, S16};
+      7'd29: issue_at = '{1'b1, 1'b1, Q4, S00, S44, S44};
+      7'd30: issue_at = '{1'b1, 1'b0, FROM_RECIP, S12, ZERO, L21};
+      7'd31: issue_at = '{1'b1, 1'b0, S14, S14, ZERO, Q4};
+      7'd32: issue_at = '{1'b1, 1'b0, S11, S14, ZERO, L41};
+      7'd33: issue_at = '{1'b1, 1'b1, Q2, S11, S22, S22};
+      7'd34: issue_at = '{1'b1, 1'b1, FROM_FMA, S14, S24, S24};
+      7'd35: issue_at = '{1'b1, 1'b1, FMA_WRITE, S13, S23, S23};
+      7'd36: issue_at = '{1'b1, 1'b1, Q5, S00, S55, S55};
+      7'd37: issue_at = '{1'b1, 1'b1, L30, S06, S36, S36};
+      7'd38: issue_at = '{1'b1, 1'b1, Q4, S11, S44, S44};
+      7'd39: issue_at = '{1'b1, 1'b0, S13, S13, ZERO, Q3};
+      7'd40: issue_at = '{1'b1, 1'b1, L30, S04, S34, S34};
+      7'd41: issue_at = '{1'b1, 1'b1, L30, S05, S35, S35};
+      7'd42: issue_at = '{1'b1, 1'b0, S24, S24, ZERO, Q4};
+      7'd43: issue_at = '{1'b1, 1'b1, L41, S16, S46, S46};
+      7'd44: issue_at = '{1'b1, 1'b0, FROM_RECIP, S23, ZERO, L32};
+      7'd45: issue_at = '{1'b1, 1'b0, S00, S05, ZERO, L50};
+      7'd46: issue_at = '{1'b1, 1'b1, L10, S05, S15, S15};
+      7'd47: issue_at = '{1'b1, 1'b1, L21, S16, S26, S26};
+      7'd48: issue_at = '{1'b1, 1'b0, S23, S23, ZERO, Q3};
+      7'd49: issue_at = '{1'b1, 1'b0, S11, S13, ZERO, L31};
+      7'd50: issue_at = '{1'b1, 1'b1, Q3, S11, S33, S33};
+      7'd51: issue_at = '{1'b1, 1'b1, L50, S06, S56, S56};
+      7'd52: issue_at = '{1'b1, 1'b1, L21, S15, S25, S25};
+      7'd53: issue_at = '{1'b1, 1'b1, FROM_FMA, S16, S36, S36};
+      7'd54: issue_at = '{1'b1, 1'b1, Q3, S22, FROM_FMA, S33};
+      7'd55: issue_at = '{1'b1, 1'b0, S15, S15, ZERO, Q5};
+      7'd56: issue_at = '{1'b1, 1'b1, L31, S14, S34, S34};
+      7'd57: issue_at = '{1'b1, 1'b1, L41, S15, S45, S45};
+      7'd58: issue_at = '{1'b1, 1'b0, S22, S24, ZERO, L42};
+      7'd59: issue_at = '{1'b1, 1'b1, Q4, S22, S44, S44};
+      7'd60: issue_at = '{1'b1, 1'b1, FMA_WRITE, S11, S55, S55};
+      7'd61: issue_at = '{1'b1, 1'b1, L32, S24, FMA_WRITE, S34};
+      7'd62: issue_at = '{1'b1, 1'b1, FROM_FMA, S26, S46, S46};
+      7'd63: issue_at = '{1'b1, 1'b1, L31, S15, S35, S35};
+      7'd64: issue_at = '{1'b1, 1'b1, L42, S25, S45, S45};
+      7'd65: issue_at = '{1'b1, 1'b0, FROM_FMA, FROM_FMA, ZERO, Q4};
+      7'd66: issue_at = '{1'b1, 1'b0, S25, S25, ZERO, Q5};
+      7'd67: issue_at = '{1'b1, 1'b1, L32, S25, FROM_FMA, S35};
+      7'd68: issue_at = '{1'b1, 1'b0, S11, S15, ZERO, L51};
+      7'd69: issue_at = '{1'b1, 1'b0, S33, S34, ZERO, L43};
+      7'd70: issue_at = '{1'b1, 1'b1, FMA_WRITE, S33, S44, S44};
+      7'd71: issue_at = '{1'b1, 1'b0, FROM_FMA, FROM_FMA, ZERO, Q5};
+      7'd72: issue_at = '{1'b1, 1'b1, Q5, S22, S55, S55};
+      7'd73: issue_at = '{1'b1, 1'b1, FROM_FMA, S35, S45, S45};
+      7'd74: issue_at = '{1'b1, 1'b1, L51, S16, S56, S56};
+      7'd75: issue_at = '{1'b1, 1'b0, S22, S25, ZERO, L52};
+      7'd76: issue_at = '{1'b1, 1'b1, FMA_WRITE, S33, FROM_FMA, S55};
+      7'd77: issue_at = '{1'b1, 1'b0, FROM_FMA, FROM_FMA, ZERO, Q5};
+      7'd78: issue_at = '{1'b1, 1'b1, L32, S26, S36, S36};
+      7'd79: issue_at = '{1'b1, 1'b1, FROM_FMA, S26, FMA_WRITE, S56};
+      7'd80: issue_at = '{1'b1, 1'b0, S33, S35, ZERO, L53};
+      7'd81: issue_at = '{1'b1, 1'b1, FROM_FMA, FROM_RECIP, FMA_WRITE, S55};
+      7'd82: issue_at = '{1'b1, 1'b0, RECIP_WRITE, S45, ZERO, L54};
+      7'd83: issue_at = '{1'b1, 1'b1, L43, FMA_WRITE, S46, S46};
+      7'd84: issue_at = '{1'b1, 1'b1, FROM_FMA, S36, FMA_WRITE, S56};
+      7'd85: issue_at = '{1'b1, 1'b0, S00, S06, ZERO, S06};
+      7'd86: issue_at = '{1'b1, 1'b0, S33, S36, ZERO, S36};
+      7'd88: issue_at = '{1'b1, 1'b1, L54, FMA_WRITE, FROM_FMA, S56};
+      7'd89: issue_at = '{1'b1, 1'b0, S22, S26, ZERO, S26};
+      7'd90: issue_at = '{1'b1, 1'b0, S44, S46, ZERO, S46};
+      7'd92: issue_at = '{1'b1, 1'b0, FROM_RECIP, FROM_FMA, ZERO, S56};
+      7'd93: issue_at = '{1'b1, 1'b0, S11, S16, ZERO, S16};
+      7'd96: issue_at = '{1'b1, 1'b1, L54, FROM_FMA, S46, S46};
+      7'd97: issue_at = '{1'b1, 1'b1, L50, FMA_WRITE, S06, S06};
+      7'd98: issue_at = '{1'b1, 1'b1, L53, S56, S36, S36};
+      7'd99: issue_at = '{1'b1, 1'b1, L52, S56, S26, S26};
+      7'd100: issue_at = '{1'b1, 1'b1, L51, S56, S16, S16};
+      7'd101: issue_at = '{1'b1, 1'b1, L40, FMA_WRITE, FROM_FMA, S06};
+      7'd102: issue_at = '{1'b1, 1'b1, L43, S46, FROM_FMA, S36};
+      7'd103: issue_at = '{1'b1, 1'b1, L42, S46, FROM_FMA, S26};
+      7'd104: issue_at = '{1'b1, 1'b1, L41, S46, FROM_FMA, S16};
+      7'd106: issue_at = '{1'b1, 1'b1, L30, FROM_FMA, FMA_WRITE, S06};
+      7'd107: issue_at = '{1'b1, 1'b1, L32, FMA_WRITE, FROM_FMA, S26};
+      7'd108: issue_at = '{1'b1, 1'b1, L31, S36, FROM_FMA, S16};
+      7'd111: issue_at = '{1'b1, 1'b1, L20, FROM_FMA, FMA_WRITE, S06};
+      7'd112: issue_at = '{1'b1, 1'b1, L21, FMA_WRITE, FROM_FMA, S16};
+      7'd116: issue_at = '{1'b1, 1'b1, L10, FROM_FMA, FMA_WRITE, S06};
+      default: issue_at = '{1'b0, 1'b0, ZERO, ZERO, ZERO, S00};
+    endcase
+  endfunction
+
   issue_t issue;
-  issue_t issued;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      issue <= '{1'b0, 1'b0, ZERO, ZERO, ZERO, S00};
+    end else if (start) begin
+      issue <= issue_at(7'd3);
+    end else if (active) begin
+      issue <= issue_at(table_step);
+    end else begin
+      issue <= '{1'b0, 1'b0, ZERO, ZERO, ZERO, S00};
+    end
+  end
+
+  // Decode each operand source into one-hot selects
+  typedef struct packed {
+    logic       valid;
+    logic       negate;
+    logic [5:0] dest;
+  } control_t;
+
+  localparam int SOURCES = 53;
+
+  function automatic logic [SOURCES-1:0] decode_source(input logic [5:0] source);
+    decode_source = '0;
+    for (int slot = 0; slot < 47; slot++) begin
+      decode_source[slot] = source == 6'(slot);
+    end
+    decode_source[47] = source == FMA_WRITE;
+    decode_source[48] = source == RECIP_WRITE;
+    decode_source[49] = source == CONVERTED0;
+    decode_source[50] = source == CONVERTED1;
+    decode_source[51] = source == CONVERTED2;
+    decode_source[52] = source == DAMPED;
+  endfunction
+
+  // Keep for each port only the sources that the table names there
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0][SOURCES-1:0] used_sources();
+    issue_t entry;
+    used_sources = '0;
+    for (int at = 0; at < 128; at++) begin
+      entry = issue_at(7'(at));
+      used_sources[0] = used_sources[0] | decode_source(entry.a);
+      used_sources[1] = used_sources[1] | decode_source(entry.b);
+      used_sources[2] = used_sources[2] | decode_source(entry.c);
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam logic [2:0][SOURCES-1:0] USED_SOURCES = used_sources();
+
+  logic [2:0][5:0]         issue_source;
+  logic [2:0][SOURCES-1:0] pick;
+  logic [2:0][SOURCES-1:0] pick_held;
+  control_t                selected;
+  control_t                issued;
+  logic [2:0]              late_fma;
+  logic [2:0]              late_recip;
+
+  assign issue_source = {issue.c, issue.b, issue.a};
 
   always_comb begin
-    issue = '{1'b0, 1'b0, ZERO, ZERO, ZERO, S00};
-    if (table_active) begin
-      case (table_step)
-        7'd2: issue = '{1'b1, 1'b0, S02, S02, ZERO, Q2};
-        7'd3: issue = '{1'b1, 1'b0, S05, S05, ZERO, Q5};
-        7'd4: issue = '{1'b1, 1'b0, S04, S04, ZERO, Q4};
-        7'd5: issue = '{1'b1, 1'b0, S03, S03, ZERO, Q3};
-        7'd6: issue = '{1'b1, 1'b0, S01, S01, ZERO, Q1};
-        7'd11: issue = '{1'b1, 1'b1, Q1, FROM_RECIP, S11, S11};
-        7'd12: issue = '{1'b1, 1'b0, S00, S02, ZERO, L20};
-        7'd13: issue = '{1'b1, 1'b0, S00, S01, ZERO, L10};
-        7'd14: issue = '{1'b1, 1'b0, S00, S05, ZERO, L50};
-        7'd15: issue = '{1'b1, 1'b1, Q2, S00, S22, S22};
-        7'd16: issue = '{1'b1, 1'b1, FROM_FMA, S03, S23, S23};
-        7'd17: issue = '{1'b1, 1'b1, Q5, S00, S55, S55};
-        7'd18: issue = '{1'b1, 1'b1, L10, S02, S12, S12};
-        7'd19: issue = '{1'b1, 1'b1, L50, S06, S56, S56};
-        7'd20: issue = '{1'b1, 1'b1, L10, S04, S14, S14};
-        7'd21: issue = '{1'b1, 1'b0, S00, S04, ZERO, L40};
-        7'd22: issue = '{1'b1, 1'b0, FROM_RECIP, FROM_FMA, ZERO, L21};
-        7'd23: issue = '{1'b1, 1'b1, L10, S05, S15, S15};
-        7'd24: issue = '{1'b1, 1'b1, Q4, S00, S44, S44};
-        7'd25: issue = '{1'b1, 1'b1, Q3, S00, S33, S33};
-        7'd26: issue = '{1'b1, 1'b1, L20, S05, S25, S25};
-        7'd27: issue = '{1'b1, 1'b0, S12, S12, ZERO, Q2};
-        7'd28: issue = '{1'b1, 1'b0, S00, S03, ZERO, L30};
-        7'd29: issue = '{1'b1, 1'b1, L10, S03, S13, S13};
-        7'd30: issue = '{1'b1, 1'b0, S14, S14, ZERO, Q4};
-        7'd31: issue = '{1'b1, 1'b1, FROM_FMA, S11, S22, S22};
-        7'd32: issue = '{1'b1, 1'b0, S15, S15, ZERO, Q5};
-        7'd33: issue = '{1'b1, 1'b1, L30, S05, S35, S35};
-        7'd34: issue = '{1'b1, 1'b1, L40, S05, S45, S45};
-        7'd35: issue = '{1'b1, 1'b1, Q4, S11, S44, S44};
-        7'd36: issue = '{1'b1, 1'b0, S11, S13, ZERO, L31};
-        7'd37: issue = '{1'b1, 1'b1, L20, S04, S24, S24};
-        7'd38: issue = '{1'b1, 1'b0, S11, S14, ZERO, L41};
-        7'd39: issue = '{1'b1, 1'b1, L40, S06, S46, S46};
-        7'd40: issue = '{1'b1, 1'b1, L21, S13, S23, S23};
-        7'd41: issue = '{1'b1, 1'b1, L21, S14, FROM_FMA, S24};
-        7'd42: issue = '{1'b1, 1'b1, L31, S15, S35, S35};
-        7'd43: issue = '{1'b1, 1'b1, L41, S15, S45, S45};
-        7'd44: issue = '{1'b1, 1'b0, S13, S13, ZERO, Q3};
-        7'd45: issue = '{1'b1, 1'b1, L10, S06, S16, S16};
-        7'd46: issue = '{1'b1, 1'b0, S23, S23, ZERO, Q3};
-        7'd47: issue = '{1'b1, 1'b0, S22, S24, ZERO, L42};
-        7'd48: issue = '{1'b1, 1'b1, FROM_FMA, S11, S33, S33};
-        7'd49: issue = '{1'b1, 1'b1, L30, S04, S34, S34};
-        7'd50: issue = '{1'b1, 1'b1, L21, S15, S25, S25};
-        7'd51: issue = '{1'b1, 1'b0, S22, S23, ZERO, L32};
-        7'd52: issue = '{1'b1, 1'b1, L20, S06, S26, S26};
-        7'd53: issue = '{1'b1, 1'b1, L31, S14, FROM_FMA, S34};
-        7'd54: issue = '{1'b1, 1'b1, Q3, S22, S33, S33};
-        7'd55: issue = '{1'b1, 1'b1, L42, S25, S45, S45};
-        7'd56: issue = '{1'b1, 1'b1, L21, S16, FROM_FMA, S26};
-        7'd57: issue = '{1'b1, 1'b1, L30, S06, S36, S36};
-        7'd58: issue = '{1'b1, 1'b0, S24, S24, ZERO, Q4};
-        7'd59: issue = '{1'b1, 1'b1, L32, S25, S35, S35};
-        7'd60: issue = '{1'b1, 1'b0, S11, S15, ZERO, L51};
-        7'd61: issue = '{1'b1, 1'b1, L32, S24, S34, S34};
-        7'd62: issue = '{1'b1, 1'b0, S22, S25, ZERO, L52};
-        7'd63: issue = '{1'b1, 1'b1, Q4, S22, S44, S44};
-        7'd64: issue = '{1'b1, 1'b1, Q5, S11, S55, S55};
-        7'd65: issue = '{1'b1, 1'b0, FROM_FMA, FROM_FMA, ZERO, Q4};
-        7'd66: issue = '{1'b1, 1'b0, S33, S34, ZERO, L43};
-        7'd67: issue = '{1'b1, 1'b1, L41, S16, S46, S46};
-        7'd68: issue = '{1'b1, 1'b0, S25, S25, ZERO, Q5};
-        7'd69: issue = '{1'b1, 1'b1, FROM_FMA, S33, S44, S44};
-        7'd70: issue = '{1'b1, 1'b1, FROM_FMA, S35, S45, S45};
-        7'd71: issue = '{1'b1, 1'b0, S35, S35, ZERO, Q5};
-        7'd72: issue = '{1'b1, 1'b1, FROM_FMA, S22, S55, S55};
-        7'd73: issue = '{1'b1, 1'b1, L42, S26, S46, S46};
-        7'd74: issue = '{1'b1, 1'b1, L31, S16, S36, S36};
-        7'd75: issue = '{1'b1, 1'b0, S45, S45, ZERO, Q5};
-        7'd76: issue = '{1'b1, 1'b1, L51, S16, S56, S56};
-        7'd77: issue = '{1'b1, 1'b1, Q5, S33, S55, S55};
-        7'd78: issue = '{1'b1, 1'b1, L32, S26, FROM_FMA, S36};
-        7'd79: issue = '{1'b1, 1'b0, S33, S35, ZERO, L53};
-        7'd80: issue = '{1'b1, 1'b1, L52, S26, FROM_FMA, S56};
-        7'd81: issue = '{1'b1, 1'b1, Q5, S44, FROM_FMA, S55};
-        7'd82: issue = '{1'b1, 1'b0, S44, S45, ZERO, L54};
-        7'd83: issue = '{1'b1, 1'b1, L43, S36, S46, S46};
-        7'd84: issue = '{1'b1, 1'b1, L53, S36, FROM_FMA, S56};
-        7'd85: issue = '{1'b1, 1'b0, S11, S16, ZERO, S16};
-        7'd86: issue = '{1'b1, 1'b0, S33, S36, ZERO, S36};
-        7'd88: issue = '{1'b1, 1'b1, L54, S46, FROM_FMA, S56};
-        7'd89: issue = '{1'b1, 1'b0, S22, S26, ZERO, S26};
-        7'd91: issue = '{1'b1, 1'b0, S00, S06, ZERO, S06};
-        7'd92: issue = '{1'b1, 1'b0, FROM_RECIP, FROM_FMA, ZERO, S56};
-        7'd93: issue = '{1'b1, 1'b0, S44, S46, ZERO, S46};
-        7'd96: issue = '{1'b1, 1'b1, L52, FROM_FMA, S26, S26};
-        7'd97: issue = '{1'b1, 1'b1, L54, S56, FROM_FMA, S46};
-        7'd98: issue = '{1'b1, 1'b1, L53, S56, S36, S36};
-        7'd99: issue = '{1'b1, 1'b1, L51, S56, S16, S16};
-        7'd100: issue = '{1'b1, 1'b1, L50, S56, S06, S06};
-        7'd101: issue = '{1'b1, 1'b1, L42, FROM_FMA, S26, S26};
-        7'd102: issue = '{1'b1, 1'b1, L43, S46, FROM_FMA, S36};
-        7'd103: issue = '{1'b1, 1'b1, L41, S46, FROM_FMA, S16};
-        7'd104: issue = '{1'b1, 1'b1, L40, S46, FROM_FMA, S06};
-        7'd106: issue = '{1'b1, 1'b1, L32, FROM_FMA, S26, S26};
-        7'd107: issue = '{1'b1, 1'b1, L31, S36, FROM_FMA, S16};
-        7'd108: issue = '{1'b1, 1'b1, L30, S36, FROM_FMA, S06};
-        7'd111: issue = '{1'b1, 1'b1, L21, S26, FROM_FMA, S16};
-        7'd112: issue = '{1'b1, 1'b1, L20, S26, FROM_FMA, S06};
-        7'd116: issue = '{1'b1, 1'b1, L10, S16, FROM_FMA, S06};
-        default: issue = '{1'b0, 1'b0, ZERO, ZERO, ZERO, S00};
-      endcase
+    for (int port = 0; port < 3; port++) begin
+      pick[port] = USED_SOURCES[port] & decode_source(issue_source[port]);
     end
   end
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      issued <= '{1'b0, 1'b0, ZERO, ZERO, ZERO, S00};
+      pick_held  <= '0;
+      selected   <= '0;
+      issued     <= '0;
+      late_fma   <= '0;
+      late_recip <= '0;
     end else begin
-      issued <= issue;
+      pick_held <= pick;
+      for (int port = 0; port < 3; port++) begin
+        late_fma[port]   <= issue_source[port] == FROM_FMA;
+        late_recip[port] <= issue_source[port] == FROM_RECIP;
+      end
+      selected.valid  <= issue.valid;
+      selected.negate <= issue.negate;
+      selected.dest   <= issue.dest;
+      issued          <= selected;
     end
   end
 
   // Working array
-  logic [31:0] work [47];
-  logic [31:0] fma_result;
-  logic [31:0] recip_result;
+  logic [31:0]      work [47];
+  logic [31:0]      fma_result;
+  logic [31:0]      fma_selection;
+  logic [2:0][31:0] fma_forward;
+  logic [31:0]      fma_pivot;
+  logic [31:0]      recip_result;
+  logic [2:0][31:0] recip_forward;
+  logic [2:0][31:0] converted;
+  logic [31:0]      damped;
 
-  // Select the three operands
-  logic [2:0][5:0]  operand_source;
+  // Select the operands a cycle before issue
+  logic [2:0][31:0] operand_selected;
+  logic [2:0][31:0] operand_held;
   logic [2:0][31:0] operand_value;
 
-  assign operand_source = {issued.c, issued.b, issued.a};
+  logic [SOURCES-1:0][31:0] sources;
+
+  always_comb begin
+    for (int slot = 0; slot < 47; slot++) begin
+      sources[slot] = work[slot];
+    end
+    sources[47] = fma_selection;
+    sources[48] = recip_result;
+    sources[49] = converted[0];
+    sources[50] = converted[1];
+    sources[51] = converted[2];
+    sources[52] = damped;
+  end
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
-      case (operand_source[port])
-        FROM_FMA:   operand_value[port] = fma_result;
-        FROM_RECIP: operand_value[port] = recip_result;
-        ZERO:       operand_value[port] = 32'd0;
-        default:    operand_value[port] = (operand_source[port] <= Q5) ? work[operand_source[port]] : 32'd0;
-      endcase
-    end
-  end
-
-  // Multiply-add pipeline
-  logic [3:0]      fma_valid;
-  logic [3:0][5:0] fma_dest;
-
-  cfa_fp_fma u_fma (
-    .clk    (datapath_clk),
-    .a      (operand_value[0]),
-    .b      (operand_value[1]),
-    .c      (operand_value[2]),
-    .negate (issued.negate),
-    .result (fma_result)
-  );
-
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      fma_valid <= 4'd0;
-    end else begin
-      fma_valid <= {fma_valid[2:0], issued.valid};
+      operand_selected[port] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (USED_SOURCES[port][source]) begin
+          operand_selected[port] = operand_selected[port] | ({32{pick_held[port][source]}} & sources[source]);
+        end
+      end
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    fma_dest <= {fma_dest[2:0], issued.dest};
+    operand_held <= operand_selected;
+  end
+
+  // Forward the result registers at issue
+  // Each port has its own copies of the two result registers, loaded only for
+  // an issue that forwards into that port and zero otherwise. The held operand
+  // is zero for such an issue, so the three registers are simply ORed.
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      operand_value[port] = operand_held[port] | fma_forward[port] | recip_forward[port];
+    end
+  end
+
+  // Multiply-add pipeline
+  logic [2:0]      fma_valid;
+  logic [2:0][5:0] fma_dest;
+  logic [46:0]     fma_write;
+
+  cfa_fp_fma u_fma (
+    .clk            (datapath_clk),
+    .a              (operand_value[0]),
+    .b              (operand_value[1]),
+    .c              (operand_value[2]),
+    .negate         (issued.negate),
+    .forward_enable (late_fma),
+    .result         (fma_result),
+    .selection      (fma_selection),
+    .pivot          (fma_pivot),
+    .forward        (fma_forward)
+  );
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fma_valid <= 3'd0;
+      fma_write <= '0;
+    end else begin
+      fma_valid <= {fma_valid[1:0], issued.valid};
+      for (int slot = 0; slot < 47; slot++) begin
+        fma_write[slot] <= fma_valid[2] & (fma_dest[2] == 6'(slot));
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    fma_dest <= {fma_dest[1:0], issued.dest};
+  end
+
+  // Slots of the converted entries, lane by lane in write order
+  localparam logic [5:0] CONVERT_SLOT [3][9] = '{
+    '{S00, S03, S11, S14, S23, S33, S44, S06, S36},
+    '{S01, S04, S12, S15, S24, S34, S45, S16, S46},
+    '{S02, S05, S13, S22, S25, S35, S55, S26, S56}
+  };
+
+  // Step the conversion, the damping and the output one cycle ahead
+  logic [8:0]      convert_phase;
+  logic [8:0]      convert_write;
+  logic [2:0][1:0] convert_wrench;
+  logic [5:0]      damping_phase;
+  logic [2:0]      diagonal_source;
+  logic [5:0]      damping_add;
+  logic [5:0]      damping_write;
+  logic            recip_start;
+  logic            pivot_from_damping;
+  logic            prepare_y;
+  logic            capture_y;
+  logic            load_y;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      convert_phase      <= '0;
+      convert_write      <= '0;
+      convert_wrench     <= '0;
+      damping_phase      <= '0;
+      diagonal_source    <= '0;
+      damping_add        <= '0;
+      damping_write      <= '0;
+      recip_start        <= 1'b0;
+      pivot_from_damping <= 1'b0;
+      prepare_y          <= 1'b0;
+      capture_y          <= 1'b0;
+      load_y             <= 1'b0;
+    end else begin
+      for (int phase = 0; phase < 9; phase++) begin
+        convert_phase[phase] <= next_active & (next_step == 7'(phase + 1));
+      end
+      for (int lane = 0; lane < 3; lane++) begin
+        convert_wrench[lane][0] <= next_active & (next_step == 7'd7);
+        convert_wrench[lane][1] <= next_active & (next_step == 7'd8);
+      end
+      damping_phase[0]   <= next_active & (next_step == 7'd2);
+      damping_phase[1]   <= next_active & (next_step == 7'd4);
+      damping_phase[2]   <= next_active & (next_step == 7'd5);
+      damping_phase[3]   <= next_active & (next_step == 7'd7);
+      damping_phase[4]   <= next_active & (next_step == 7'd8);
+      damping_phase[5]   <= next_active & (next_step == 7'd9);
+      diagonal_source[0] <= next_active & ((next_step == 7'd2) | (next_step == 7'd4) | (next_step == 7'd7) | (next_step == 7'd8));
+      diagonal_source[1] <= next_active & (next_step == 7'd5);
+      diagonal_source[2] <= next_active & (next_step == 7'd9);
+      convert_write      <= convert_phase;
+      damping_add        <= damping_phase;
+      damping_write      <= damping_add;
+      recip_start        <= 1'b0;
+      if (next_active) begin
+        case (next_step)
+          7'd4, 7'd23, 7'd37, 7'd58, 7'd74, 7'd85: recip_start <= 1'b1;
+          default: recip_start <= 1'b0;
+        endcase
+      end
+      pivot_from_damping <= next_active & (next_step == 7'd4);
+      prepare_y          <= next_active & (next_step == LAST_STEP - 7'd2);
+      capture_y          <= next_active & (next_step == LAST_STEP - 7'd1);
+      load_y             <= next_active & (next_step == LAST_STEP);
+    end
   end
 
   // Convert the Gram beats, then the wrench
-  logic [161:0]     convert_input;
+  // Each lane has its own copy of the wrench selects to keep their fanout low.
+  logic [2:0][53:0] convert_input;
   logic [2:0][31:0] convert_result;
 
   always_comb begin
-    convert_input = gram_data;
-    if (active & (step == 7'd7)) begin
-      convert_input = {{30{work_wrench[71]}}, work_wrench[71:48], {30{work_wrench[47]}}, work_wrench[47:24], {30{work_wrench[23]}}, work_wrench[23:0]};
-    end else if (active & (step == 7'd8)) begin
-      convert_input = {{30{work_wrench[143]}}, work_wrench[143:120], {30{work_wrench[119]}}, work_wrench[119:96], {30{work_wrench[95]}}, work_wrench[95:72]};
+    for (int lane = 0; lane < 3; lane++) begin
+      convert_input[lane] = gram_data[54 * lane +: 54];
+      if (convert_wrench[lane][0]) begin
+        convert_input[lane] = {{30{work_wrench[24 * lane + 23]}}, work_wrench[24 * lane +: 24]};
+      end else if (convert_wrench[lane][1]) begin
+        convert_input[lane] = {{30{work_wrench[24 * lane + 95]}}, work_wrench[24 * lane + 72 +: 24]};
+      end
     end
   end
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_convert
     cfa_fp_from_int u_convert (
       .clk    (datapath_clk),
-      .value  (convert_input[54 * lane +: 54]),
+      .value  (convert_input[lane]),
       .result (convert_result[lane])
     );
   end
 
-  // Place each converted entry
-  logic            convert_write;
-  logic [2:0][5:0] convert_slot;
-
-  always_comb begin
-    convert_write = active;
-    convert_slot  = {S02, S01, S00};
-    case (step)
-      7'd1:    convert_slot = {S02, S01, S00};
-      7'd2:    convert_slot = {S05, S04, S03};
-      7'd3:    convert_slot = {S13, S12, S11};
-      7'd4:    convert_slot = {S22, S15, S14};
-      7'd5:    convert_slot = {S25, S24, S23};
-      7'd6:    convert_slot = {S35, S34, S33};
-      7'd7:    convert_slot = {S55, S45, S44};
-      7'd8:    convert_slot = {S26, S16, S06};
-      7'd9:    convert_slot = {S56, S46, S36};
-      default: convert_write = 1'b0;
-    endcase
+  // Register each converted entry before it is spread over the array
+  always_ff @(posedge datapath_clk) begin
+    converted <= convert_result;
   end
 
   // Add the damping to each diagonal entry after its conversion
-  logic        damping_read;
-  logic [5:0]  damping_slot;
-  logic        damping_write;
-  logic [5:0]  damping_destination;
+  // Every diagonal entry but S(5,5) is taken from a converter register.
+  logic [30:0] diagonal;
   logic [31:0] damping_result;
 
-  always_comb begin
-    damping_read = active;
-    damping_slot = S00;
-    case (step)
-      7'd2:    damping_slot = S00;
-      7'd4:    damping_slot = S11;
-      7'd5:    damping_slot = S22;
-      7'd7:    damping_slot = S33;
-      7'd8:    damping_slot = S44;
-      7'd9:    damping_slot = S55;
-      default: damping_read = 1'b0;
-    endcase
-  end
+  assign diagonal = ({31{diagonal_source[0]}} & converted[0][30:0]) | ({31{diagonal_source[1]}} & converted[2][30:0])
+                  | ({31{diagonal_source[2]}} & work[S55][30:0]);
 
   cfa_solver_damping u_damping (
     .clk      (datapath_clk),
-    .diagonal (work[damping_slot][30:0]),
-    .damping  (work_damping[30:0]),
+    .diagonal (diagonal),
+    .damping  (damping),
     .result   (damping_result)
   );
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      damping_write       <= 1'b0;
-      damping_destination <= S00;
-    end else begin
-      damping_write       <= damping_read;
-      damping_destination <= damping_slot;
+  always_ff @(posedge datapath_clk) begin
+    if (damping_add != 6'd0) begin
+      damped <= damping_result;
     end
   end
 
   // Start a reciprocal as each pivot appears
-  // Pivot 0 comes from the damping add, every later pivot straight from the
-  // multiply-add result register.
-  logic        recip_table;
-  logic        recip_start;
-  logic        pivot_from_array;
+  // Pivot 0 comes from the damping register, every later pivot straight from
+  // the multiply-add result register.
   logic        recip_done;
   logic [31:0] pivot;
   logic [2:0]  pivot_index;
 
-  always_comb begin
-    recip_table = 1'b0;
-    if (table_active) begin
-      case (table_step)
-        7'd4, 7'd15, 7'd35, 7'd58, 7'd73, 7'd85: recip_table = 1'b1;
-        default: recip_table = 1'b0;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      recip_start      <= 1'b0;
-      pivot_from_array <= 1'b0;
-    end else begin
-      recip_start      <= recip_table;
-      pivot_from_array <= table_active & (table_step == 7'd4);
-    end
-  end
-
-  assign pivot = pivot_from_array ? work[S00] : fma_result;
+  assign pivot = pivot_from_damping ? damped : fma_pivot;
 
   cfa_fp_recip u_recip (
-    .clk          (datapath_clk),
-    .core_reset_n (core_reset_n),
-    .start        (recip_start),
-    .divisor      (pivot),
-    .done         (recip_done),
-    .result       (recip_result)
+    .clk            (datapath_clk),
+    .core_reset_n   (core_reset_n),
+    .start          (recip_start),
+    .divisor        (pivot),
+    .forward_enable (late_recip),
+    .done           (recip_done),
+    .result         (recip_result),
+    .forward        (recip_forward)
   );
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -423,66 +590,84 @@ module cfa_solver (
 
   // Write the working array
   always_ff @(posedge datapath_clk) begin
-    if (convert_write) begin
-      for (int lane = 0; lane < 3; lane++) begin
-        work[convert_slot[lane]] <= convert_result[lane];
+    for (int phase = 0; phase < 9; phase++) begin
+      if (convert_write[phase]) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          work[CONVERT_SLOT[lane][phase]] <= converted[lane];
+        end
       end
     end
-    if (damping_write) begin
-      work[damping_destination] <= damping_result;
+    for (int index = 0; index < 6; index++) begin
+      if (damping_write[index]) begin
+        work[8 * index] <= damped;
+      end
     end
-    if (recip_done) begin
-      work[6'(8 * pivot_index)] <= recip_result;
+    for (int index = 0; index < 6; index++) begin
+      if (recip_done & (pivot_index == 3'(index))) begin
+        work[8 * index] <= recip_result;
+      end
     end
-    if (fma_valid[3]) begin
-      work[fma_dest[3]] <= fma_result;
+    for (int slot = 0; slot < 47; slot++) begin
+      if (fma_write[slot]) begin
+        work[slot] <= fma_result;
+      end
     end
   end
 
   // Test each pivot against lambda / 2 and each y for a finite value
-  logic         pivot_fault;
-  logic [191:0] y_vector;
-  logic         y_infinite;
-  logic         prepare_y;
-  logic         capture_y;
-  logic         load_y;
+  // The pivot test is registered twice and sets the fault three cycles after
+  // the reciprocal starts, which is long before y is loaded.
+  logic        pivot_check;
+  logic        pivot_failed;
+  logic [31:0] pivot_checked;
+  logic        pivot_fault;
+  logic        y_infinite;
 
-  assign pivot_fault = pivot[31] | (pivot[30:23] == 8'hFF) | (pivot[30:0] < {work_damping[30:23] - 8'd1, work_damping[22:0]});
-  assign prepare_y   = active & (step == LAST_STEP - 7'd2);
-  assign capture_y   = active & (step == LAST_STEP - 7'd1);
-  assign load_y      = active & (step == LAST_STEP);
-  assign y_vector    = {work[S56], work[S46], work[S36], work[S26], work[S16], capture_y ? fma_result : work[S06]};
+  always_ff @(posedge datapath_clk) begin
+    pivot_checked <= pivot;
+  end
+
+  assign pivot_fault = pivot_checked[31] | (pivot_checked[30:23] == 8'hFF) | (pivot_checked[30:0] < pivot_bound);
 
   always_comb begin
-    y_infinite = 1'b0;
-    for (int index = 0; index < 6; index++) begin
-      y_infinite = y_infinite | (y_vector[32 * index + 23 +: 8] == 8'hFF);
+    y_infinite = fma_result[30:23] == 8'hFF;
+    for (int index = 1; index < 6; index++) begin
+      y_infinite = y_infinite | (work[7 * index + 6][30:23] == 8'hFF);
     end
   end
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      y_fault <= 1'b0;
-      y_valid <= 1'b0;
+      pivot_check  <= 1'b0;
+      pivot_failed <= 1'b0;
+      y_fault      <= 1'b0;
+      y_valid      <= 1'b0;
     end else begin
-      y_valid <= load_y;
+      pivot_check  <= recip_start;
+      pivot_failed <= pivot_check & pivot_fault;
+      y_valid      <= load_y;
       if (alloc_start) begin
         y_fault <= 1'b0;
-      end else if ((recip_start & pivot_fault) | (capture_y & y_infinite)) begin
+      end else if (pivot_failed | (capture_y & y_infinite)) begin
         y_fault <= 1'b1;
       end
     end
   end
 
   // Convert y to block-floating form
+  logic [191:0] y_vector;
+
+  assign y_vector = {work[S56], work[S46], work[S36], work[S26], work[S16], work[S06]};
+
   cfa_solver_block_float u_block_float (
-    .clk       (datapath_clk),
-    .prepare   (prepare_y),
-    .capture   (capture_y),
-    .load      (load_y),
-    .y         (y_vector),
-    .mantissas (y_mant),
-    .exponent  (y_exp)
+    .clk         (datapath_clk),
+    .prepare     (prepare_y),
+    .capture     (capture_y),
+    .load        (load_y),
+    .y           (y_vector),
+    .y0_exponent (fma_result[30:23]),
+    .mantissas   (y_mant),
+    .exponent    (y_exp)
   );
 
 endmodule

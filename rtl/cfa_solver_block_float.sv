@@ -6,6 +6,7 @@ module cfa_solver_block_float (
   input  logic         capture,
   input  logic         load,
   input  logic [191:0] y,
+  input  logic [7:0]   y0_exponent,
   output logic [149:0] mantissas,
   output logic [7:0]   exponent
 );
@@ -29,22 +30,25 @@ module cfa_solver_block_float (
     end
   end
 
-  // Add y0 to form the shared exponent and each element's shift
-  logic [7:0]      largest;
+  // Add y0 from the result register to form the shared exponent and each element's shift
+  // Both differences are formed while y0 is compared with the upper exponent.
+  logic            y0_larger;
   logic [7:0]      shared;
   logic [5:0][4:0] shifts;
 
-  assign largest = (y[30:23] > upper_held) ? y[30:23] : upper_held;
+  function automatic logic [4:0] limit(input logic [7:0] distance);
+    limit = distance > 8'd25 ? 5'd25 : distance[4:0];
+  endfunction
+
+  assign y0_larger   = y0_exponent > upper_held;
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      shared <= largest;
-      for (int index = 0; index < 6; index++) begin
-        if (largest - y[32 * index + 23 +: 8] > 8'd25) begin
-          shifts[index] <= 5'd25;
-        end else begin
-          shifts[index] <= 5'(largest - y[32 * index + 23 +: 8]);
-        end
+      shared    <= y0_larger ? y0_exponent : upper_held;
+      shifts[0] <= y0_larger ? 5'd0 : limit(upper_held - y0_exponent);
+      for (int index = 1; index < 6; index++) begin
+        shifts[index] <= y0_larger ? limit(y0_exponent - y[32 * index + 23 +: 8])
+                                   : limit(upper_held - y[32 * index + 23 +: 8]);
       end
     end
   end
