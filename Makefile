@@ -83,13 +83,13 @@ bench:
 
 # Sign-off groups that need only the sources
 SIGNOFF_CONFIG := signoff/spurrite_cfa.toml
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/signoff/sources
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/signoff/sources -j 8
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DIR)/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def --out $(BUILD)/signoff/early -j 8
 
 # Placed slack against the pending list, and the same check on an empty list
 check-slack: $(PLACE_DIR)/place.def

@@ -22,7 +22,9 @@ the test or run that covers it. A row whose test has not landed says so.
      - high
      - Each next pivot is formed as a(k+1,k+1) - u^2 r(k) with u squared while
        the reciprocal runs, and results are forwarded. The solver schedule is
-       listed cycle by cycle within 120 cycles.
+       listed cycle by cycle; it takes 122 cycles, two over the planned 120,
+       which an exact scheduler showed to be the least for one multiply-add
+       pipeline and a 7-cycle reciprocal.
      - the specification's Solver and Solver schedule sections; bench run
        ``workload`` (``FIGURE alloc_cycles``)
    * - R2
@@ -132,9 +134,11 @@ the test or run that covers it. A row whose test has not landed says so.
      - At 123,000 cells the nearest-size rule picks three lanes and about 330
        cycles.
      - medium
-     - LANES stays at 4, because only four lanes meet the 320-cycle limit and
-       four fit the sign-off capacity.
-     - first synthesis record in runs/
+     - LANES is set from the first synthesis. Four lanes gave 249,116 cells,
+       beyond the sign-off capacity, and three would give about 204,000 cells
+       and 330 cycles, so LANES is 2 (159,075 cells at first synthesis). The
+       allocation then takes 420 cycles, which stays on the pending list.
+     - first synthesis record in runs/; bench run ``workload``
    * - S1
      - An early start on the next sample's position overwrites the lane columns
        of the allocation that is still running, so its back-product uses new
@@ -153,8 +157,10 @@ the test or run that covers it. A row whose test has not landed says so.
    * - S3
      - The nearest-size rule picks three lanes, which miss the 320-cycle limit.
      - high
-     - LANES is 4, chosen for the latency limit.
-     - bench run ``workload``
+     - Open. Four lanes meet the limit but exceed the sign-off capacity, so
+       LANES is 2 and the allocation takes 420 cycles. The miss is listed as
+       pending with that reason.
+     - bench run ``workload`` (``FIGURE alloc_cycles``)
    * - S4
      - A damping write during a solve changes the fault threshold and mixes two
        damping values in one matrix.

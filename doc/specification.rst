@@ -627,5 +627,22 @@ east edges of the upper half, one to a row; selection, the Gram reduction and
 the solver in the central column; lanes 0 and 1 in the upper half and lanes 2
 and 3 in the lower half, each with its lane memory flush with its outer edge;
 and the output unit with the limits memory along the south edge. The command
-pins sit at the same height on the west and east edges on Metal3. The flow
-scripts and the run records give the measured figures.
+pins sit at the same height on the west and east edges on Metal3.
+
+.. list-table:: Outline at two lanes
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells, scan flops included
+     - 169,959 cells, 2.676 mm2
+   * - SRAMs (five 256x64, two 256x48, one 256x32)
+     - 0.657 mm2
+   * - core, 63% of it less the keep-out
+     - 1889.28 x 2835.00 um (5.356 mm2)
+   * - die, with a 10.08 um margin
+     - 1909.44 x 2855.16 um
+
+The outline is generated into the floorplan's settings by ``make outline``
+from the synthesis report, and is frozen with the RTL. The run records give the
+measured figures of each placement.

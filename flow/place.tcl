@@ -37,17 +37,32 @@ source flow/scan_stitch.tcl
 
 # Release the region fences once global placement has set each unit's area. Repair buffers then
 # legalise beside their drivers; kept in full fences they were pushed up to 2.3 mm away.
+# The small fences at the SRAM pins stay, so the capture flops keep beside their macros.
 set released 0
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-    incr released
-  }
-}
 foreach region [$block getRegions] {
+  if {[string match *_ram* [$region getName]]} continue
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr released
+    }
+  }
   odb::dbRegion_destroy $region
 }
 puts "place: $released cells released from their regions"
+
+# Keep the SRAM read nets unbuffered, since the read access leaves no time for a buffer
+set read_nets 0
+foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] {
+  foreach pin [get_pins -of_objects $memory -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} {
+      set_dont_touch $net
+      incr read_nets
+    }
+  }
+}
+puts "place: $read_nets SRAM read nets kept unbuffered"
 
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement

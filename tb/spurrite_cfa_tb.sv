@@ -1038,6 +1038,56 @@ module spurrite_cfa_tb;
     check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
 
+  // Many 48-coil solves near full current, with the damping swept and some wrench components zero or tiny.
+  // A one-unit error in a reciprocal or a conversion moves a current only near its rounding point, so the
+  // run takes many allocations to reach such points.
+  task automatic test_precision();
+    settings_t    settings;
+    sample_t      sample;
+    coil_record_t record;
+    int           count;
+    int           coil;
+    settings = standard_settings(2'($urandom));
+    $display("precision: loading coils of columns 3 to 12, rows 4 to 11 with the widest limit");
+    for (int row = 4; row <= 11; row++) begin
+      for (int column = 3; column <= 12; column++) begin
+        coil = 16 * row + column;
+        record = random_record(coil, 1, 0);
+        record.limits[11:0] = 12'hfff;
+        load_coil(coil, record);
+      end
+    end
+    configure(settings);
+    if (!$value$plusargs("allocations=%d", count)) count = 600;
+    for (int n = 0; n < count; n++) begin
+
+      // Sweep the damping, mostly near the floor
+      settings.damping = DAMPING_FLOOR + 32'($urandom_range(0, n % 3 == 0 ? 32'h0fff_ffff : 32'h00ff_ffff));
+      write_register(REG_DAMPING, settings.damping);
+
+      // Choose a sample with every candidate active
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, sample, 28);
+
+      // Clear or shrink some wrench components
+      case (n % 6)
+        1: sample.wrench[1] = '0;
+        2: sample.wrench[4] = '0;
+        3: begin
+          sample.wrench[1] = 24'($urandom_range(0, 14) - 7);
+          sample.wrench[4] = 24'($urandom_range(0, 14) - 7);
+        end
+        4: foreach (sample.wrench[i]) if (i != 0) sample.wrench[i] = '0;
+        default: ;
+      endcase
+      run_sample(sample, settings.array_number);
+      if (n % 100 == 99) $display("precision: %0d allocations sent", n + 1);
+    end
+    wait_idle();
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'(completed));
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1682,6 +1732,7 @@ module spurrite_cfa_tb;
       "traffic":  test_traffic();
       "resets":   test_resets();
       "review":   test_review();
+      "precision": test_precision();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

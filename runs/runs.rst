@@ -1,0 +1,51 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, LANES = 4
+     - synthesis
+     - -3.32 (estimate)
+     - -6,274
+     -
+     -
+     -
+     - 249,116 cells, 3.27 mm2 logic
+     - 01-first-synthesis
+   * - first synthesis, LANES = 2
+     - synthesis
+     - -2.85 (estimate)
+     - -4,905
+     -
+     -
+     -
+     - 159,075 cells, 2.11 mm2 logic
+     - 01-first-synthesis
+   * - first placement, LANES = 2
+     - placement
+     - -4.84
+     - -4,792
+     -
+     -
+     -
+     - 159,891 cells
+     - 02-first-placement
+   * - placement with repair, LANES = 2
+     - placement
+     - -0.054
+     - -0.38
+     -
+     -
+     -
+     - 169,959 cells, 64.3% placed
+     - 03-placed-timing
