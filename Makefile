@@ -12,7 +12,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 STAMP_DIR := $(BUILD)/stamps
 
-.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack fourstate test-fourstate ci clean FORCE
+.PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack fourstate test-fourstate picture ci clean FORCE
 all: place
 
 # Content stamps: each stage reruns only when the content of its inputs changes.
@@ -117,3 +117,7 @@ ci:
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) check-slack test-check-slack
 	$(MAKE) signoff-early
+
+# Layout picture of the placed design, committed as doc/images/placed.png
+picture: $(PLACE_DIR)/place.def
+	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=doc/images/placed.png klayout -zz -r flow/picture.py
