@@ -66,7 +66,8 @@
       "+test=random +seed=2",
       "+test=traffic",
       "+test=resets",
-      "+test=review"
+      "+test=review",
+      "+test=precision"
     ]
   },
   "spec": "doc/specification.rst",

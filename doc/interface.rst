@@ -4,7 +4,7 @@ Spurrite-CFA interface
 This document gives everything that is seen at the ports of ``spurrite_cfa``:
 the pins, the command words, the registers, the coil tables and the current
 words. The arithmetic behind the currents is in the specification
-(:doc:`specification`).
+(the specification, Numeric definitions).
 
 Ports
 -----

@@ -11,7 +11,7 @@ at four lanes).
 This document is the design specification. It fixes the function bit for bit,
 the units and their schedules, the clocks and resets, and the floorplan. The
 ports, the command and output words, the registers and the tables are in the
-interface document (:doc:`interface`). The reference model and the testbench
+interface document. The reference model and the testbench
 are written from these two documents.
 
 Allocation

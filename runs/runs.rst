@@ -21,7 +21,7 @@ Runs
      -
      -
      - 249,116 cells, 3.27 mm2 logic
-     - 01-first-synthesis
+     - First synthesis and the lane count
    * - first synthesis, LANES = 2
      - synthesis
      - -2.85 (estimate)
@@ -30,7 +30,7 @@ Runs
      -
      -
      - 159,075 cells, 2.11 mm2 logic
-     - 01-first-synthesis
+     - First synthesis and the lane count
    * - first placement, LANES = 2
      - placement
      - -4.84
@@ -39,7 +39,7 @@ Runs
      -
      -
      - 159,891 cells
-     - 02-first-placement
+     - First placement at two lanes
    * - placement with repair, LANES = 2
      - placement
      - -0.054
@@ -48,4 +48,4 @@ Runs
      -
      -
      - 169,959 cells, 64.3% placed
-     - 03-placed-timing
+     - Placed timing within 5% of the period

@@ -16,6 +16,7 @@ runs=(
   "+test=traffic"
   "+test=resets"
   "+test=review"
+  "+test=precision"
 )
 if [ -n "${RUNS:-}" ]; then
   IFS=',' read -r -a runs <<< "$RUNS"

@@ -1038,50 +1038,91 @@ module spurrite_cfa_tb;
     check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
 
-  // Many 48-coil solves near full current, with the damping swept and some wrench components zero or tiny.
-  // A one-unit error in a reciprocal or a conversion moves a current only near its rounding point, so the
-  // run takes many allocations to reach such points.
+  // Distance of the nearest current from its rounding point, in units of one current step
+  function automatic real rounding_margin(settings_t settings, sample_t sample);
+    allocation_t result;
+    longint      sum;
+    longint      fraction;
+    longint      half;
+    int          shift;
+    real         margin;
+    result = evaluate(tables, settings, sample);
+    margin = 1.0;
+    if (result.fault) return margin;
+    shift = 140 - result.exponent;
+    if (shift < 2 || shift > 60) return margin;
+    half = 64'sd1 <<< (shift - 1);
+    for (int n = 0; n < result.active_count; n++) begin
+      sum = 0;
+      for (int i = 0; i < 6; i++) sum += result.coils[n].column[i] * result.mantissa[i];
+      fraction = sum & ((half <<< 1) - 1);
+      if (real'(fraction > half ? fraction - half : half - fraction) / real'(half <<< 1) < margin) begin
+        margin = real'(fraction > half ? fraction - half : half - fraction) / real'(half <<< 1);
+      end
+    end
+    return margin;
+  endfunction
+
+  // Solves whose currents sit close to a rounding point, so that an error of one unit in the last place of
+  // a reciprocal or a conversion changes a current. Each sample is the best of a set of random candidates.
   task automatic test_precision();
     settings_t    settings;
     sample_t      sample;
+    sample_t      candidate;
     coil_record_t record;
     int           count;
+    int           tries;
     int           coil;
+    real          margin;
+    real          best;
+    real          worst;
     settings = standard_settings(2'($urandom));
     $display("precision: loading coils of columns 3 to 12, rows 4 to 11 with the widest limit");
     for (int row = 4; row <= 11; row++) begin
       for (int column = 3; column <= 12; column++) begin
         coil = 16 * row + column;
         record = random_record(coil, 1, 0);
+        record.geometry[63:48] = 16'($urandom_range(50000, 65535));
         record.limits[11:0] = 12'hfff;
+        record.limits[31:12] = '0;
         load_coil(coil, record);
       end
     end
     configure(settings);
-    if (!$value$plusargs("allocations=%d", count)) count = 600;
+    if (!$value$plusargs("allocations=%d", count)) count = 100;
+    if (!$value$plusargs("tries=%d", tries)) tries = 100;
+    worst = 0.0;
     for (int n = 0; n < count; n++) begin
 
-      // Sweep the damping, mostly near the floor
-      settings.damping = DAMPING_FLOOR + 32'($urandom_range(0, n % 3 == 0 ? 32'h0fff_ffff : 32'h00ff_ffff));
+      // Sweep the damping near the floor
+      settings.damping = DAMPING_FLOOR + 32'($urandom_range(0, 32'h00ff_ffff));
       write_register(REG_DAMPING, settings.damping);
 
-      // Choose a sample with every candidate active
-      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
-      choose_wrench(settings, sample, 28);
+      // Keep the candidate closest to a rounding point
+      best = 2.0;
+      for (int k = 0; k < tries; k++) begin
+        candidate = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+        choose_wrench(settings, candidate, 10);
 
-      // Clear or shrink some wrench components
-      case (n % 6)
-        1: sample.wrench[1] = '0;
-        2: sample.wrench[4] = '0;
-        3: begin
-          sample.wrench[1] = 24'($urandom_range(0, 14) - 7);
-          sample.wrench[4] = 24'($urandom_range(0, 14) - 7);
+        // Clear or shrink some wrench components
+        case (n % 4)
+          1: candidate.wrench[1] = '0;
+          2: candidate.wrench[4] = '0;
+          3: begin
+            candidate.wrench[1] = 24'($urandom_range(0, 14) - 7);
+            candidate.wrench[4] = 24'($urandom_range(0, 14) - 7);
+          end
+          default: ;
+        endcase
+        margin = rounding_margin(settings, candidate);
+        if (margin < best) begin
+          best = margin;
+          sample = candidate;
         end
-        4: foreach (sample.wrench[i]) if (i != 0) sample.wrench[i] = '0;
-        default: ;
-      endcase
+      end
+      if (best > worst) worst = best;
       run_sample(sample, settings.array_number);
-      if (n % 100 == 99) $display("precision: %0d allocations sent", n + 1);
+      if (n % 20 == 19) $display("precision: %0d allocations sent, largest margin %.2e", n + 1, worst);
     end
     wait_idle();
     check_status(0);
