@@ -36,8 +36,8 @@ items stand in `signoff/pending`.
 | clock insertion and skew | at most 3.0 ns and 0.6 ns | not measured (no clock tree yet) | |
 | static IR drop | 2% for the macro | not measured | |
 | DRC, LVS | clean | not run | |
-| testbench | every output word equal to the model | 6 of 6 runs pass | `signoff run --only bench` |
-| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), 18 of 20, pending | `signoff run --only mutants` |
+| testbench | every output word equal to the model | 7 of 7 runs pass | `signoff run --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), 19 of 20, pending | `signoff run --only mutants` |
 
 The figures come from the flow and the testbench at the commit that adds the
 run record "Placed timing within 5% of the period"; the run table in runs/
