@@ -73,7 +73,7 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 # Later stages (cts, route, gds) follow place.
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(STAMP_DIR)
 
 FORCE:
 
@@ -121,3 +121,21 @@ ci:
 # Layout picture of the placed design, committed as doc/images/placed.png
 picture: $(PLACE_DIR)/place.def
 	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=doc/images/placed.png klayout -zz -r flow/picture.py
+
+# Clock trees, then setup and hold repaired with propagated clocks
+CTS_DIR := $(BUILD)/cts
+.PHONY: cts clock-report
+$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
+cts: $(CTS_DIR)/cts.def
+$(CTS_DIR)/cts.def: $(PLACE_DIR)/place.def $(STAMP_DIR)/cts.sum
+	@mkdir -p $(CTS_DIR)
+	FLOW_IN=$(PLACE_DIR) FLOW_OUT=$(CTS_DIR) $(LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || (tail -20 $(CTS_DIR)/cts.log && false)
+	@grep -E "^cts:" $(CTS_DIR)/cts.log
+
+# Insertion delay and skew of both trees at the slow and the fast corner
+clock-report: $(CTS_DIR)/cts.def
+	@status=0; for corner in slow fast; do \
+	  FLOW_IN=$(CTS_DIR) FLOW_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(CTS_DIR)/clock_$$corner.log 2>&1; \
+	  grep -E "^clock report:|Error" $(CTS_DIR)/clock_$$corner.log; \
+	  grep -q "^clock report: $$corner pass" $(CTS_DIR)/clock_$$corner.log || status=1; \
+	done; exit $$status

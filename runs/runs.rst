@@ -49,3 +49,12 @@ Runs
      -
      - 169,959 cells, 64.3% placed
      - Placed timing within 5% of the period
+   * - first clock tree
+     - clock tree
+     - +0.027 (SRAM read -0.004)
+     - -0.004
+     - +0.107
+     -
+     -
+     - 169,959 cells before the tree
+     - First clock tree

@@ -19,8 +19,9 @@ the limits memory on the south edge, and the keep-out at the north-east corner.
 ## Status
 
 The macro is **not signed off**. The RTL, the reference model and the
-testbench are complete, and the flow reaches placement at full size. Clock
-tree, routing, GDS and the whole sign-off run have not been done yet. Open
+testbench are complete, and the flow reaches placement at full size, with a
+first clock tree stage that misses the insertion and skew limits. Routing, GDS
+and the whole sign-off run have not been done yet. Open
 items stand in `signoff/pending`.
 
 | target | specification | measured | run |
@@ -33,7 +34,7 @@ items stand in `signoff/pending`.
 | outline | 1.5 times taller than wide, 63% utilization | die 1909.44 x 2855.16 um, 62.9% planned, 64.3% placed | placement with repair |
 | keep-out | 250 x 250 um at the north-east corner | empty on every layer | `make check-floorplan` |
 | scan | full scan, 8 chains, no clock mixing | 17,988 scan flops in 8 single-clock chains | `make check-floorplan` |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | not measured (no clock tree yet) | |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | 3.176 ns and 0.827 ns at the slow corner, pending | first clock tree (`make clock-report`) |
 | static IR drop | 2% for the macro | not measured | |
 | DRC, LVS | clean | not run | |
 | testbench | every output word equal to the model | 7 of 7 runs pass | `signoff run --only bench` |
