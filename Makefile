@@ -139,3 +139,5 @@ clock-report: $(CTS_DIR)/cts.def
 	  grep -E "^clock report:|Error" $(CTS_DIR)/clock_$$corner.log; \
 	  grep -q "^clock report: $$corner pass" $(CTS_DIR)/clock_$$corner.log || status=1; \
 	done; exit $$status
+
+include flow/scan_shift.mk
