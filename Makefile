@@ -13,7 +13,7 @@ PLACE_DIR := $(BUILD)/place
 STAMP_DIR := $(BUILD)/stamps
 
 .PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack fourstate test-fourstate picture ci clean FORCE
-all: place
+all: gds
 
 # Content stamps: each stage reruns only when the content of its inputs changes.
 # A stamp is rewritten only when the sums differ, so its time moves with the content alone.
@@ -70,10 +70,8 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 	  echo "test-check-floorplan: FAIL the check passed a moved pin"; exit 1; \
 	else grep -E "FAIL" $(BUILD)/check_floorplan_bad.log; echo "test-check-floorplan: PASS the check caught the moved pin"; fi
 
-# Later stages (cts, route, gds) follow place.
-
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(STAMP_DIR)
 
 FORCE:
 
@@ -83,7 +81,7 @@ bench:
 
 # Sign-off groups that need only the sources
 SIGNOFF_CONFIG := signoff/spurrite_cfa.toml
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/signoff/sources -j 8
 
@@ -109,7 +107,7 @@ test-fourstate:
 	  echo "test-fourstate: FAIL unknown outputs passed"; exit 1; \
 	else echo "test-fourstate: PASS the check caught the unknown outputs"; fi
 
-# Continuous integration: sources, the flow at full size as far as it goes, and the checks on it
+# Continuous integration: sources, the flow at full size through detailed routing, and the checks on it
 ci:
 	$(MAKE) signoff-sources
 	$(MAKE) fourstate test-fourstate
@@ -117,10 +115,18 @@ ci:
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) check-slack test-check-slack
 	$(MAKE) signoff-early
+	$(MAKE) final
+	$(MAKE) signoff-layout
+	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v
+	$(MAKE) test-scan-shift
+	$(MAKE) eqcheck-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v
+	$(MAKE) test-eqcheck
 
-# Layout picture of the placed design, committed as doc/images/placed.png
+# Layout pictures of the placed and the final design, committed under doc/images
 picture: $(PLACE_DIR)/place.def
 	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=doc/images/placed.png klayout -zz -r flow/picture.py
+picture-final: $(FINAL_DIR)/spurrite_cfa.def
+	PICTURE_DEF=$(FINAL_DIR)/spurrite_cfa.def PICTURE_PNG=doc/images/final.png PICTURE_ROUTED=1 klayout -zz -r flow/picture.py
 
 # Clock trees, then setup and hold repaired with propagated clocks
 CTS_DIR := $(BUILD)/cts
@@ -140,4 +146,74 @@ clock-report: $(CTS_DIR)/cts.def
 	  grep -q "^clock report: $$corner pass" $(CTS_DIR)/clock_$$corner.log || status=1; \
 	done; exit $$status
 
+# Antenna guards, global route, timing repair, fill and detailed route
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+.PHONY: route final gds picture-final
+$(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON)))
+route: $(ROUTE_DIR)/route.def
+$(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
+	@mkdir -p $(ROUTE_DIR)
+	FLOW_IN=$(CTS_DIR) FLOW_OUT=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -20 $(ROUTE_DIR)/route.log && false)
+	@grep -E "^route:" $(ROUTE_DIR)/route.log
+
+# Hold repair on extracted wires at both corners, and the routing of the changes
+ECO_DIR := $(BUILD)/eco
+.PHONY: eco
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON)))
+eco: $(ECO_DIR)/eco.def
+$(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.def flow/extract.tcl
+	FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ROUTE_DIR)/extract.log 2>&1 || (tail -20 $(ROUTE_DIR)/extract.log && false)
+	@grep -E "^extract:" $(ROUTE_DIR)/extract.log
+$(ECO_DIR)/eco.def: $(ROUTE_DIR)/route.spef $(STAMP_DIR)/eco.sum
+	@mkdir -p $(ECO_DIR)
+	FLOW_IN=$(ROUTE_DIR) FLOW_OUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log && false)
+	@grep -E "^eco:" $(ECO_DIR)/eco.log
+
+# Views that sign-off reads: DEF, database, netlist and the merged GDS
+$(eval $(call stamp,final,flow/final.tcl flow/gds_merge.py $(FLOW_COMMON)))
+final: $(FINAL_DIR)/spurrite_cfa.gds
+$(FINAL_DIR)/spurrite_cfa.def: $(ECO_DIR)/eco.def $(STAMP_DIR)/final.sum
+	@mkdir -p $(FINAL_DIR)
+	FLOW_IN=$(ECO_DIR) FLOW_OUT=$(FINAL_DIR) $(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log && false)
+	@grep -E "^final:" $(FINAL_DIR)/final.log
+$(FINAL_DIR)/spurrite_cfa.gds: $(FINAL_DIR)/spurrite_cfa.def
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DIR)/spurrite_cfa.def -rd gds_file=$@ > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log && false)
+	@grep -E "^gds merge:" $(FINAL_DIR)/gds.log
+gds: $(FINAL_DIR)/spurrite_cfa.gds
+
+# Timing of the final layout at both corners, on its extracted wires
+.PHONY: final-timing
+$(FINAL_DIR)/spurrite_cfa.spef: $(FINAL_DIR)/spurrite_cfa.def flow/extract.tcl
+	FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 || (tail -20 $(FINAL_DIR)/extract.log && false)
+	@grep -E "^extract:" $(FINAL_DIR)/extract.log
+final-timing: $(FINAL_DIR)/spurrite_cfa.spef flow/route_timing.tcl flow/timing_groups.tcl
+	@for corner in slow fast; do \
+	  FLOW_DB=$(FINAL_DIR)/spurrite_cfa.odb FLOW_SPEF=$< FLOW_OUT=$(FINAL_DIR) FLOW_CORNER=$$corner \
+	    $(LAYOUT) flow/route_timing.tcl > $(FINAL_DIR)/timing_$$corner.log 2>&1 || (tail -20 $(FINAL_DIR)/timing_$$corner.log && false) || exit 1; \
+	  grep -E "^route timing:" $(FINAL_DIR)/timing_$$corner.log; \
+	done
+
+# IR feed points where the chip's TopMetal2 straps are assumed to cross the macro's TopMetal1 pins
+STRAP_PITCH := 150
+.PHONY: power-sources signoff-layout signoff
+power-sources: $(FINAL_DIR)/spurrite_cfa.def
+	python3 flow/power_sources.py $< $(STRAP_PITCH) signoff/power_sources.toml
+
+# Sign-off groups on the routed layout that CI runs: constraints, macros, supplies, routing and slack
+SIGNOFF_LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
+signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j 4
+
+# Whole sign-off run from the sources to the GDS, then the project's own scripts; outside CI
+signoff: $(FINAL_DIR)/spurrite_cfa.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 4 || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) eqcheck-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v || status=1; \
+	exit $$status
+
+include tools/eqcheck.mk
 include flow/scan_shift.mk

@@ -156,7 +156,7 @@ set north_height [expr {max($y1 - $keepout_y, $north_need)}]
 
 set front_rows [list [list $geometry west] [list [lindex $harmonic 0] east] [list [lindex $harmonic 1] west] \
   [list [lindex $harmonic 2] east] [list [lindex $harmonic 3] west]]
-set upper_stack [expr {2 * $macro_halo + 6 * $memory_height + 5 * $macro_channel}]
+set upper_stack [expr {2 * $macro_halo + 7 * $memory_height + 6 * $macro_channel}]
 set upper_blocked 0.0
 # Lanes 0 and 1 sit in the upper band, the others in the lower band
 set lower_lanes {}
@@ -234,9 +234,11 @@ foreach row $front_rows {
   set top [expr {$top - $memory_height - $macro_channel}]
 }
 
-# Lanes 0 and 1 keep their memories on the last upper row, facing the fourth harmonic memory's pins
-place_memory $column(0) west [expr {$top - $memory_height}] MX
-place_memory $column(1) east [expr {$top - $memory_height}] MX
+# Lanes 0 and 1 keep their memories below the harmonic rows, pins to the south
+# Lane 0's drops one row more. Right under the fourth harmonic memory it left that memory's pins an
+# 80 um channel closed at the die edge, and the routes along it broke the SRAM pins' slew limits.
+place_memory $column(1) east [expr {$top - $memory_height}] R0
+place_memory $column(0) west [expr {$top - 2 * $memory_height - $macro_channel}] R0
 
 # Lower lanes keep theirs at the top of the lower band, pins to the south
 foreach lane $lower_lanes {
@@ -401,9 +403,13 @@ if {$failed} {
   exit 1
 }
 
-# Fence every region's cells into its boxes
+# Fence the capture flops at their SRAM pins
+# The unit regions stay a sizing plan only. Fenced, they cut the lanes into strips between the SRAM rows,
+# and global route found a fifth of the die over capacity. Unfenced, the placer packs the units by their
+# connections instead.
 foreach region [array names boxes] {
   if {![info exists members($region)]} continue
+  if {![string match u_* $region]} continue
   set fence [odb::dbRegion_create $block $region]
   foreach box $boxes($region) {
     lassign [lmap value $box { expr {round($value * $dbu)} }] left bottom right top

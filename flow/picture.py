@@ -7,6 +7,8 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 def_file = os.environ["PICTURE_DEF"]
 png_file = os.environ["PICTURE_PNG"]
+# A routed picture shows the signal layers up to Metal5, a placed one the cells and Metal2
+routed = os.environ.get("PICTURE_ROUTED", "0") == "1"
 
 # Collect the views
 lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
@@ -32,7 +34,9 @@ while not layer.at_end():
     properties.dither_pattern = 0
     source = properties.source
     name = source.upper()
-    hidden = ("OUTLINE", "ROW", "REGION", "LABEL", "TEXT", "METAL3", "METAL4", "METAL5", "TOPMETAL")
+    hidden = ("OUTLINE", "ROW", "REGION", "LABEL", "TEXT", "TOPMETAL")
+    if not routed:
+        hidden += ("METAL3", "METAL4", "METAL5")
     if any(word in name for word in hidden):
         properties.visible = False
     layer.next()

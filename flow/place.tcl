@@ -32,24 +32,28 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_placement -density $place_density -routability_driven
 puts "place: global placement done"
 
-# Stitch the chains by the placed locations
-source flow/scan_stitch.tcl
-
-# Release the region fences once global placement has set each unit's area. Repair buffers then
-# legalise beside their drivers; kept in full fences they were pushed up to 2.3 mm away.
-# The small fences at the SRAM pins stay, so the capture flops keep beside their macros.
-set released 0
-foreach region [$block getRegions] {
-  if {[string match *_ram* [$region getName]]} continue
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-      incr released
+# Line each capture flop up under its SRAM read pin
+# The placer spread them along the fence in any order, and the read nets then crossed up to 500 um
+# of the macro's width, beyond the 64 fF that the SRAM output can drive.
+set aligned 0
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  foreach iterm [$memory getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $memory} continue
+      lassign [$flop getLocation] flop_x flop_y
+      $flop setLocation [expr {[$pin_box xMin] - [[$flop getMaster] getWidth] / 2}] $flop_y
+      incr aligned
     }
   }
-  odb::dbRegion_destroy $region
 }
-puts "place: $released cells released from their regions"
+puts "place: $aligned capture flops lined up under their SRAM pins"
+
+# Stitch the chains by the placed locations
+source flow/scan_stitch.tcl
 
 # Keep the SRAM read nets unbuffered, since the read access leaves no time for a buffer
 set read_nets 0
@@ -72,6 +76,37 @@ repair_design
 puts "place: worst setup slack before repair [format %.3f [sta::worst_slack -max]] ns"
 repair_timing -setup -setup_margin 0.05
 puts "place: worst setup slack after repair [format %.3f [sta::worst_slack -max]] ns"
+
+# Move each SRAM tie cell beside its pin
+# The tie cells come after the fences and were placed anywhere. A tie on the far side of its SRAM
+# sent one wire a pin across the macro on TopMetal1, where detailed routing ran out of tracks.
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} continue
+  foreach load [$net getITerms] {
+    set memory [$load getInst]
+    if {![[$memory getMaster] isBlock]} continue
+    set pin_box [$load getBBox]
+    set memory_box [$memory getBBox]
+    set gap [expr {round(10 * [$block getDbUnitsPerMicron])}]
+    if {[$pin_box yMin] - [$memory_box yMin] < [$memory_box yMax] - [$pin_box yMax]} {
+      set tie_y [expr {[$memory_box yMin] - $gap - [[$inst getMaster] getHeight]}]
+    } else {
+      set tie_y [expr {[$memory_box yMax] + $gap}]
+    }
+    $inst setLocation [$pin_box xMin] $tie_y
+    incr moved_ties
+    break
+  }
+}
+puts "place: $moved_ties SRAM tie cells moved beside their pins"
 
 detailed_placement
 improve_placement

@@ -1,4 +1,4 @@
-include = "signoff/spurrite_cfa.limits.toml"
+include = ["signoff/spurrite_cfa.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # clk and s_axi_aclk come from one root, with aligned rising edges
@@ -50,3 +50,7 @@ reason = "the chains are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# the release deck set, since the extra rules run on one core for over an hour at this area
+[decks]
+extra_rules = false
