@@ -11,6 +11,10 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 STAMP_DIR := $(BUILD)/stamps
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
 
 .PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack fourstate test-fourstate picture ci clean FORCE
 all: gds
@@ -129,9 +133,8 @@ picture-final: $(FINAL_DIR)/spurrite_cfa.def
 	PICTURE_DEF=$(FINAL_DIR)/spurrite_cfa.def PICTURE_PNG=doc/images/final.png PICTURE_ROUTED=1 klayout -zz -r flow/picture.py
 
 # Clock trees, then setup and hold repaired with propagated clocks
-CTS_DIR := $(BUILD)/cts
 .PHONY: cts clock-report
-$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl tools/layout_options.tcl $(FLOW_COMMON)))
 cts: $(CTS_DIR)/cts.def
 $(CTS_DIR)/cts.def: $(PLACE_DIR)/place.def $(STAMP_DIR)/cts.sum
 	@mkdir -p $(CTS_DIR)
@@ -146,9 +149,16 @@ clock-report: $(CTS_DIR)/cts.def
 	  grep -q "^clock report: $$corner pass" $(CTS_DIR)/clock_$$corner.log || status=1; \
 	done; exit $$status
 
+# The same report on the final layout's extracted wires
+.PHONY: clock-report-final
+clock-report-final: $(FINAL_DIR)/spurrite_cfa.spef
+	@status=0; for corner in slow fast; do \
+	  FLOW_DEF=$(FINAL_DIR)/spurrite_cfa.def FLOW_SPEF=$< FLOW_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1; \
+	  grep -E "^clock report:|Error" $(FINAL_DIR)/clock_$$corner.log; \
+	  grep -q "^clock report: $$corner pass" $(FINAL_DIR)/clock_$$corner.log || status=1; \
+	done; exit $$status
+
 # Antenna guards, global route, timing repair, fill and detailed route
-ROUTE_DIR := $(BUILD)/route
-FINAL_DIR := $(BUILD)/final
 .PHONY: route final gds picture-final
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON)))
 route: $(ROUTE_DIR)/route.def
@@ -157,23 +167,24 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 	FLOW_IN=$(CTS_DIR) FLOW_OUT=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -20 $(ROUTE_DIR)/route.log && false)
 	@grep -E "^route:" $(ROUTE_DIR)/route.log
 
-# Hold repair on extracted wires at both corners, and the routing of the changes
-ECO_DIR := $(BUILD)/eco
+# Slew, hold and setup repair on extracted wires at both corners, then a fresh route of the result
 .PHONY: eco
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON)))
-eco: $(ECO_DIR)/eco.def
+eco: $(ECO_DIR)/route.def
 $(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.def flow/extract.tcl
 	FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ROUTE_DIR)/extract.log 2>&1 || (tail -20 $(ROUTE_DIR)/extract.log && false)
 	@grep -E "^extract:" $(ROUTE_DIR)/extract.log
-$(ECO_DIR)/eco.def: $(ROUTE_DIR)/route.spef $(STAMP_DIR)/eco.sum
+$(ECO_DIR)/route.def: $(ROUTE_DIR)/route.spef $(STAMP_DIR)/eco.sum $(STAMP_DIR)/route.sum
 	@mkdir -p $(ECO_DIR)
 	FLOW_IN=$(ROUTE_DIR) FLOW_OUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log && false)
 	@grep -E "^eco:" $(ECO_DIR)/eco.log
+	FLOW_DB=$(ECO_DIR)/repaired.odb FLOW_IN=$(ECO_DIR) FLOW_OUT=$(ECO_DIR) $(LAYOUT) flow/route.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log && false)
+	@grep -E "^route:" $(ECO_DIR)/route.log
 
 # Views that sign-off reads: DEF, database, netlist and the merged GDS
 $(eval $(call stamp,final,flow/final.tcl flow/gds_merge.py $(FLOW_COMMON)))
 final: $(FINAL_DIR)/spurrite_cfa.gds
-$(FINAL_DIR)/spurrite_cfa.def: $(ECO_DIR)/eco.def $(STAMP_DIR)/final.sum
+$(FINAL_DIR)/spurrite_cfa.def: $(ECO_DIR)/route.def $(STAMP_DIR)/final.sum
 	@mkdir -p $(FINAL_DIR)
 	FLOW_IN=$(ECO_DIR) FLOW_OUT=$(FINAL_DIR) $(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log && false)
 	@grep -E "^final:" $(FINAL_DIR)/final.log
@@ -209,7 +220,7 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 signoff: $(FINAL_DIR)/spurrite_cfa.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 4 || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report-final || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) eqcheck-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v || status=1; \

@@ -1,7 +1,7 @@
 # Clock tree report
 
 source flow/settings.tcl
-set in_dir $::env(FLOW_IN)
+set in_dir [expr {[info exists ::env(FLOW_IN)] ? $::env(FLOW_IN) : {}}]
 set corner slow
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
@@ -21,7 +21,7 @@ if {$corner eq "fast"} {
   exit 1
 }
 
-# Read the tree with propagated clocks
+# Read the tree with propagated clocks, routed and extracted where a parasitics file is given
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $memory_lefs {
@@ -31,12 +31,21 @@ read_liberty $cell_lib
 foreach lib $memory_libs {
   read_liberty $lib
 }
-read_def $in_dir/cts.def
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_def $::env(FLOW_DEF)
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLOW_SPEF)
+  puts "clock report: $corner corner, routed wires of $::env(FLOW_DEF)"
+} else {
+  read_def $in_dir/cts.def
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "clock report: $corner corner, placement estimate of $in_dir/cts.def"
+}
 
 # Collect the late arrival of the rising edge at every sink
 # The edge leaves the port at time 0, so an arrival is the insertion delay, the port's drive included.
@@ -71,6 +80,25 @@ foreach clock {clk s_axi_aclk} {
       $corner $clock $kind $count $low $high $max_insertion $verdict]
     lappend all_arrivals {*}$arrivals($kind)
   }
+}
+
+# Report each SRAM's lead over its capture registers
+# The read data goes straight into these registers, which may be clocked up to 0.3 ns after the SRAM.
+foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set clock_arrival [get_property [get_pins -of_objects $memory -filter "lib_pin_name == A_CLK"] arrival_max_rise]
+  set captures {}
+  foreach data_pin [get_pins -of_objects $memory -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $data_pin] -filter "direction == input"] {
+      foreach capture [get_pins -of_objects [get_cells -of_objects $load] -filter "lib_pin_name == CLK"] {
+        lappend captures [get_property $capture arrival_max_rise]
+      }
+    }
+  }
+  if {[llength $captures] == 0 || $clock_arrival eq ""} continue
+  set capture_mean [expr {[tcl::mathop::+ 0.0 {*}$captures] / [llength $captures]}]
+  puts [format "clock report: %-5s sram %-50s clock %.3f ns, capture registers %.3f to %.3f ns, lead %.3f ns" \
+    $corner [get_full_name $memory] $clock_arrival [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] \
+    [expr {$capture_mean - $clock_arrival}]]
 }
 
 # Skew across both clocks

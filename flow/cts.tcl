@@ -6,15 +6,22 @@ set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 set_thread_count $thread_count
 
-# Read the placed design at the slow corner
+# Read the placed design at the slow and the fast corner
+# Hold is repaired at both corners in this one session, since the fast corner alone failed hold by 0.1 ns
+# once the tree was built. Late arrivals and the tree's balance follow the slow corner.
+define_corners slow fast
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $memory_lefs {
   read_lef $lef
 }
-read_liberty $slow_lib
+read_liberty -corner slow $slow_lib
 foreach lib $memory_slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m40C} $slow_lib]
+foreach lib $memory_slow_libs {
+  read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m55C} $lib]
 }
 read_db $in_dir/place.odb
 read_sdc constraints/func.sdc
@@ -27,116 +34,179 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 
-# Build both trees
-# The kit's fanout limit of 8 applies to clock nets too, so no leaf cluster may drive more than 8 sinks.
-# The SRAM clock pins are sinks of the register tree, which keeps them level with their capture flops.
-# The trees are built for balance alone, since a timing-driven tree spread the clk registers by 0.5 ns or more.
+# Build the trunks and the H-tree by hand
+# The tree builder on its own ran the trunk back and forth across the die, so the clocks enter, run to the
+# die centre and spread to sixteen taps on buffers placed here.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew 0.2
-set ::clock_tree_built 1
-puts "cts: trees built for [llength [all_clocks]] clocks"
+source flow/clock_trunk.tcl
+detailed_placement
+write_db $out_dir/trunk.odb
+puts "cts: trunks saved in $out_dir/trunk.odb"
 
-proc clock_arrivals {clock} {
-  set arrivals {}
-  foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
+# Build the trees behind the clock gates, then below the taps
+# The gated trees come first, so the trees below the taps see how deep each gate's tree is.
+# The kit's fanout limit of 8 applies to clock nets too, so no leaf cluster may drive more than 8 sinks.
+# Options that only the router's tree builder takes come from the tool options file.
+set block [ord::get_db_block]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tap_nets {}
+foreach tap [concat $clock_taps [list $axi_tap]] {
+  lappend tap_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction==output"]]]
+}
+set far_buffer_distance 80.0
+set tree_options [list -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8]
+if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+  source $::env(FLOW_TOOL_OPTIONS)
+  lappend tree_options {*}$::clock_tree_tool_options
+}
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+
+# Take out lone buffers that stand far from their gate
+# Rows in the channels between SRAM strips are full of capture registers, so the buffer behind such a gate is
+# placed across an SRAM and its wire runs there and back. The gate drives its few registers better itself.
+set far_buffers {}
+foreach net_name $gated_nets {
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
-  return $arrivals
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 9} continue
+  set gate_box [[[$net getFirstOutput] getInst] getBBox]
+  set buffer_box [$buffer getBBox]
+  set distance [expr {(abs([$gate_box xMin] - [$buffer_box xMin]) + abs([$gate_box yMin] - [$buffer_box yMin])) / double($dbu)}]
+  if {$distance > $far_buffer_distance} {
+    lappend far_buffers [get_cells [$buffer getName]]
+  }
 }
-
-proc mean_arrival {clock} {
-  set arrivals [clock_arrivals $clock]
-  expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+if {[llength $far_buffers] > 0} {
+  remove_buffers $far_buffers
 }
+puts "cts: [llength $far_buffers] buffers behind clock gates taken out, over $far_buffer_distance um from their gate"
+clock_tree_synthesis -clk_nets $tap_nets {*}$tree_options
+set ::clock_tree_built 1
+puts "cts: trees built below [llength $tap_nets] taps and [llength $gated_nets] clock gates"
 
-# Delay the AXI tree past the latest clk register
-# The clocks are timed as synchronous within one skew budget, but the AXI tree has under a hundred sinks
-# and comes out about 2 ns early. A buffer chain at its port brings it level. The chain aims 0.15 ns past
-# the latest clk register rather than at the mean for two reasons. This estimate prices the long clk wires
-# lower than the clock report's does, and the chain is cells alone, so it speeds up more at the fast corner
-# than the wire-heavy clk tree. Aimed at the mean it fell 0.25 ns under the earliest clk register there.
+# Take out the tap buffers
+# The tree builder puts a root buffer of its own right after each tap, so the tap buffer is a stage that does
+# nothing. That root buffer then stands for the tap.
+set roots {}
+foreach tap [concat $clock_taps [list $axi_tap]] {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $tap -filter "direction==output"]] \
+    -filter "direction==input"]
+  set clock_cells [lsearch -all -inline -not -exact $clock_cells $tap]
+  if {[llength $loads] == 1} {
+    set root [get_cells -of_objects $loads]
+    remove_buffers [list $tap]
+    lappend roots $root
+  } else {
+    lappend roots $tap
+  }
+}
+set axi_tap [lindex $roots end]
+set clock_taps [lrange $roots 0 end-1]
+
+write_db $out_dir/trees.odb
+puts "cts: trees saved in $out_dir/trees.odb"
+
+# Balance the taps, the gate feeds and the s_axi_aclk tap
+source flow/clock_balance.tcl
+set branches [concat $clock_taps $clock_feeds [list $axi_tap]]
+set delay_count [balance_branches $branches sg13g2_buf_4 0.14 12]
+
+# Clock each SRAM ahead of its capture registers
+set sram_lead 0.22
+set sram_longest_lead 0.28
+lead_sram_clocks $sram_lead $sram_longest_lead sg13g2_buf_4
+
+# Legalize and freeze the tree
+detailed_placement
+set tree_cells {}
+foreach clock {clk s_axi_aclk} {
+  lappend tree_cells {*}[tree_buffers [[$block findBTerm $clock] getNet]]
+}
+set_dont_touch $tree_cells
 estimate_parasitics -placement
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set port_box [[$block findBTerm s_axi_aclk] getBBox]
-set chain_x [expr {[$port_box xMin] / double($dbu)}]
-set chain_y [expr {[$port_box yMin] / double($dbu) - 20.0}]
-set chain_margin 0.15
-set core_arrival [expr {[tcl::mathfunc::max {*}[clock_arrivals clk]] + $chain_margin}]
-set axi_arrival [mean_arrival s_axi_aclk]
-set stage_delay 0.0
-set chain {}
-while {[llength $chain] < 40} {
-  set gap [expr {$core_arrival - $axi_arrival}]
-  if {$gap <= $stage_delay / 2} break
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports s_axi_aclk]] \
-    -location [list $chain_x $chain_y] -buffer_name axi_clock_delay]
-  lappend chain $buffer
-  estimate_parasitics -placement
-  set new_arrival [mean_arrival s_axi_aclk]
-  set stage_delay [expr {$new_arrival - $axi_arrival}]
-  set axi_arrival $new_arrival
+set arrivals [branch_arrivals $branches]
+set all_arrivals {}
+dict for {name values} $arrivals {
+  lappend all_arrivals {*}$values
+  puts [format "cts: branch %-34s %5d sinks, %.3f to %.3f ns, mean %.3f ns" $name [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_of $values]]
 }
-if {[llength $chain] > 0} {
-  set_dont_touch $chain
-}
-puts [format "cts: latest clk register at %.3f ns, s_axi_aclk registers at %.3f ns after %d delay buffers" \
-  [expr {$core_arrival - $chain_margin}] $axi_arrival [llength $chain]]
+puts [format "cts: %d delay buffers, sinks from %.3f to %.3f ns" $delay_count \
+  [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals]]
+write_db $out_dir/tree.odb
+puts "cts: tree saved in $out_dir/tree.odb"
 
 # Port budgets now follow the mean arrival of the tree
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold
-# The hold margin of 0.1 ns is what the SRAM inputs need, and it is applied to every end.
-set hold_margin 0.1
+# Repair setup, then hold at both corners
+# The SRAM inputs need a hold margin of 0.1 ns. It is raised to 0.15 ns for every end because this session
+# prices the tree builder's wires by the layers they will take, while a session that reads the saved DEF
+# prices every clock wire alike. Such a fast-corner session found clk hold 0.126 ns below the margin here.
+set hold_margin 0.15
 estimate_parasitics -placement
 repair_design
 puts "cts: worst setup slack before repair [format %.3f [sta::worst_slack -max]] ns"
 puts "cts: worst hold slack before repair [format %.3f [sta::worst_slack -min]] ns"
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
+puts "cts: worst setup slack after hold repair [format %.3f [sta::worst_slack -max]] ns"
+
+# Repair setup once more where hold repair took it, and hold behind that
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 puts "cts: legal"
 
-# Timing summary at the slow corner
+# Timing summary at each corner
 estimate_parasitics -placement
 set memories [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *]
 group_path -name sram_read -from $memories
 group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
 
-proc group_slack {group delay} {
-  set worst ""
+proc group_slack {group delay corner} {
   set sum 0.0
   set failing 0
-  foreach path_end [find_timing_paths -path_delay $delay -path_group $group -group_path_count 100000 \
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -path_group $group -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path_end slack]
-    set sum [expr {$sum + $slack}]
+    set sum [expr {$sum + [get_property $path_end slack]}]
     incr failing
   }
-  set path_end [lindex [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1] 0]
+  set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -path_group $group -group_path_count 1] 0]
+  set worst none
   if {$path_end ne ""} {
     set worst [format %.3f [get_property $path_end slack]]
-  } else {
-    set worst none
   }
   list $worst $sum $failing
 }
 
 set report [open $out_dir/timing.rpt w]
-puts $report [format "%-12s %-6s %10s %12s %8s" group check wns_ns tns_ns failing]
-foreach group {clk s_axi_aclk sram_read inputs outputs} {
-  foreach {check delay} {setup max hold min} {
-    lassign [group_slack $group $delay] worst sum failing
-    puts $report [format "%-12s %-6s %10s %12.3f %8d" $group $check $worst $sum $failing]
-    puts [format "cts: %-5s %-12s worst %8s ns, tns %10.3f ns, %d failing endpoints" $check $group $worst $sum $failing]
+puts $report [format "%-12s %-6s %-6s %10s %12s %8s" group check corner wns_ns tns_ns failing]
+foreach corner {slow fast} {
+  foreach group {clk s_axi_aclk sram_read inputs outputs} {
+    foreach {check delay} {setup max hold min} {
+      lassign [group_slack $group $delay $corner] worst sum failing
+      puts $report [format "%-12s %-6s %-6s %10s %12.3f %8d" $group $check $corner $worst $sum $failing]
+      puts [format "cts: %-4s %-5s %-12s worst %8s ns, tns %10.3f ns, %d failing endpoints" $corner $check $group \
+        $worst $sum $failing]
+    }
   }
 }
 close $report

@@ -39,57 +39,48 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold at both corners on the extracted wires
-# The SRAM inputs need about 1 ns of hold at the slow corner, so the tree's skew after routing
-# decides where the buffers go. The margin covers the sign-off extraction's difference.
-set hold_margin 0.05
+# Repair slew, hold and setup at both corners on the extracted wires
+# The slew and capacitance margins keep the SRAM inputs within their limits once the changes are routed.
+# Setup repair only sizes, swaps and buffers. Left to remove buffers as well, it resized every cell
+# and rerouted a tenth of the nets.
+set hold_margin 0.02
 read_spef -corner slow $in_dir/route.spef
 read_spef -corner fast $in_dir/route.spef
 foreach corner {slow fast} {
   puts "eco: before repair, $corner corner, setup [worst_slack $corner max] ns, hold [worst_slack $corner min] ns"
 }
 remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 detailed_placement
 check_placement -verbose
 
-# Free the wires of every net whose cells are new, resized or moved
-set touched {}
+# Count what the repair changed
 set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
   if {![info exists before($name)]} {
     incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
+  } elseif {$before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+puts "eco: $added cells added, $changed cells resized or moved"
+
+# Take up every signal wire, so that the route stage routes the repaired design afresh
+# Routed in place, the changes left 50 to 100 markers after four rounds, where a fresh route of the
+# whole design comes out clean in one.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: $added cells added, [dict size $touched] nets rerouted"
+puts "eco: $cleared nets left to route again"
 
-# Route the changes
-global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-source flow/route_rounds.tcl
-lassign [route_rounds $out_dir/eco_drc.rpt $out_dir/antenna_eco.rpt eco 4] drc_count antennas
-puts "eco: $drc_count router DRC violations, $antennas antenna violations"
-
-# Save before extraction, which drops the router's patches
-write_db $out_dir/eco.odb
-write_def $out_dir/eco.def
-puts "eco: saved $out_dir/eco.odb"
+# Save
+write_db $out_dir/repaired.odb
+puts "eco: saved $out_dir/repaired.odb"

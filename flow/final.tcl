@@ -16,7 +16,7 @@ read_liberty $slow_lib
 foreach lib $memory_slow_libs {
   read_liberty $lib
 }
-read_db $in_dir/eco.odb
+read_db $in_dir/route.odb
 set block [ord::get_db_block]
 
 # Count the nets that have pins to join but no wire

@@ -68,6 +68,9 @@ foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] {
 }
 puts "place: $read_nets SRAM read nets kept unbuffered"
 
+# Buffer every port, so that the chip sees one known cell at each pin
+buffer_ports
+
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement
 repair_design

@@ -16,7 +16,11 @@ read_liberty $slow_lib
 foreach lib $memory_slow_libs {
   read_liberty $lib
 }
-read_db $in_dir/cts.odb
+set database $in_dir/cts.odb
+if {[info exists ::env(FLOW_DB)]} {
+  set database $::env(FLOW_DB)
+}
+read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -42,23 +46,32 @@ proc add_diode {net x y} {
   [$diode findITerm A] connect $net
   $net setDoNotTouch $held
 }
-foreach memory [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} continue
-  foreach iterm [$memory getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set pin_box [$iterm getBBox]
-    set pin_x [$pin_box xMin]
-    set pin_y [expr {[$pin_box yMin] - int(4 * $dbu)}]
-    if {[$iterm isInputSignal]} {
-      add_diode $net $pin_x $pin_y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set load_inst [$load getInst]
-        if {$load_inst eq $memory} continue
-        lassign [$load_inst getLocation] load_x load_y
-        add_diode $net $load_x $load_y
+
+# Add them once, since the route after the timing repair starts from a design that has them
+foreach inst [$block getInsts] {
+  if {[string match sram_diode_* [$inst getName]]} {
+    incr diode_count
+  }
+}
+if {$diode_count == 0} {
+  foreach memory [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} continue
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin_box [$iterm getBBox]
+      set pin_x [$pin_box xMin]
+      set pin_y [expr {[$pin_box yMin] - int(4 * $dbu)}]
+      if {[$iterm isInputSignal]} {
+        add_diode $net $pin_x $pin_y
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          if {$load_inst eq $memory} continue
+          lassign [$load_inst getLocation] load_x load_y
+          add_diode $net $load_x $load_y
+        }
       }
     }
   }
