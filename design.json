@@ -67,7 +67,8 @@
       "+test=traffic",
       "+test=resets",
       "+test=review",
-      "+test=precision"
+      "+test=precision",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

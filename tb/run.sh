@@ -17,6 +17,7 @@ runs=(
   "+test=resets"
   "+test=review"
   "+test=precision"
+  "+test=races"
 )
 if [ -n "${RUNS:-}" ]; then
   IFS=',' read -r -a runs <<< "$RUNS"

@@ -421,8 +421,7 @@ module spurrite_cfa_tb;
         held.wrench[4] = word[23:0];
         held.wrench[5] = word[47:24];
         if (!enable) begin
-        end else if (running || (cycle - end_cycle) < 3) begin
-          if (!running) fail("bench: commit word too close to the end of an allocation");
+        end else if (running) begin
           flag_overrun = 1;
         end else if (mask != 5'b11111) begin
           flag_incomplete = 1;
@@ -457,13 +456,15 @@ module spurrite_cfa_tb;
     @(negedge clk);
   endtask
 
-  // Stream back-pressure
+  // Stream back-pressure, optionally holding back the last word of an allocation
   int ready_percent = 100;
+  bit hold_last = 0;
 
   initial begin
     forever begin
       @(negedge clk);
-      if (ready_percent >= 100) cur_ready = 1'b1;
+      if (hold_last && cur_valid === 1'b1 && cur_last === 1'b1) cur_ready = 1'b0;
+      else if (ready_percent >= 100) cur_ready = 1'b1;
       else if (ready_percent <= 0) cur_ready = 1'b0;
       else cur_ready = $urandom_range(0, 99) < ready_percent;
     end
@@ -1076,6 +1077,10 @@ module spurrite_cfa_tb;
     real          margin;
     real          best;
     real          worst;
+    int           window [48];
+    int           same_sign;
+    bit           found;
+    int           searched;
     settings = standard_settings(2'($urandom));
     $display("precision: loading coils of columns 3 to 12, rows 4 to 11 with the widest limit");
     for (int row = 4; row <= 11; row++) begin
@@ -1127,7 +1132,120 @@ module spurrite_cfa_tb;
     wait_idle();
     check_status(0);
     check_register(REG_ALLOC_COUNT, 32'(completed));
+
+    // Fy and Fz of every coil saturate with opposite signs, so G(1,2) = 48 (2^23 - 1) (-2^23) lies exactly
+    // halfway between two FP32 values. A phase gain of zero gives every coil the phase of its own trim. The
+    // force height saturates Tx too, so Fy and Tx are collinear, and a random wrench then drives the solution
+    // along that near-null direction, the one through which a change of the converted G(1,2) reaches the
+    // currents.
+    $display("precision: Gram sum at an exact tie of its conversion");
+    searched = 0;
+    for (int row = 4; row <= 11; row++) begin
+      for (int column = 3; column <= 12; column++) load_coil(16 * row + column, saturated_record(16 * row + column));
+    end
+    settings.phase_gain = '0;
+    settings.phase_offset = '0;
+    settings.damping = DAMPING_FLOOR;
+    configure(settings);
+    if (!$value$plusargs("tie_allocations=%d", count)) count = 8;
+    for (int n = 0; n < count; n++) begin
+      found = 0;
+      for (int k = 0; k < 8 * tries && !found; k++) begin
+        sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+        foreach (sample.wrench[j]) sample.wrench[j] = 24'($urandom);
+        found = tie_visible(settings, sample, 29'h0800_0000);
+        searched++;
+      end
+      if (!found) fail("bench: no sample shows the rounding of G(1,2) at its tie");
+      run_sample(sample, settings.array_number);
+      if (n % 4 == 3) $display("precision: %0d allocations at the tie sent", n + 1);
+    end
+    wait_idle();
+
+    // With n coils at Fy = Fz = -2^23 and 8 at Fy = -2^23, Fz = 2^23 - 1, G(1,2) = (n - 8) 2^46 + 2^26 is a
+    // positive tie for n from 24 to 39, so an error that adds to it is seen as well. The window is held at
+    // columns 3 to 10 and rows 4 to 9, and the coils of it that take neither part are absent.
+    $display("precision: positive Gram sum at a tie, 32 to 47 coils");
+    foreach (window[k]) window[k] = 16 * (4 + k / 8) + 3 + k % 8;
+    window.shuffle();
+    for (int n = 0; n < count; n++) begin
+      found = 0;
+      for (int k = 0; k < 8 * tries && !found; k++) begin
+
+        // Draw the number of coils again when a table shows the tie in no sample
+        if (k % tries == 0) begin
+          same_sign = $urandom_range(24, 39);
+          foreach (window[i]) begin
+            record = tables[window[i]];
+            for (int m = 0; m < 3; m++) begin
+              record.harmonic[m][15:0] = 16'h8000;
+              record.harmonic[m][47:32] = i < 8 ? 16'h7fff : 16'h8000;
+            end
+            record.harmonic[3][15:0] = 16'h7fff;
+            record.geometry[41] = i < 8 + same_sign;
+            if (tables[window[i]] != record) load_coil(window[i], record);
+          end
+        end
+        sample = sample_near(settings, 7 * PITCH, 8 * PITCH, 7 * PITCH, 8 * PITCH);
+        foreach (sample.wrench[j]) sample.wrench[j] = 24'($urandom);
+        found = tie_visible(settings, sample, 29'h0400_0000);
+        searched++;
+      end
+      if (!found) fail("bench: no sample shows the rounding of G(1,2) at its tie");
+      run_sample(sample, settings.array_number);
+      if (n % 4 == 3) $display("precision: %0d allocations at the positive tie sent", n + 1);
+    end
+    $display("precision: %0d samples tried for %0d allocations at a tie", searched, 2 * count);
+    wait_idle();
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
+
+  // Record with Fy at 2^23 - 1 and Fz at -2^23 for a phase of zero, the widest limit and no trims
+  function automatic coil_record_t saturated_record(int coil);
+    coil_record_t record;
+    record = random_record(coil, 1, 0);
+    record.geometry[40] = 1'b1;
+    record.geometry[63:48] = 16'hffff;
+    for (int m = 0; m < 3; m++) begin
+      record.harmonic[m][15:0] = 16'h7fff;
+      record.harmonic[m][47:32] = 16'h8000;
+    end
+    record.harmonic[3][15:0] = 16'h8000;
+    record.harmonic[3][31:16] = '0;
+    record.limits = 32'h0000_0fff;
+    return record;
+  endfunction
+
+  // Whether G(1,2) sits at a tie, its low 29 bits as given, and rounding it the other way would change a
+  // current. One unit added to its magnitude moves it off the tie and away from the even neighbour.
+  function automatic bit tie_visible(settings_t settings, sample_t sample, logic [28:0] low_bits);
+    /*verilator no_inline_task*/
+    allocation_t result;
+    longint      gram [6][6];
+    longint      magnitude;
+    logic [31:0] pivot [6];
+    logic [31:0] y [6];
+    logic        fault;
+    int          exponent;
+    longint      mantissa [6];
+    logic [16:0] current;
+    result = evaluate(tables, settings, sample);
+    magnitude = result.gram[1][2] < 0 ? -result.gram[1][2] : result.gram[1][2];
+    if (low_bits[27] && !(magnitude >= (64'sd1 <<< 51) && magnitude < (64'sd1 <<< 52) && magnitude[28:0] == low_bits)) return 0;
+    if (!low_bits[27] && !(magnitude >= (64'sd1 <<< 50) && magnitude < (64'sd1 <<< 51) && magnitude[27:0] == low_bits[27:0])) return 0;
+    if (result.fault) return 0;
+    gram = result.gram;
+    gram[1][2] += result.gram[1][2] < 0 ? -1 : 1;
+    solve_wrench(gram, settings.damping, sample.wrench, pivot, y, fault);
+    if (fault) return 0;
+    block_float(y, exponent, mantissa);
+    for (int n = 0; n < result.active_count; n++) begin
+      current = coil_current(result.coils[n].column, mantissa, exponent, tables[result.coils[n].coil].limits);
+      if (current != {result.entry[n][25], result.entry[n][15:0]}) return 1;
+    end
+    return 0;
+  endfunction
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -1381,10 +1499,37 @@ module spurrite_cfa_tb;
       run_sample(sample, settings.array_number);
     end
     wait_idle();
+
+    // A large damping and a single wrench component leave the other multipliers many binades below
+    $display("traffic: multipliers more than 25 binades apart");
+    write_register(REG_DAMPING, 32'h6380_0000);
+    for (int i = 0; i < 6; i++) begin
+      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      foreach (sample.wrench[j]) sample.wrench[j] = '0;
+      sample.wrench[i] = i % 2 == 0 ? 24'h7f_ffff : 24'h80_0000;
+      if (multiplier_spread(regs, sample) <= 25) fail("bench: multipliers of the sample lie within 25 binades");
+      run_sample(sample, settings.array_number);
+    end
+    wait_idle();
     write_register(REG_DAMPING, settings.damping);
     check_status(0);
     check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
+
+  // Largest exponent distance from the shared exponent to a nonzero multiplier
+  function automatic int multiplier_spread(settings_t settings, sample_t sample);
+    allocation_t result;
+    int          largest;
+    int          spread;
+    result = evaluate(tables, settings, sample);
+    largest = 0;
+    spread = 0;
+    foreach (result.y[i]) if (int'(result.y[i][30:23]) > largest) largest = int'(result.y[i][30:23]);
+    foreach (result.y[i]) begin
+      if (result.y[i][30:23] != 0 && largest - int'(result.y[i][30:23]) > spread) spread = largest - int'(result.y[i][30:23]);
+    end
+    return spread;
+  endfunction
 
   task automatic test_traffic();
     settings_t settings;
@@ -1452,11 +1597,13 @@ module spurrite_cfa_tb;
     logic [31:0]  value;
     logic [31:0]  data;
     pose_t        pose;
+    logic [15:0]  reset_reads [$];
 
     command_noise = 1;
     settings = standard_settings(2'($urandom));
     load_region(3, 12, 4, 11);
     configure(settings);
+    reset_reads = '{REG_CONTROL, REG_STATUS, REG_OFFSET_X, REG_DAMPING, REG_STAGE + 16'h28, 16'h002c};
 
     $display("resets: core reset during allocations");
     for (int i = 0; i < 8; i++) begin
@@ -1486,6 +1633,32 @@ module spurrite_cfa_tb;
     pose = compute_pose(settings, sample);
     coil = candidate_coil(pose, 11);
     fetch_check(coil, tables[coil], tables[coil], "fetch after core reset");
+
+    $display("resets: accesses while the core is in reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    bus_read(REG_ID, data, response);
+    if (response != OKAY || data !== ID_VALUE) fail($sformatf("ID read in core reset: %08x response %0d", data, response));
+    foreach (reset_reads[i]) begin
+      bus_read(reset_reads[i], data, response);
+      if (response != SLVERR || data !== 32'd0) begin
+        fail($sformatf("read %04x in core reset: %08x response %0d, expected 0 SLVERR", reset_reads[i], data, response));
+      end
+    end
+    value = $urandom | 32'h0101_0101;
+    bus_write(REG_OFFSET_X, value, 4'hf, random_order(), response);
+    if (response != SLVERR) fail($sformatf("OFFSET_X write in core reset: response %0d", response));
+    bus_write(REG_TABLE_FETCH, $urandom, 4'hf, random_order(), response);
+    if (response != SLVERR) fail($sformatf("TABLE_FETCH in core reset: response %0d", response));
+    bus_read(REG_ID, data, response);
+    if (response != OKAY || data !== ID_VALUE) fail($sformatf("ID read in core reset: %08x response %0d", data, response));
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(3);
+    check_register(REG_OFFSET_X, 32'd0);
+    check_register(REG_STAGE, 32'd0);
+    configure(settings);
 
     $display("resets: accesses in the first cycle after a core reset");
     @(negedge clk);
@@ -1745,6 +1918,142 @@ module spurrite_cfa_tb;
     check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
 
+  // Commit words around the last transfer of an allocation. The decode sees a word in the cycle after the
+  // edge that samples it, so a word sampled at the last transfer edge or before is an overrun.
+  task automatic race_last_transfer(settings_t settings);
+    sample_t first;
+    sample_t second;
+
+    $display("races: commit words around the last transfer");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        first = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+        choose_wrench(settings, first);
+        second = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+        choose_wrench(settings, second);
+        if (pass == 1) settings.foot_x = 28'(PITCH);
+        write_register(REG_FOOT_X, 32'(settings.foot_x));
+
+        // Hold the last word back while the next sample arrives
+        hold_last = 1;
+        ready_percent = pass == 0 ? 100 : 50;
+        run_sample(first, settings.array_number);
+        queue_position(second);
+        queue_wrench_head(second, settings.array_number);
+        drain_commands();
+        while (!(cur_valid === 1'b1 && cur_last === 1'b1)) @(posedge clk);
+        ready_percent = 100;
+        repeat (3) @(posedge clk);
+        #1;
+
+        // Release the last word and send the commit word offset cycles from its transfer
+        if (offset < 0) begin
+          queue_commit(second, settings.array_number);
+          repeat (-offset) @(posedge clk);
+          #1;
+          hold_last = 0;
+        end else begin
+          hold_last = 0;
+          repeat (offset) @(posedge clk);
+          #1;
+          queue_commit(second, settings.array_number);
+        end
+        drain_commands();
+        if (flag_overrun != (offset <= 0)) fail($sformatf("bench: commit word at offset %0d missed its cycle", offset));
+        wait_idle();
+        check_status(0);
+        if (flag_overrun) write_register(REG_STATUS, 32'h0000_0100);
+        check_register(REG_ALLOC_COUNT, 32'(completed));
+      end
+    end
+    hold_last = 0;
+  endtask
+
+  // Send a lone commit word delay cycles after an aclk edge and write a register six cycles after the same
+  // edge, then read INCOMPLETE. The lead is even, so the write starts in the same aclk phase every time.
+  task automatic race_write(logic [15:0] address, logic [31:0] value, int delay, output bit flagged);
+    int          response;
+    logic [31:0] data;
+    @(posedge s_axi_aclk);
+    #1;
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        #1;
+        bus_write(address, value, 4'hf, TOGETHER, response);
+      end
+      begin
+        repeat (delay) @(posedge clk);
+        #1;
+        command_queue.push_back(wrench_word(WRENCH_2, regs.array_number, 24'($urandom), 24'($urandom)));
+      end
+    join
+    if (response != OKAY) fail($sformatf("write %04x beside a commit word: response %0d", address, response));
+    void'(apply_write(address, value, 4'hf));
+    drain_commands();
+    wait_cycles(4);
+    bus_read(REG_STATUS, data, response);
+    flagged = data[9];
+    flag_incomplete = flagged;
+    check_status(0);
+  endtask
+
+  // The cycle in which a CONTROL write meets the decode is found from the enable bit, and a STATUS clear
+  // sent with the same timing must then keep an INCOMPLETE flag raised in that cycle or later.
+  localparam int RACE_SPAN = 16;
+
+  task automatic race_status_clear(settings_t settings);
+    bit flagged_enabled [RACE_SPAN];
+    bit flagged_cleared [RACE_SPAN];
+    int last_enabled;
+    int first_kept;
+
+    $display("races: STATUS clear in the cycle of a dropped commit");
+    write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd0});
+    command_queue.push_back(wrench_word(WRENCH_2, settings.array_number, '0, '0));
+    drain_commands();
+    for (int delay = 0; delay < RACE_SPAN; delay++) begin
+      write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd1});
+      race_write(REG_CONTROL, {22'd0, settings.array_number, 8'd0}, delay, flagged_enabled[delay]);
+      if (flagged_enabled[delay]) write_register(REG_STATUS, 32'h0000_0200);
+    end
+    write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd1});
+    for (int delay = 0; delay < RACE_SPAN; delay++) begin
+      race_write(REG_STATUS, 32'h0000_0200, delay, flagged_cleared[delay]);
+      if (flagged_cleared[delay]) write_register(REG_STATUS, 32'h0000_0200);
+    end
+
+    // Check that each sweep switches once
+    last_enabled = -1;
+    first_kept = RACE_SPAN;
+    for (int delay = 0; delay < RACE_SPAN; delay++) begin
+      if (flagged_enabled[delay]) last_enabled = delay;
+      if (flagged_cleared[delay] && first_kept == RACE_SPAN) first_kept = delay;
+    end
+    for (int delay = 0; delay < RACE_SPAN; delay++) begin
+      if (flagged_enabled[delay] != (delay <= last_enabled)) fail("enable bit seen by the decode changed twice in one sweep");
+      if (flagged_cleared[delay] != (delay >= first_kept)) fail("INCOMPLETE after a clear changed twice in one sweep");
+    end
+    $display("races: CONTROL write meets the decode at delay %0d, a clear keeps the new flag from delay %0d",
+             last_enabled, first_kept);
+    if (last_enabled < 6 || last_enabled > RACE_SPAN - 2) fail("bench: the write's cycle lies outside the sweep");
+    if (first_kept > last_enabled) fail("STATUS clear in the cycle of the decode dropped the new INCOMPLETE flag");
+    if (flagged_cleared[0]) fail("STATUS clear well after the dropped commit left INCOMPLETE set");
+  endtask
+
+  // Requests that meet in one cycle
+  task automatic test_races();
+    settings_t settings;
+    command_noise = 1;
+    settings = standard_settings(2'($urandom));
+    settings.offset_x = '0;
+    settings.offset_y = '0;
+    load_region(3, 12, 4, 11);
+    configure(settings);
+    race_last_transfer(settings);
+    race_status_clear(settings);
+  endtask
+
   // Watchdog and run selection
   initial begin
     int     seed;
@@ -1774,6 +2083,7 @@ module spurrite_cfa_tb;
       "resets":   test_resets();
       "review":   test_review();
       "precision": test_precision();
+      "races":    test_races();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
