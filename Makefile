@@ -167,19 +167,29 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 	FLOW_IN=$(CTS_DIR) FLOW_OUT=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -20 $(ROUTE_DIR)/route.log && false)
 	@grep -E "^route:" $(ROUTE_DIR)/route.log
 
-# Slew, hold and setup repair on extracted wires at both corners, then a fresh route of the result
+# Repair on extracted wires, then a fresh route of the result, in two passes
+# Each pass repairs slew, hold and setup in the main mode at both corners and hold in shift mode. The second
+# pass repairs what the first pass's fresh route moved.
+ECO_PASSES := 1 2
 .PHONY: eco
-$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON)))
 eco: $(ECO_DIR)/route.def
-$(ROUTE_DIR)/route.spef: $(ROUTE_DIR)/route.def flow/extract.tcl
-	FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ROUTE_DIR)/extract.log 2>&1 || (tail -20 $(ROUTE_DIR)/extract.log && false)
-	@grep -E "^extract:" $(ROUTE_DIR)/extract.log
-$(ECO_DIR)/route.def: $(ROUTE_DIR)/route.spef $(STAMP_DIR)/eco.sum $(STAMP_DIR)/route.sum
+$(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/route.sum
 	@mkdir -p $(ECO_DIR)
-	FLOW_IN=$(ROUTE_DIR) FLOW_OUT=$(ECO_DIR) $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log && false)
-	@grep -E "^eco:" $(ECO_DIR)/eco.log
-	FLOW_DB=$(ECO_DIR)/repaired.odb FLOW_IN=$(ECO_DIR) FLOW_OUT=$(ECO_DIR) $(LAYOUT) flow/route.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log && false)
-	@grep -E "^route:" $(ECO_DIR)/route.log
+	@from=$(ROUTE_DIR); for pass in $(ECO_PASSES); do \
+	  out=$(ECO_DIR)/pass$$pass; mkdir -p $$out; echo "eco: pass $$pass from $$from"; \
+	  FLOW_DEF=$$from/route.def FLOW_SPEF=$$from/route.spef $(OPENROAD) flow/extract.tcl > $$out/extract.log 2>&1 \
+	    || { tail -20 $$out/extract.log; exit 1; }; \
+	  FLOW_IN=$$from FLOW_OUT=$$out $(LAYOUT) flow/eco.tcl > $$out/eco.log 2>&1 || { tail -20 $$out/eco.log; exit 1; }; \
+	  FLOW_IN=$$from FLOW_OUT=$$out FLOW_MODE=shift FLOW_DB=$$out/repaired.odb FLOW_SAVE=$$out/repaired_shift.odb \
+	    $(LAYOUT) flow/eco.tcl > $$out/eco_shift.log 2>&1 || { tail -20 $$out/eco_shift.log; exit 1; }; \
+	  grep -h -E "^eco:" $$out/eco.log $$out/eco_shift.log; \
+	  FLOW_DB=$$out/repaired_shift.odb FLOW_IN=$$out FLOW_OUT=$$out $(LAYOUT) flow/route.tcl > $$out/route.log 2>&1 \
+	    || { tail -20 $$out/route.log; exit 1; }; \
+	  grep -E "^route:" $$out/route.log; \
+	  from=$$out; \
+	done; \
+	cp $$from/route.odb $(ECO_DIR)/route.odb && cp $$from/route.def $(ECO_DIR)/route.def
 
 # Views that sign-off reads: DEF, database, netlist and the merged GDS
 $(eval $(call stamp,final,flow/final.tcl flow/gds_merge.py $(FLOW_COMMON)))

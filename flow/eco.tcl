@@ -4,6 +4,9 @@ source flow/settings.tcl
 set in_dir $::env(FLOW_IN)
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+set database [expr {[info exists ::env(FLOW_DB)] ? $::env(FLOW_DB) : "$in_dir/route.odb"}]
+set saved [expr {[info exists ::env(FLOW_SAVE)] ? $::env(FLOW_SAVE) : "$out_dir/repaired.odb"}]
 set_thread_count $thread_count
 
 # Read the routed design at both corners
@@ -21,9 +24,9 @@ read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m40C} $slow_li
 foreach lib $memory_slow_libs {
   read_liberty -corner fast [string map {slow_1p08V_125C fast_1p32V_m55C} $lib]
 }
-read_db $in_dir/route.odb
+read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
@@ -39,20 +42,30 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, hold and setup at both corners on the extracted wires
+# Repair slew, hold and setup at both corners on the extracted wires, or hold alone in shift mode
+# In shift mode the reset ports are plain inputs, and their synchronizers' first stages missed hold by 0.01 ns.
 # The slew and capacitance margins keep the SRAM inputs within their limits once the changes are routed.
 # Setup repair only sizes, swaps and buffers. Left to remove buffers as well, it resized every cell
 # and rerouted a tenth of the nets.
 set hold_margin 0.02
+# The sign-off timer read the fresh route's worst path 0.24 ns later than this session's timer did on the same
+# parasitics, so setup is repaired with that much to spare and more.
+set setup_margin 0.3
 read_spef -corner slow $in_dir/route.spef
 read_spef -corner fast $in_dir/route.spef
+puts "eco: $mode mode, $database"
+
 foreach corner {slow fast} {
   puts "eco: before repair, $corner corner, setup [worst_slack $corner max] ns, hold [worst_slack $corner min] ns"
 }
 remove_fillers
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
+if {$mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 
@@ -82,5 +95,5 @@ foreach net [$block getNets] {
 puts "eco: $cleared nets left to route again"
 
 # Save
-write_db $out_dir/repaired.odb
-puts "eco: saved $out_dir/repaired.odb"
+write_db $saved
+puts "eco: saved $saved"

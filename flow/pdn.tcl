@@ -18,9 +18,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 18.9
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAM grid: dense Metal5 stripes across the Metal4 supply pins, since VDD! covers only a third of the height
+# SRAM grid: Metal5 stripes every 20 um across the Metal4 supply pins, since VDD! covers only a third of the height
+# Stripes every 10 um left the wires that cross an SRAM on TopMetal1 too few Metal5 tracks to jog, and the
+# router left a spacing marker over a harmonic memory.
 define_pdn_grid -name memory -macro -cells $memory_masters -voltage_domains CORE
-add_pdn_stripe -grid memory -layer Metal5 -width 2.2 -pitch 10.08 -offset 3.0
+add_pdn_stripe -grid memory -layer Metal5 -width 2.2 -pitch 20.16 -offset 3.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
