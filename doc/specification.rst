@@ -629,6 +629,14 @@ and 3 in the lower half, each with its lane memory flush with its outer edge;
 and the output unit with the limits memory along the south edge. The command
 pins sit at the same height on the west and east edges on Metal3.
 
+Every SRAM faces its pins into an open logic area. The lane memories face
+south, and lane 0's memory sits one row below the fourth harmonic memory, so
+that no SRAM's pins face a narrow channel that the die edge closes. The unit
+regions set the band heights and their densities are reported, but only the
+capture flops are fenced, at their SRAM's pins. Fenced units cut the lanes into
+strips between the SRAM rows, and global routing then found a fifth of the die
+over capacity (run record "First full pass").
+
 .. list-table:: Outline at two lanes
    :header-rows: 1
 
@@ -644,5 +652,8 @@ pins sit at the same height on the west and east edges on Metal3.
      - 1909.44 x 2855.16 um
 
 The outline is generated into the floorplan's settings by ``make outline``
-from the synthesis report, and is frozen with the RTL. The run records give the
-measured figures of each placement.
+from the synthesis report. The RTL is frozen at commit 129692e, and the outline
+above, derived from that RTL's synthesis, is frozen with it and never grows.
+The core area is the cell and SRAM area over 0.63, plus the keep-out, and the
+core is 1.5 times taller than wide. The run records give the measured figures
+of each placement.

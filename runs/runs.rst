@@ -58,3 +58,12 @@ Runs
      -
      - 169,959 cells before the tree
      - First clock tree
+   * - trunk and H-tree, first full pass
+     - whole sign-off run
+     - -0.217 (sign-off, slow)
+     - -1.822
+     - +0.044 (fast)
+     - none at detailed routing
+     - 0 router, 3 deck (NW.b1)
+     - 196,004 cells, 66.7%
+     - First full pass
