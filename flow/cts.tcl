@@ -67,9 +67,10 @@ if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
 }
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 
-# Take out lone buffers that stand far from their gate
+# Move lone buffers that stand far from their gate up to the gate
 # Rows in the channels between SRAM strips are full of capture registers, so the buffer behind such a gate is
-# placed across an SRAM and its wire runs there and back. The gate drives its few registers better itself.
+# placed across an SRAM and its wire runs there and back. Taken out, it left the gate driving up to 8 registers
+# over 270 um, and their clock slew reached 226 ps at the typical corner against 150 ps.
 set far_buffers {}
 foreach net_name $gated_nets {
   set net [$block findNet $net_name]
@@ -90,10 +91,12 @@ foreach net_name $gated_nets {
     lappend far_buffers [get_cells [$buffer getName]]
   }
 }
-if {[llength $far_buffers] > 0} {
-  remove_buffers $far_buffers
+foreach buffer $far_buffers {
+  set inst [$block findInst [get_full_name $buffer]]
+  set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  $inst setLocation {*}[$gate getLocation]
 }
-puts "cts: [llength $far_buffers] buffers behind clock gates taken out, over $far_buffer_distance um from their gate"
+puts "cts: [llength $far_buffers] buffers behind clock gates moved up to their gate from over $far_buffer_distance um"
 clock_tree_synthesis -clk_nets $tap_nets {*}$tree_options
 set ::clock_tree_built 1
 puts "cts: trees built below [llength $tap_nets] taps and [llength $gated_nets] clock gates"

@@ -258,6 +258,10 @@ foreach entry $placed_memories {
   set halo_right [expr {$edge eq "east" ? $right : $right + $macro_halo}]
   set halo_bottom [expr {$bottom <= $y0 + 0.01 ? $bottom : $bottom - $macro_halo}]
   set halo_top [expr {$top + $macro_halo}]
+  # Keep the side halos beside the capture band as well. Cells at an SRAM's lower corner broke the
+  # 1.8 um well spacing rule (NW.b1) against the SRAM's own wells.
+  set side_bottom $halo_bottom
+  set side_top $halo_top
   if {$pins_north} {
     set capture [list $left $top $right $halo_top]
     set halo_top $top
@@ -266,10 +270,10 @@ foreach entry $placed_memories {
     set halo_bottom $bottom
   }
   if {$halo_left < $left} {
-    create_blockage -region [list $halo_left $halo_bottom $left $halo_top]
+    create_blockage -region [list $halo_left $side_bottom $left $side_top]
   }
   if {$halo_right > $right} {
-    create_blockage -region [list $right $halo_bottom $halo_right $halo_top]
+    create_blockage -region [list $right $side_bottom $halo_right $side_top]
   }
   if {$pins_north && $halo_bottom < $bottom} {
     create_blockage -region [list $left $halo_bottom $right $bottom]

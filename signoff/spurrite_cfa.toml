@@ -41,6 +41,12 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode passes each reset port straight through, so scan controls the clears"
 
+# byte offset within a 32-bit register
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32-bit and address bits 1:0 are ignored (interface document, Registers)"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
