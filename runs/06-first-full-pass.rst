@@ -154,3 +154,75 @@ The equivalence proof of the final netlist (``make eqcheck-layout
 NETLIST=build/final/spurrite_cfa.v``) passed in 300 s, and the scan shift
 simulation of the final netlist returned every chain's pattern after exactly
 its traced length.
+
+After the run
+-------------
+
+Four of the failures had plain causes, and their fixes landed after the run:
+
+* The three NW.b1 markers sat at the lower corners of three SRAMs, where a
+  standard cell's well came within 1.8 um of the SRAM's own. The side halos
+  now run beside the capture band as well.
+* The 88 clock pins over 150 ps at the typical corner were capture flops of
+  small clock gates whose buffer the tree stage had taken out, leaving the gate
+  to drive up to 8 registers over 270 um. The buffer is now moved up to its
+  gate instead.
+* The unread inputs are the AXI address bits 1:0, which the interface document
+  ignores. They are listed under ``[[allow]]`` with that reason.
+* ``runs/signoff.csv`` does not exist, so the record check cannot run until a
+  whole run is made with ``--record``. That has not been done.
+
+A layout built from the fixed scripts (6 threads) was put through the
+sign-off groups that had failed, plus electrical and parasitics
+(``runs/06/signoff_after.txt``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.043006 ns (at least 0), u_lane[0].u_unit.u_sine.sine_w[18]$_DFFE_PP_/Q to u_lane[0].u_unit.product_fz_w[13]$_DFFE_PP_/D; 2 of 36605 endpoints miss, by 0.07527 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+
+.. list-table:: Before and after the fixes (sign-off)
+   :header-rows: 1
+
+   * - item
+     - whole run
+     - after the fixes
+   * - setup WNS / TNS, slow corner
+     - -0.217 / -1.822 ns, 24 endpoints
+     - -0.043 / -0.075 ns, 2 endpoints
+   * - hold WNS
+     - +0.044 ns
+     - +0.057 ns
+   * - DRC markers
+     - 3 (NW.b1)
+     - 0
+   * - clock pins over 150 ps (typical)
+     - 88
+     - 0
+
+The setup figure moves by a tenth of a nanosecond or more from one fresh
+route to the next (a tree stage repaired with 0.3 ns to spare gave -0.209 ns
+on 20 endpoints), so the change from -0.217 to -0.043 ns is mostly that
+spread, not a cure. The paths that miss are single small cells that drive long
+wires after the fresh route. Repairing them in place and routing only the
+changes is the next step, once that routing comes out clean.
+
+Not run or not checked
+----------------------
+
+* No whole sign-off run has been made on the fixed layout. Only the groups
+  listed above ran on it, so LVS, routing, IR and the rest were judged on the
+  layout of the whole run alone.
+* The kit's extra DRC rules and the density rules were left out
+  (``[decks] extra_rules = false``, as at a release of this size).
+* The repair and the clock report read the open tool's extraction at nominal
+  RC, while sign-off widens RC by 12% at the slow and fast corners.
+* The IR drop assumes TopMetal2 straps every 150 um for each net. A coarser chip
+  grid must be judged again.
+* The equivalence proofs leave scan paths, glitches and the clock crossing
+  unchecked, and the SRAMs are compared at their pins.

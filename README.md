@@ -25,19 +25,22 @@ and one whole sign-off run has been made on it (run record "First full pass",
 excerpt in `runs/06/signoff_full.txt`). That run passed 24 checks, among them
 routing, antennas, LVS, the power grid, IR drop, power, electrical limits,
 equivalence, gate-level simulation, coverage and mutants, and ended in
-SIGNOFF FAIL. Open items stand in `signoff/pending`.
+SIGNOFF FAIL. The DRC, clock slew and unread-input failures were fixed after
+it, and the groups that had failed were run again on a layout built from the
+fixed scripts: all pass but setup, which misses by 0.043 ns. No whole run has
+been made on that layout yet. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 6.25 ns at the slow corner, 5% OCV | setup WNS -0.217 ns, TNS -1.822 ns (24 endpoints), pending | first full pass, sign-off |
+| core clock | 6.25 ns at the slow corner, 5% OCV | setup WNS -0.217 ns, TNS -1.822 ns (24 endpoints) in the whole run; -0.043 ns, TNS -0.075 ns (2 endpoints) after the fixes; pending | first full pass, sign-off |
 | hold, every mode and corner | met | WNS +0.044 ns (fast corner), TNS 0 | first full pass, sign-off |
 | clock insertion and skew | at most 3.0 ns and 0.6 ns | 2.823 ns and 0.535 ns slow, 1.318 ns and 0.256 ns fast | `make clock-report-final` |
-| clock pin slew, typical corner | 150 ps | 226 ps on 88 capture flops in the run; fix landed after it | first full pass, sign-off |
+| clock pin slew, typical corner | 150 ps | 226 ps on 88 capture flops in the whole run; none over after the fixes | first full pass, sign-off |
 | allocation latency, 48 coils | 320 cycles (at four lanes) | 420 cycles at two lanes, pending | testbench `+test=workload` |
 | size | about 105,000 cells, ceiling 210,000 | 169,951 cells synthesized, 196,004 placed | first full pass, sign-off |
 | outline | 1.5 times taller than wide, 63% utilization | die 1909.44 x 2855.16 um, 66.7% after routing | first full pass, sign-off |
 | routing, antennas, LVS | clean | 0 router violations, clean, clean | first full pass, sign-off |
-| DRC (the kit's deck, extra rules off) | clean | 3 NW.b1 markers at SRAM corners in the run; fix landed after it | first full pass, sign-off |
+| DRC (the kit's deck, extra rules off) | clean | 3 NW.b1 markers at SRAM corners in the whole run; clean after the fixes | first full pass, sign-off |
 | static IR drop | 2% for the macro | 0.078% with feed points at 150 um straps | first full pass, sign-off |
 | power | | 147.9 mW on the workload run | first full pass, sign-off |
 | testbench, coverage | every output word equal to the model, 90% | 8 of 8 runs pass, 97.7% of lines, 97.5% of branches | first full pass, sign-off |
