@@ -84,7 +84,7 @@ supplies, routing, antennas, parasitics and slack; failures not listed in
 `signoff/pending` fail CI), the scan shift simulation of the final netlist and
 the equivalence proof of the final netlist against the RTL. Each of the
 project's own checks has a `test-` target that shows it failing on a bad
-input. It took 39 minutes on a fresh clone with an empty HOME at commit 0e73cdc.
+input. On a fresh clone with an empty HOME it took 39 minutes at commit 0e73cdc and 44 minutes at commit 8f4605a.
 
 `make gds` builds everything from synthesis to `build/final/spurrite_cfa.gds`.
 Each stage reruns only when the content of its inputs changes. `make signoff`
