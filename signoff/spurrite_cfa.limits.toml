@@ -87,6 +87,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# allocation latency, 48 coils, at the two lanes that the sign-off capacity allows
 [[goal]]
 figure = "bench_alloc_cycles"
-max = 320
+max = 440
+
+# outline frozen with the RTL, 1909.44 x 2855.16 um, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 5451757
