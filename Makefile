@@ -14,6 +14,7 @@ STAMP_DIR := $(BUILD)/stamps
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR := $(BUILD)/eco
+FIX_DIR := $(BUILD)/fix
 FINAL_DIR := $(BUILD)/final
 
 .PHONY: all synth outline floorplan place check-floorplan test-check-floorplan bench signoff-sources signoff-early check-slack test-check-slack fourstate test-fourstate picture ci clean FORCE
@@ -75,7 +76,7 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 	else grep -E "FAIL" $(BUILD)/check_floorplan_bad.log; echo "test-check-floorplan: PASS the check caught the moved pin"; fi
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FIX_DIR) $(FINAL_DIR) $(STAMP_DIR)
 
 FORCE:
 
@@ -153,7 +154,8 @@ clock-report: $(CTS_DIR)/cts.def
 .PHONY: clock-report-final
 clock-report-final: $(FINAL_DIR)/spurrite_cfa.spef
 	@status=0; for corner in slow fast; do \
-	  FLOW_DEF=$(FINAL_DIR)/spurrite_cfa.def FLOW_SPEF=$< FLOW_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1; \
+	  rc=$$(test $$corner = slow && echo max || echo min); \
+	  FLOW_DEF=$(FINAL_DIR)/spurrite_cfa.def FLOW_SPEF=$(FINAL_DIR)/spurrite_cfa_$$rc.spef FLOW_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1; \
 	  grep -E "^clock report:|Error" $(FINAL_DIR)/clock_$$corner.log; \
 	  grep -q "^clock report: $$corner pass" $(FINAL_DIR)/clock_$$corner.log || status=1; \
 	done; exit $$status
@@ -191,12 +193,34 @@ $(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/r
 	done; \
 	cp $$from/route.odb $(ECO_DIR)/route.odb && cp $$from/route.def $(ECO_DIR)/route.def
 
+# Last fixes on the routed design: size and buffer on the failing paths, then route only the changed nets
+.PHONY: fix
+$(eval $(call stamp,fix,flow/eco_fix.tcl flow/extract.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+fix: $(FIX_DIR)/route.def
+$(FIX_DIR)/route.def: $(ECO_DIR)/route.def $(STAMP_DIR)/fix.sum
+	@mkdir -p $(FIX_DIR)
+	FLOW_DEF=$(ECO_DIR)/route.def FLOW_SPEF=$(FIX_DIR)/route.spef $(OPENROAD) flow/extract.tcl > $(FIX_DIR)/extract.log 2>&1 \
+	  || (tail -20 $(FIX_DIR)/extract.log && false)
+	FLOW_DB=$(ECO_DIR)/route.odb FLOW_IN=$(FIX_DIR) FLOW_OUT=$(FIX_DIR) $(LAYOUT) flow/eco_fix.tcl > $(FIX_DIR)/fix.log 2>&1 \
+	  || (tail -20 $(FIX_DIR)/fix.log && false)
+	@grep -E "^eco fix:" $(FIX_DIR)/fix.log
+
+# Worst setup path of each class ahead of the last fixes, with a picture of where its cells sit
+.PHONY: path-classes
+path-classes: $(FIX_DIR)/route.def
+	FLOW_DEF=$(ECO_DIR)/route.def FLOW_SPEF=$(FIX_DIR)/route_max.spef FLOW_OUT=$(FIX_DIR)/classes $(OPENROAD) flow/path_classes.tcl \
+	  > $(FIX_DIR)/classes.log 2>&1 || (tail -20 $(FIX_DIR)/classes.log && false)
+	@grep -E "^path class:" $(FIX_DIR)/classes.log
+	cat $(addprefix $(FIX_DIR)/classes/class_,$(addsuffix .rpt,rotation sine sram_read any)) > $(FIX_DIR)/classes/classes.rpt
+	PICTURE_DEF=$(ECO_DIR)/route.def PICTURE_PATHS=$(FIX_DIR)/classes/classes.rpt PICTURE_PNG=$(FIX_DIR)/classes/classes.png \
+	  klayout -zz -r flow/path_picture.py
+
 # Views that sign-off reads: DEF, database, netlist and the merged GDS
 $(eval $(call stamp,final,flow/final.tcl flow/gds_merge.py $(FLOW_COMMON)))
 final: $(FINAL_DIR)/spurrite_cfa.gds
-$(FINAL_DIR)/spurrite_cfa.def: $(ECO_DIR)/route.def $(STAMP_DIR)/final.sum
+$(FINAL_DIR)/spurrite_cfa.def: $(FIX_DIR)/route.def $(STAMP_DIR)/final.sum
 	@mkdir -p $(FINAL_DIR)
-	FLOW_IN=$(ECO_DIR) FLOW_OUT=$(FINAL_DIR) $(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log && false)
+	FLOW_IN=$(FIX_DIR) FLOW_OUT=$(FINAL_DIR) $(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log && false)
 	@grep -E "^final:" $(FINAL_DIR)/final.log
 $(FINAL_DIR)/spurrite_cfa.gds: $(FINAL_DIR)/spurrite_cfa.def
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DIR)/spurrite_cfa.def -rd gds_file=$@ > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log && false)
@@ -210,7 +234,8 @@ $(FINAL_DIR)/spurrite_cfa.spef: $(FINAL_DIR)/spurrite_cfa.def flow/extract.tcl
 	@grep -E "^extract:" $(FINAL_DIR)/extract.log
 final-timing: $(FINAL_DIR)/spurrite_cfa.spef flow/route_timing.tcl flow/timing_groups.tcl
 	@for corner in slow fast; do \
-	  FLOW_DB=$(FINAL_DIR)/spurrite_cfa.odb FLOW_SPEF=$< FLOW_OUT=$(FINAL_DIR) FLOW_CORNER=$$corner \
+	  rc=$$(test $$corner = slow && echo max || echo min); \
+	  FLOW_DB=$(FINAL_DIR)/spurrite_cfa.odb FLOW_SPEF=$(FINAL_DIR)/spurrite_cfa_$$rc.spef FLOW_OUT=$(FINAL_DIR) FLOW_CORNER=$$corner \
 	    $(LAYOUT) flow/route_timing.tcl > $(FINAL_DIR)/timing_$$corner.log 2>&1 || (tail -20 $(FINAL_DIR)/timing_$$corner.log && false) || exit 1; \
 	  grep -E "^route timing:" $(FINAL_DIR)/timing_$$corner.log; \
 	done

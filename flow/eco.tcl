@@ -47,12 +47,13 @@ foreach inst [$block getInsts] {
 # The slew and capacitance margins keep the SRAM inputs within their limits once the changes are routed.
 # Setup repair only sizes, swaps and buffers. Left to remove buffers as well, it resized every cell
 # and rerouted a tenth of the nets.
+# The parasitics are those of sign-off's RC corners, on which this session's timer and sign-off's agree to
+# within a picosecond. The setup margin covers the fresh route that follows, whose worst path moved by up to
+# 0.1 ns from one route to the next.
 set hold_margin 0.02
-# The sign-off timer read the fresh route's worst path 0.24 ns later than this session's timer did on the same
-# parasitics, so setup is repaired with that much to spare and more.
-set setup_margin 0.3
-read_spef -corner slow $in_dir/route.spef
-read_spef -corner fast $in_dir/route.spef
+set setup_margin 0.1
+read_spef -corner slow $in_dir/route_max.spef
+read_spef -corner fast $in_dir/route_min.spef
 puts "eco: $mode mode, $database"
 
 foreach corner {slow fast} {
