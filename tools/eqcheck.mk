@@ -7,7 +7,7 @@ EQCHECK_PLACED := $(EQCHECK_DIR)/place_netlist.v
 EQCHECK_THREADS ?= 2
 EQCHECK_NETLIST := $(if $(NETLIST),$(NETLIST),$(EQCHECK_PLACED))
 
-.PHONY: eqcheck-synth eqcheck-layout test-eqcheck
+.PHONY: equiv-synth equiv-layout test-equiv
 
 # Reference from the RTL
 $(EQCHECK_REFERENCE): $(STAMP_DIR)/synth.sum tools/eqcheck_ref.sh
@@ -31,18 +31,18 @@ $(EQCHECK_PLACED): $(PLACE_DIR)/place.def flow/write_netlist.tcl
 	@grep "^netlist:" $(EQCHECK_DIR)/place_netlist.log
 
 # Synthesized netlist against the RTL
-eqcheck-synth: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
+equiv-synth: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
 	BUILD_DIR=$(BUILD) tools/eqcheck.sh synth $(SYNTH_DIR)/spurrite_cfa.v
 
 # A netlist written from a layout database against the RTL, the placed one by default
-eqcheck-layout: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH) $(EQCHECK_NETLIST)
+equiv-layout: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH) $(EQCHECK_NETLIST)
 	BUILD_DIR=$(BUILD) tools/eqcheck.sh layout_$(basename $(notdir $(EQCHECK_NETLIST))) $(EQCHECK_NETLIST)
 
 # The check must find one AND gate turned into an OR
-test-eqcheck: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
+test-equiv: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
 	@mkdir -p $(EQCHECK_DIR)/broken
 	tclsh tools/break_gate.tcl $(SYNTH_DIR)/spurrite_cfa.v $(EQCHECK_DIR)/broken/spurrite_cfa.v
 	@BUILD_DIR=$(BUILD) tools/eqcheck.sh broken $(EQCHECK_DIR)/broken/spurrite_cfa.v; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" $(EQCHECK_DIR)/proof_broken/eqcheck.out; then \
-	  echo "test-eqcheck: PASS the check found the broken gate"; \
-	else echo "test-eqcheck: FAIL the broken netlist gave exit $$status without a difference"; exit 1; fi
+	  echo "test-equiv: PASS the check found the broken gate"; \
+	else echo "test-equiv: FAIL the broken netlist gave exit $$status without a difference"; exit 1; fi
