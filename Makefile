@@ -21,13 +21,13 @@ FINAL_DIR := $(BUILD)/final
 all: gds
 
 # Content stamps: each stage reruns only when the content of its inputs changes.
-# A stamp is rewritten only when the sums differ, so its time moves with the content alone.
+# A stamp is rewritten only when the sums differ, so its time moves with the content alone. The sums go to a
+# file of each process's own first, since makes that run side by side check the same stamps.
 define stamp
 $(STAMP_DIR)/$(1).sum: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(2) > $$@.new
-	@echo "LANES=$(LANES)" >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && echo "LANES=$(LANES)" >> $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
@@ -87,8 +87,10 @@ bench:
 # Sign-off groups that need only the sources
 SIGNOFF_CONFIG := signoff/spurrite_cfa.toml
 SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_SOURCE_JOBS ?= 8
+COMMA := ,
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/signoff/sources -j 8
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/signoff/sources -j $(SIGNOFF_SOURCE_JOBS)
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DIR)/place.def
@@ -112,20 +114,45 @@ test-fourstate:
 	  echo "test-fourstate: FAIL unknown outputs passed"; exit 1; \
 	else echo "test-fourstate: PASS the check caught the unknown outputs"; fi
 
-# Continuous integration: sources, the flow at full size through detailed routing, and the checks on it
+# Continuous integration: the sources' checks beside the flow at full size, then the layout's checks side by side
+# Each group writes its own log under $(CI_DIR), which is printed once the group ends.
+CI_DIR := $(BUILD)/ci
+define side_by_side
+	@mkdir -p $(CI_DIR); status=0; pids=""; \
+	for group in $(1); do \
+	  $(MAKE) --no-print-directory $$group > $(CI_DIR)/$$group.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	set -- $(1); for pid in $$pids; do \
+	  if wait $$pid; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	  echo "===== $$1: $$verdict"; cat $(CI_DIR)/$$1.log; shift; \
+	done; exit $$status
+endef
+.PHONY: ci ci-sources ci-flow ci-routing ci-layout ci-proofs ci-models
 ci:
-	$(MAKE) signoff-sources
+	$(call side_by_side,ci-sources ci-flow)
+	$(call side_by_side,ci-routing ci-layout ci-proofs ci-models)
+ci-sources:
+	$(MAKE) signoff-sources SIGNOFF_SOURCE_JOBS=4
 	$(MAKE) fourstate test-fourstate
+ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) check-slack test-check-slack
 	$(MAKE) signoff-early
-	$(MAKE) final
-	$(MAKE) signoff-layout
+	$(MAKE) final $(FINAL_DIR)/spurrite_cfa.spef
+ci-routing:
+	signoff run $(SIGNOFF_CONFIG) --only routing --out $(BUILD)/signoff/routing -j 2
+ci-layout:
+	$(MAKE) signoff-layout SIGNOFF_LAYOUT_CHECKS=$(subst routing$(COMMA),,$(SIGNOFF_LAYOUT_CHECKS))
+ci-proofs:
 	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v
 	$(MAKE) test-scan-shift
-	$(MAKE) eqcheck-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v
-	$(MAKE) test-eqcheck
+	$(MAKE) equiv-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v
+	$(MAKE) test-equiv
+ci-models:
+	$(MAKE) model-check test-model-check
+	$(MAKE) handoff check-abstract test-check-abstract test-check-sdc-view
+	$(MAKE) seam-check test-seam-check
 
 # Layout pictures of the placed and the final design, committed under doc/images
 picture: $(PLACE_DIR)/place.def
@@ -251,15 +278,23 @@ SIGNOFF_LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routin
 signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j 4
 
-# Whole sign-off run from the sources to the GDS, then the project's own scripts; outside CI
-signoff: $(FINAL_DIR)/spurrite_cfa.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j 4 || status=1; \
-	$(MAKE) clock-report-final || status=1; \
-	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v || status=1; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) eqcheck-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v || status=1; \
-	exit $$status
+# Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
+# The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_SCRIPTS := model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
+  seam-check test-seam-check
+.PHONY: signoff-whole signoff-scripts
+signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef
+	$(call side_by_side,signoff-whole signoff-scripts)
+signoff-whole:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j 4
+signoff-scripts:
+	@status=0; for target in clock-report-final fourstate "scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v" \
+	  "equiv-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v" $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: make $$target"; $(MAKE) --no-print-directory $$target || { echo "signoff: FAIL make $$target"; status=1; }; \
+	done; exit $$status
 
 include tools/eqcheck.mk
 include flow/scan_shift.mk
+include flow/models.mk
+include flow/handoff.mk
