@@ -140,6 +140,7 @@ ci-flow:
 	$(MAKE) check-slack test-check-slack
 	$(MAKE) signoff-early
 	$(MAKE) final $(FINAL_DIR)/spurrite_cfa.spef
+	$(MAKE) check-keepout test-check-keepout
 ci-routing:
 	signoff run $(SIGNOFF_CONFIG) --only routing --out $(BUILD)/signoff/routing -j 2
 ci-layout:
@@ -254,6 +255,19 @@ $(FINAL_DIR)/spurrite_cfa.gds: $(FINAL_DIR)/spurrite_cfa.def
 	@grep -E "^gds merge:" $(FINAL_DIR)/gds.log
 gds: $(FINAL_DIR)/spurrite_cfa.gds
 
+# Nothing but the die's outline may reach into the north-east keep-out of the GDS, on any layer
+.PHONY: check-keepout test-check-keepout
+check-keepout: $(FINAL_DIR)/spurrite_cfa.gds
+	KEEPOUT_GDS=$< klayout -zz -r flow/keepout_check.py
+
+# The check must fail on a GDS with one NWell shape inside the keep-out
+test-check-keepout:
+	@mkdir -p $(BUILD)/keepout_bad
+	@KEEPOUT_GDS=$(BUILD)/keepout_bad/nwell.gds klayout -zz -r tests/cases/keepout_nwell.py
+	@if KEEPOUT_GDS=$(BUILD)/keepout_bad/nwell.gds klayout -zz -r flow/keepout_check.py > $(BUILD)/keepout_bad/check.log; then \
+	  echo "test-check-keepout: FAIL the check passed an NWell shape in the keep-out"; exit 1; \
+	else grep FAIL $(BUILD)/keepout_bad/check.log; echo "test-check-keepout: PASS the check caught the NWell shape"; fi
+
 # Timing of the final layout at both corners, on its extracted wires
 .PHONY: final-timing
 $(FINAL_DIR)/spurrite_cfa.spef: $(FINAL_DIR)/spurrite_cfa.def flow/extract.tcl
@@ -281,7 +295,7 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS := model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
+SIGNOFF_SCRIPTS := check-keepout model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
   seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef
