@@ -255,6 +255,12 @@ $(FINAL_DIR)/spurrite_cfa.gds: $(FINAL_DIR)/spurrite_cfa.def
 	@grep -E "^gds merge:" $(FINAL_DIR)/gds.log
 gds: $(FINAL_DIR)/spurrite_cfa.gds
 
+# Count of flops behind a clock gate, for the integration notes
+.PHONY: clock-gates
+clock-gates: $(FINAL_DIR)/spurrite_cfa.def
+	@FLOW_DEF=$< $(OPENROAD) flow/clock_gates.tcl > $(FINAL_DIR)/clock_gates.log 2>&1 || (tail -20 $(FINAL_DIR)/clock_gates.log && false)
+	@grep -E "^clock gates:" $(FINAL_DIR)/clock_gates.log
+
 # Nothing but the die's outline may reach into the north-east keep-out of the GDS, on any layer
 .PHONY: check-keepout test-check-keepout
 check-keepout: $(FINAL_DIR)/spurrite_cfa.gds
@@ -295,7 +301,7 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS := check-keepout model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
+SIGNOFF_SCRIPTS := check-keepout clock-gates model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
   seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef
