@@ -88,6 +88,13 @@ A word is transferred in every ``clk`` cycle in which ``cmd_in_valid`` is high.
 There is no back-pressure. Every word, whatever its type or tag, is forwarded
 unchanged on ``cmd_out_valid`` and ``cmd_out_data`` one cycle later, in reset too.
 
+The decode sees each word in the cycle after the edge that samples it, and
+the commit rules of the specification are judged in that cycle. A commit word
+sampled at the edge of the last current transfer of a running allocation, or
+one edge before it, is therefore dropped with ``OVERRUN``. One sampled at the
+next edge after it meets no running allocation, so it is accepted if the
+other rules hold.
+
 .. list-table::
    :header-rows: 1
 
@@ -277,6 +284,40 @@ of the largest diagonal that 48 coils can give (48 x 2^46).
 ``STATUS.BUSY`` is 1 while an allocation is running. ``TABLE_PENDING`` is 1
 while a table commit or fetch waits for the allocation to end.
 
+Status flags
+~~~~~~~~~~~~
+
+``OVERRUN``, ``INCOMPLETE`` and ``FAULT`` are sticky. Each is set by its event
+and stays set until you write 1 to its bit or the core is reset.
+
+A commit word that is dropped with a flag raises ``OVERRUN`` or
+``INCOMPLETE`` in the cycle after the one in which the decode sees it (Command
+bus above), and the bit reads as 1 from the cycle after that. ``FAULT`` is raised
+in the cycle after the solver ends with a fault, before the first current word
+of that allocation is sent.
+
+A write to ``STATUS`` clears its bits in the ``clk`` cycle that starts at the
+``s_axi_aclk`` edge at which its address and data have both been accepted,
+provided that no earlier write response is still outstanding. Where the clear
+of a flag and the raise of the same flag fall in one cycle, the raise wins and
+the bit stays set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clear of a flag, against the cycle that raises it
+     - the bit afterwards
+   * - one cycle earlier
+     - 1, because the raise comes after the clear
+   * - in the same cycle
+     - 1
+   * - one cycle later, or any later cycle
+     - 0
+
+So a clear can never lose an event that it did not see. No legal damping makes
+the solver fault (the specification, Solver), so you can't produce the
+``FAULT`` race from the ports.
+
 Tables
 ------
 
@@ -362,4 +403,4 @@ Where two requests can meet on one address or resource, the outcome is:
    * - a commit word while an allocation runs
      - dropped, ``STATUS.OVERRUN`` set
    * - ``STATUS`` write of 1 in the cycle a flag is raised
-     - the flag stays set
+     - the flag stays set (Status flags above)

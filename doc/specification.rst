@@ -353,6 +353,35 @@ G + lambda I is at least lambda, so a computed pivot below half of it means that
 roundoff has taken over. A faulted allocation sends a current of zero with the
 fault flag for every active coil and sets the sticky ``FAULT`` status bit.
 
+No legal damping can make an allocation fault, so the fault path is a guard
+that you can't reach from the ports. The bound runs as follows.
+
+* Every column entry is at most 2^23 in magnitude, so with 48 active coils
+  every Gram sum is at most 48 x 2^46 = 1.5 x 2^51 in magnitude. The largest
+  diagonal entry of G + lambda I is then ``M = 1.5 x 2^51 + lambda``.
+* Each FP32 operation has a relative error of at most ``u = 2^-24``. A pivot
+  or an off-diagonal entry passes through fewer than 20 roundings: the
+  conversion, the damping, and at most three for each of the five earlier
+  elimination steps (the square or the multiplier, the reciprocal and the
+  multiply-add).
+* By the usual backward-error argument for an LDL-transpose factorization,
+  the computed pivots are the exact pivots of G + lambda I + E, where E is
+  symmetric and every ``|E(i,j)|`` is at most ``20 u M`` to first order in u.
+  The largest eigenvalue of E in magnitude is at most 6 times that,
+  ``120 u M``, which is below ``2^-17 M``.
+* Every pivot of a positive definite matrix is at least its smallest
+  eigenvalue, which for G + lambda I + E is at least ``lambda - 2^-17 M``.
+
+At the floor, lambda = 2^41 and M is below 2^51.6, so the error term is below
+2^34.6 and every computed pivot is at least 2^41 - 2^34.6 = 0.988 lambda. The
+fault threshold is lambda / 2, so the smallest pivot clears it by a factor of
+1.97. A larger damping only widens the margin, because the bound
+``lambda (1 - 2^-17) - 2^34.6`` stays above lambda / 2 for every lambda above
+2^36. The multipliers stay finite too, since ``|y|`` is at most
+``|w| / (0.988 lambda)``, below 2^-16 for a wrench of six 24-bit words. Near
+the top of the FP32 range the reciprocal of a pivot flushes to zero, so y is
+zero, which is also finite.
+
 Block-floating y
 ~~~~~~~~~~~~~~~~
 

@@ -381,10 +381,24 @@ module spurrite_cfa_tb;
     return rst_n && core_high_edges >= 3;
   endfunction
 
+  // Smallest solver pivot over the damping of its allocation, against the fault threshold of one half
+  real least_pivot_ratio = 1.0e9;
+
+  // Multiply-adds whose remainder falls below bit 12 of the normalisation window
+  int deep_cancellations = 0;
+
+  function automatic real fp_value(logic [31:0] value);
+    if (value[30:23] == 8'd0) return 0.0;
+    return $bitstoreal({value[31], 11'(int'(value[30:23]) + 896), value[22:0], 29'd0});
+  endfunction
+
   // Working copies and the expected words of an accepted commit
   function automatic void accept_commit(int sample_cycle);
     expected_allocation allocation;
     allocation_t        result;
+    logic [31:0]        deep_y [6];
+    int                 deep_matrix;
+    int                 deep_wrench;
 
     allocation = new();
     allocation.number       = allocations;
@@ -400,6 +414,15 @@ module spurrite_cfa_tb;
       allocation.has_alternative = allocation.alternative != allocation.primary;
     end
     if (result.fault) flag_fault = 1;
+    solve_deep(result.gram, regs.damping, held.wrench, 0, deep_y, deep_matrix, deep_wrench);
+    if (deep_y != result.y) fail($sformatf("bench: the counting copy of the solver differs from the model in allocation %0d",
+                                           allocations));
+    deep_cancellations += deep_matrix + deep_wrench;
+    for (int k = 0; k < 6; k++) begin
+      if (fp_value(result.pivot[k]) / fp_value(regs.damping) < least_pivot_ratio) begin
+        least_pivot_ratio = fp_value(result.pivot[k]) / fp_value(regs.damping);
+      end
+    end
     active_histogram[result.active_count]++;
     pending.push_back(allocation);
     allocations++;
@@ -940,6 +963,11 @@ module spurrite_cfa_tb;
              allocations, completed, cycle);
     for (int n = 0; n <= 48; n++) begin
       if (active_histogram[n] > 0) $display("  %0d active coils: %0d allocations", n, active_histogram[n]);
+    end
+    if (allocations > 0) begin
+      $display("run %s: smallest pivot %.8f of the damping", test_name, least_pivot_ratio);
+      $display("run %s: %0d multiply-adds with a remainder under 2^11 of the product's last bit", test_name,
+               deep_cancellations);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1969,76 +1997,188 @@ module spurrite_cfa_tb;
     hold_last = 0;
   endtask
 
-  // Send a lone commit word delay cycles after an aclk edge and write a register six cycles after the same
-  // edge, then read INCOMPLETE. The lead is even, so the write starts in the same aclk phase every time.
-  task automatic race_write(logic [15:0] address, logic [31:0] value, int delay, output bit flagged);
+  // Port edges of the directed race checks
+  realtime last_transfer_time = 0.0;
+  realtime commit_sample_time = 0.0;
+  realtime address_accept_time = 0.0;
+  realtime data_accept_time = 0.0;
+
+  always @(posedge clk) begin
+    if (cur_valid === 1'b1 && cur_ready === 1'b1 && cur_last === 1'b1) last_transfer_time = $realtime;
+    if (cmd_in_valid === 1'b1 && cmd_in_data[63:60] == WRENCH_2 && cmd_in_data[57:56] == regs.array_number) begin
+      commit_sample_time = $realtime;
+    end
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) address_accept_time = $realtime;
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) data_accept_time = $realtime;
+  end
+
+  // Count clk edges from one sampled event to another
+  function automatic int edges_between(realtime from, realtime to);
+    real span;
+    span = (to - from) / period_ns;
+    return span >= 0.0 ? $rtoi(span + 0.5) : -$rtoi(0.5 - span);
+  endfunction
+
+  // Commit words whose decode lands in the last transfer cycle, the cycle after it, and the one after that.
+  // The decode holds a word in the cycle after the edge that samples it, so the commit word is sampled one
+  // edge before the last transfer, at the same edge, and one edge after it.
+  task automatic race_commit_at_last_transfer(settings_t settings);
+    sample_t     first;
+    sample_t     second;
+    string       label [3];
+    int          sample_offset;
+    int          seen_offset;
+    bit          overrun;
+    int          count_before;
+    logic [31:0] data;
+    int          response;
+
+    label[0] = "commit decoded in the last transfer cycle";
+    label[1] = "commit decoded in the cycle after the last transfer";
+    label[2] = "commit decoded two cycles after the last transfer";
+    $display("races: commit words in the exact cycles of the last transfer");
+    write_register(REG_FOOT_X, 32'(settings.foot_x));
+    for (int check = 0; check < 3; check++) begin
+      sample_offset = check - 1;
+      first = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, first);
+      second = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+      choose_wrench(settings, second);
+      count_before = completed;
+
+      // Stall the last word and complete the next sample's mask behind it
+      hold_last = 1;
+      ready_percent = 100;
+      run_sample(first, settings.array_number);
+      queue_position(second);
+      queue_wrench_head(second, settings.array_number);
+      drain_commands();
+      while (!(cur_valid === 1'b1 && cur_last === 1'b1)) @(posedge clk);
+      repeat (3) @(posedge clk);
+      #1;
+
+      // Release the last word for the next edge and place the commit word sample_offset edges from it
+      if (sample_offset < 0) begin
+        queue_commit(second, settings.array_number);
+        @(posedge clk);
+        #1;
+        hold_last = 0;
+      end else begin
+        hold_last = 0;
+        repeat (sample_offset) @(posedge clk);
+        #1;
+        queue_commit(second, settings.array_number);
+      end
+      drain_commands();
+      @(posedge clk);
+      #1;
+      seen_offset = edges_between(last_transfer_time, commit_sample_time);
+      assert (seen_offset == sample_offset)
+        else fail($sformatf("%s: commit word sampled %0d edges from the last transfer, planned %0d", label[check],
+                            seen_offset, sample_offset));
+
+      // Read the outcome at the ports, then let the bench's own decode judge the stream
+      overrun = check < 2;
+      wait_cycles(6);
+      bus_read(REG_STATUS, data, response);
+      assert (response == OKAY && data[8] === overrun && data[0] === !overrun)
+        else fail($sformatf("%s: STATUS %08x, expected OVERRUN %0d and BUSY %0d", label[check], data, overrun, !overrun));
+      wait_idle();
+      bus_read(REG_ALLOC_COUNT, data, response);
+      assert (response == OKAY && data[15:0] === 16'(count_before + (overrun ? 1 : 2)))
+        else fail($sformatf("%s: ALLOC_COUNT %0d after %0d, expected %0s", label[check], data[15:0], count_before,
+                            overrun ? "one allocation (the commit dropped)" : "two allocations (the commit accepted)"));
+      $display("races: %s: %0s", label[check], overrun ? "OVERRUN, dropped" : "accepted");
+      check_status(0);
+      if (flag_overrun) write_register(REG_STATUS, 32'h0000_0100);
+      check_status(0);
+    end
+    hold_last = 0;
+  endtask
+
+  // Raise OVERRUN or INCOMPLETE with a lone commit word and clear it with a STATUS write near the same cycle.
+  // The flag is raised in the cycle after the decode, and the clear acts in the clk cycle that starts at the
+  // aclk edge that accepts its address and data. The offset is the clear's cycle less the raise's cycle.
+  task automatic status_clear_trial(int flag_bit, int delay, output int offset, output bit kept);
     int          response;
     logic [31:0] data;
+
+    bus_write(REG_STATUS, 32'h0000_0700, 4'hf, TOGETHER, response);
+    bus_read(REG_STATUS, data, response);
+    assert (data[flag_bit] === 1'b0) else fail($sformatf("STATUS %08x: bit %0d stayed set after its clear", data, flag_bit));
     @(posedge s_axi_aclk);
     #1;
     fork
-      begin
-        repeat (6) @(posedge clk);
-        #1;
-        bus_write(address, value, 4'hf, TOGETHER, response);
-      end
+      bus_write(REG_STATUS, 32'd1 << flag_bit, 4'hf, TOGETHER, response);
       begin
         repeat (delay) @(posedge clk);
         #1;
         command_queue.push_back(wrench_word(WRENCH_2, regs.array_number, 24'($urandom), 24'($urandom)));
       end
     join
-    if (response != OKAY) fail($sformatf("write %04x beside a commit word: response %0d", address, response));
-    void'(apply_write(address, value, 4'hf));
+    if (response != OKAY) fail($sformatf("STATUS clear beside a commit word: response %0d", response));
     drain_commands();
     wait_cycles(4);
     bus_read(REG_STATUS, data, response);
-    flagged = data[9];
-    flag_incomplete = flagged;
-    check_status(0);
+    kept = data[flag_bit];
+    offset = edges_between(commit_sample_time, address_accept_time > data_accept_time ? address_accept_time
+                                                                                        : data_accept_time) - 1;
   endtask
 
-  // The cycle in which a CONTROL write meets the decode is found from the enable bit, and a STATUS clear
-  // sent with the same timing must then keep an INCOMPLETE flag raised in that cycle or later.
-  localparam int RACE_SPAN = 16;
+  // Sweep the commit word across the clear for one flag and hold every trial to the rule: the flag is left set
+  // by a clear in its own cycle or earlier, and cleared by one a cycle later or more
+  task automatic race_status_flag(int flag_bit, string flag_name);
+    int offset;
+    bit kept;
+    bit seen [3];
+
+    foreach (seen[i]) seen[i] = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      status_clear_trial(flag_bit, delay, offset, kept);
+      if (offset >= -1 && offset <= 1) begin
+        seen[offset + 1] = 1;
+        $display("races: %s clear %0s the raise: flag %0s", flag_name,
+                 offset < 0 ? "one cycle before" : offset == 0 ? "in the cycle of" : "one cycle after",
+                 kept ? "set" : "clear");
+      end
+      assert (kept == (offset <= 0))
+        else fail($sformatf("%s: clear %0d cycles from the raise left the flag %0s, expected %0s", flag_name, offset,
+                            kept ? "set" : "clear", offset <= 0 ? "set" : "clear"));
+    end
+    foreach (seen[i]) begin
+      assert (seen[i]) else fail($sformatf("bench: no %s trial put the clear %0d cycles from the raise", flag_name, i - 1));
+    end
+
+    // Bring the mirror back to the register
+    if (flag_bit == 8) flag_overrun = 0;
+    if (flag_bit == 9) flag_incomplete = 0;
+    write_register(REG_STATUS, 32'h0000_0700);
+  endtask
 
   task automatic race_status_clear(settings_t settings);
-    bit flagged_enabled [RACE_SPAN];
-    bit flagged_cleared [RACE_SPAN];
-    int last_enabled;
-    int first_kept;
+    sample_t sample;
 
-    $display("races: STATUS clear in the cycle of a dropped commit");
-    write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd0});
-    command_queue.push_back(wrench_word(WRENCH_2, settings.array_number, '0, '0));
-    drain_commands();
-    for (int delay = 0; delay < RACE_SPAN; delay++) begin
-      write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd1});
-      race_write(REG_CONTROL, {22'd0, settings.array_number, 8'd0}, delay, flagged_enabled[delay]);
-      if (flagged_enabled[delay]) write_register(REG_STATUS, 32'h0000_0200);
-    end
+    $display("races: STATUS clear in the cycle that raises INCOMPLETE");
     write_register(REG_CONTROL, {22'd0, settings.array_number, 8'd1});
-    for (int delay = 0; delay < RACE_SPAN; delay++) begin
-      race_write(REG_STATUS, 32'h0000_0200, delay, flagged_cleared[delay]);
-      if (flagged_cleared[delay]) write_register(REG_STATUS, 32'h0000_0200);
-    end
+    race_status_flag(9, "INCOMPLETE");
+    check_status(0);
 
-    // Check that each sweep switches once
-    last_enabled = -1;
-    first_kept = RACE_SPAN;
-    for (int delay = 0; delay < RACE_SPAN; delay++) begin
-      if (flagged_enabled[delay]) last_enabled = delay;
-      if (flagged_cleared[delay] && first_kept == RACE_SPAN) first_kept = delay;
-    end
-    for (int delay = 0; delay < RACE_SPAN; delay++) begin
-      if (flagged_enabled[delay] != (delay <= last_enabled)) fail("enable bit seen by the decode changed twice in one sweep");
-      if (flagged_cleared[delay] != (delay >= first_kept)) fail("INCOMPLETE after a clear changed twice in one sweep");
-    end
-    $display("races: CONTROL write meets the decode at delay %0d, a clear keeps the new flag from delay %0d",
-             last_enabled, first_kept);
-    if (last_enabled < 6 || last_enabled > RACE_SPAN - 2) fail("bench: the write's cycle lies outside the sweep");
-    if (first_kept > last_enabled) fail("STATUS clear in the cycle of the decode dropped the new INCOMPLETE flag");
-    if (flagged_cleared[0]) fail("STATUS clear well after the dropped commit left INCOMPLETE set");
+    // Stall an allocation so that every lone commit word meets a running one
+    $display("races: STATUS clear in the cycle that raises OVERRUN");
+    sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
+    choose_wrench(settings, sample);
+    ready_percent = 0;
+    run_sample(sample, settings.array_number);
+    wait_cycles(20);
+    race_status_flag(8, "OVERRUN");
+    check_status(1);
+    ready_percent = 100;
+    wait_idle();
+    check_status(0);
+    check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
 
   // Requests that meet in one cycle
@@ -2051,6 +2191,7 @@ module spurrite_cfa_tb;
     load_region(3, 12, 4, 11);
     configure(settings);
     race_last_transfer(settings);
+    race_commit_at_last_transfer(settings);
     race_status_clear(settings);
   endtask
 
