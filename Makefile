@@ -304,7 +304,8 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS := check-keepout clock-gates model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
   seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
-signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef
+# The released views that [[rebuilt]] compares are built ahead of the run.
+signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(HANDOFF_DIR)/spurrite_cfa.lef $(SLOW_MODEL) $(FAST_MODEL)
 	$(call side_by_side,signoff-whole signoff-scripts)
 signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j 4
