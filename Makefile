@@ -305,7 +305,8 @@ SIGNOFF_SCRIPTS := check-keepout clock-gates model-check test-model-check handof
   seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
-signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(HANDOFF_DIR)/spurrite_cfa.lef $(SLOW_MODEL) $(FAST_MODEL)
+signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(BUILD)/handoff/spurrite_cfa.lef \
+  $(BUILD)/models/spurrite_cfa_slow_1p08V_125C.lib $(BUILD)/models/spurrite_cfa_fast_1p32V_m40C.lib
 	$(call side_by_side,signoff-whole signoff-scripts)
 signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j 4
