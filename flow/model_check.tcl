@@ -113,12 +113,24 @@ if {$side eq "macro"} {
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
-  foreach load [get_pins -of_objects [get_nets test_mode]] {
-    set cell [get_cells -of_objects $load]
-    set select "[get_full_name $cell]/S"
-    if {[string match sg13g2_mux2_* [get_property $cell ref_name]] && [get_full_name $load] eq $select} {
-      set_disable_timing -from A1 -to X $cell
+  set nets [list [get_nets test_mode]]
+  set bypass_count 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[string match sg13g2_mux2_* $master] && [get_full_name $load] eq "[get_full_name $cell]/S"} {
+        set_disable_timing -from A1 -to X $cell
+        incr bypass_count
+      }
     }
+  }
+  if {$bypass_count != 2} {
+    puts "$prefix: FAIL test_mode reaches $bypass_count mux selects, expected the 2 reset bypass muxes"
+    exit 1
   }
 }
 

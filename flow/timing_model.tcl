@@ -73,18 +73,27 @@ set_propagated_clock [all_clocks]
 # In the main mode each reset port reaches only the first flop of its synchronizer. With test_mode free, each
 # bypass mux would add a path from its reset port through the whole reset tree. The mux passes A1 only while S
 # (test_mode) is high, so its A1 to X arc is disabled. The writer leaves out exceptions with -through.
+# Follow test_mode through the buffers that the repair put on it.
 set bypass_count 0
-foreach load [get_pins -of_objects [get_nets test_mode]] {
-  set cell [get_cells -of_objects $load]
-  set master [get_property $cell ref_name]
-  if {[string match sg13g2_antenna* $master]} continue
-  if {![string match sg13g2_mux2_* $master] || [get_full_name $load] ne "[get_full_name $cell]/S"} {
-    puts "timing model: FAIL test_mode drives [get_full_name $load] ($master), expected only mux selects"
-    exit 1
+set nets [list [get_nets test_mode]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_antenna* $master]} continue
+    if {[string match sg13g2_buf_* $master]} {
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      continue
+    }
+    if {![string match sg13g2_mux2_* $master] || [get_full_name $load] ne "[get_full_name $cell]/S"} {
+      puts "timing model: FAIL test_mode drives [get_full_name $load] ($master), expected only buffers and mux selects"
+      exit 1
+    }
+    set_disable_timing -from A1 -to X $cell
+    puts "timing model: bypass arc A1 to X of [get_full_name $cell] ($master) disabled"
+    incr bypass_count
   }
-  set_disable_timing -from A1 -to X $cell
-  puts "timing model: bypass arc A1 to X of [get_full_name $cell] ($master) disabled"
-  incr bypass_count
 }
 if {$bypass_count != 2} {
   puts "timing model: FAIL test_mode drives $bypass_count muxes, expected the 2 reset bypass muxes"
