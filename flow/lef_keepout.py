@@ -95,9 +95,12 @@ for name in blocked:
 section.append("    LAYER OVERLAP ;")
 section += rectangles(area.merged())
 section.append("  END")
-header = "# obstructions rewritten by flow/lef_keepout.py\n"
+# Name the project's scripts as the generator in place of the writer's own line
+header = "# written by flow/abstract.tcl with the router's abstract writer, obstructions by flow/lef_keepout.py (make handoff)\n"
+lef = header + text[: start.start()] + "\n".join(section) + "\n" + text[end.start() + len("  END\n"):]
+lef = re.sub(r"^# generated-by: .*\n", "", lef, count=1, flags=re.M)
 with open(out_lef, "w") as out:
-    out.write(header + text[: start.start()] + "\n".join(section) + "\n" + text[end.start() + len("  END\n"):])
+    out.write(lef)
 
 counts = ", ".join(f"{name} {len(rectangles(obstructions[name]))}" for name in blocked)
 print(f"abstract: {pin_count} pins, obstructions on {counts}, OVERLAP {len(rectangles(area.merged()))}, free {' '.join(free)}")

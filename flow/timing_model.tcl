@@ -197,11 +197,14 @@ foreach port $unconnected {
   set text [string map [list $head "$head      /* Not connected inside the macro, so it has no arcs. */\n"] $text]
 }
 
-# Name the generator, then the edits
+# Name the project's script as the generator in place of the writer's own line
 set first [string first "\n" $text]
+if {![string match "/\* generated-by: *" [string range $text 0 $first-1]]} {
+  puts "timing model: FAIL the written model does not start with its writer's line"
+  exit 1
+}
 set file [open $model_file w]
-puts $file [string range $text 0 $first-1]
-puts $file "/* Area set to the die and notes added by flow/timing_model.tcl */"
+puts $file "/* Written by flow/timing_model.tcl with the router's timing model writer (make models): area set to the die, output derates and notes added */"
 puts -nonewline $file [string range $text $first+1 end]
 close $file
 file delete $raw_file

@@ -60,3 +60,12 @@ workload = "test=workload"
 # the release deck set, since the extra rules run on one core for over an hour at this area
 [decks]
 extra_rules = false
+
+# released views, written by make handoff and make models
+[[rebuilt]]
+committed = "views/spurrite_cfa.lef"
+built = "build/handoff/spurrite_cfa.lef"
+
+[[rebuilt]]
+committed = "views/spurrite_cfa_*.lib"
+built = "build/models/spurrite_cfa_*.lib"
