@@ -67,3 +67,30 @@ Runs
      - 0 router, 3 deck (NW.b1)
      - 196,004 cells, 66.7%
      - First full pass
+   * - Liberty models and seam check, layout of 8f4605a
+     - models and seam check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Liberty models and the abutment seam
+   * - testbench gaps
+     - testbench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Bench gaps: exact race cycles, the multiply-add survivor and the fault bound
+   * - repair at sign-off's RC, fix stage, whole run
+     - whole sign-off run
+     - +0.037 (sign-off, slow)
+     - 0
+     - +0.048 (fast)
+     - none at detailed routing
+     - 0 router, 0 deck
+     - 195,172 cells, 66.4%
+     - Closure to sign-off
