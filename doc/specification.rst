@@ -649,7 +649,9 @@ Floorplan
 The die is 1.5 times taller than wide. Its area is set at RTL freeze so that
 the synthesized cell area, scan flops included, plus the SRAM area fills 63% of
 the core less the 250 x 250 um keep-out at the north-east corner. The keep-out
-holds no cell, wire or power stripe on any layer. The floorplan follows the
+holds no cell, wire or power stripe on any layer, and the rows beside it end
+0.24 um short of it, since a cell's NWell reaches that far past its outline (run
+record "Closure to sign-off"). The floorplan follows the
 data flow from north to south: the AXI slave, registers and pose in the north
 band west of the keep-out; the geometry and harmonic memories on the west and
 east edges of the upper half, one to a row; selection, the Gram reduction and
