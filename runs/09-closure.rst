@@ -72,10 +72,13 @@ markers after four rounds. That did not recur. On the route ahead of the
 repair passes, with 362 cells added and 777 resized or moved, the fix stage
 routed clean in one round, and so it did with every other cell left free to
 move and with a design-wide ``repair_design`` added (1,143 changed cells). The
-earlier attempt differed in three ways: it read the nominal parasitics with
-no margin and no lock, it ran ``repair_design`` over the whole design, and it
-ran on an earlier placement. Which of these made the markers was not found.
-Locking the untouched cells is kept, so that no wire can lose its pin.
+in-place repair script of that time (commit 8df8a1f), run as it was on the same
+route, added 1,151 cells, rerouted 4,517 nets and also routed clean in one
+round. So the markers came with the layout of that time, not with routing in
+place. That layout still had cells at the SRAMs' lower corners, which the side
+halos of commit 8f4605a later cleared, and crowded pin access there is the
+likely cause, but no run isolated it. Locking the untouched cells is kept, so
+that no wire can lose its pin.
 
 .. list-table:: The fix stage on three layouts
    :header-rows: 1
