@@ -94,3 +94,12 @@ Runs
      - 0 router, 0 deck
      - 195,172 cells, 66.4%
      - Closure to sign-off
+   * - release 1.0, commit 80dec0d
+     - release sign-off run
+     - +0.037 (sign-off, slow)
+     - 0
+     - +0.048 (fast)
+     - none at detailed routing
+     - 0 router, 0 deck
+     - 195,172 cells, 66.4%
+     - Release 1.0
