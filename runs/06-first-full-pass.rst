@@ -150,8 +150,8 @@ in ``runs/06/signoff_full.txt``:
    * - alloc_cycles (workload run)
      - 420, limit 320, pending
 
-The equivalence proof of the final netlist (``make eqcheck-layout
-NETLIST=build/final/spurrite_cfa.v``) passed in 300 s, and the scan shift
+The equivalence proof of the final netlist (the target now named ``make
+equiv-layout NETLIST=build/final/spurrite_cfa.v``) passed in 300 s, and the scan shift
 simulation of the final netlist returned every chain's pattern after exactly
 its traced length.
 
