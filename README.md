@@ -100,8 +100,9 @@ sign-off routing check, the other sign-off groups on the routed layout
 failures not listed in `signoff/pending` fail CI), the scan shift simulation
 and the equivalence proof of the final netlist, and the model, hand-off and
 seam checks. Each of the project's own checks has a `test-` target that shows
-it failing on a bad input. On a fresh clone of commit d092aed with an empty HOME, CI passed in 34
-minutes, while a whole sign-off run took four more cores of the machine.
+it failing on a bad input. On a fresh clone of commit d3a3851 with an empty HOME, CI passed in 28
+minutes 44 seconds. At commit d092aed, with a whole sign-off run on four more
+cores beside it, it took 33 minutes 46 seconds.
 
 `make gds` builds everything from synthesis to `build/final/spurrite_cfa.gds`.
 Each stage reruns only when the content of its inputs changes. `make handoff`
