@@ -138,9 +138,21 @@ reproduced by
      rtl/cfa_lane_back_product.sv rtl/cfa_lane_back_product.sv \
      "166s/(sum_word_3 == 2'd2)/(sum_word_3 == 2'd1)/"
 
-which end in exit 0 (equal) and exit 1 (not equal). The other three proofs
-were run with a script of the same form that was not kept, so their outcomes
-below rest on that run alone.
+which end in exit 0 (equal) and exit 1 (not equal). The pose and block-float
+proofs were run again the same way, and both ended in exit 2 (no answer) within
+the 900 s budget:
+
+.. code-block:: text
+
+   MUTANT_PROOF_RESET=core_reset_n tools/mutant_proof.sh pose_sum_y cfa_pose \
+     rtl/cfa_pose.sv rtl/cfa_pose.sv '85a end else begin\nsum_y[9] <= ~sum_y[9];'
+   tools/mutant_proof.sh block_float cfa_solver_block_float \
+     rtl/cfa_solver_block_float.sv rtl/cfa_solver_block_float.sv \
+     "40s/distance > 8'd25 ?/distance > 8'd27 ?/"
+
+The proof of the pose offset capture, with the command unit in front, was run
+with a script of the same form that was not kept, so its outcome below rests on
+that run alone.
 
 .. list-table::
    :header-rows: 1
