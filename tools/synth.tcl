@@ -24,7 +24,21 @@ set_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+# Registers that keep their multiplexer, one pattern a line, for enables that miss the gating margin below
+set gating_except {}
+set handle [open tools/gating_except.txt]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend gating_except $line
+  }
+}
+close $handle
+if {[llength $gating_except] > 0} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 64 -not_behind_gates -except $gating_except
+} else {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 64 -not_behind_gates
+}
 
 # Optimise across modules but keep each cell's module path in its name, which the floorplan's regions read
 set_keep_hierarchy -all -across
@@ -42,10 +56,67 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 read_rtl -top spurrite_cfa -parameter LANES=$lanes {*}$files
 link_design spurrite_cfa
-read_sdc -read_dir /opt/signoff $sdc_file
+
+# Constraints for synthesis
+# Synthesis keeps the multiplexer of every enable that is read behind a clear reached by a path exception,
+# which the reset ports' max-delay and hold exceptions make of every unit reset (the test-mode bypass passes
+# the port to the clears). The reset ports are timed here as inputs of their clocks instead.
+set handle [open $sdc_file]
+set lines [split [read $handle] "\n"]
+close $handle
+set kept {}
+set dropped 0
+foreach line $lines {
+  if {[regexp {^set_(max_delay|false_path) .*-from \[get_ports \{rst_n s_axi_aresetn\}\]} $line]} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+if {$dropped != 2} {
+  error "synthesis: expected the two reset port exceptions in $sdc_file, found $dropped"
+}
+lappend kept "set_input_delay 0.0 -clock clk \[get_ports rst_n\]"
+lappend kept "set_input_delay 0.0 -clock s_axi_aclk \[get_ports s_axi_aresetn\]"
+set handle [open $out_dir/synth.sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+read_sdc -read_dir /opt/signoff $out_dir/synth.sdc
 
 # Build and write
 synthesize
+
+# Gating margin
+# A gate's clock pin runs ahead of its registers by the gate and its buffers, about 0.35 ns at the slow
+# corner, so an enable launched beside those registers loses that lead and its 5% derate. Synthesis does not
+# weigh a gating check margin when it picks enables, so every inferred gate's enable slack is checked here;
+# the registers behind a late one go into tools/gating_except.txt and keep their multiplexer.
+set gating_setup_margin 0.40
+if {[info exists ::env(GATING_MARGIN)]} {
+  set gating_setup_margin $::env(GATING_MARGIN)
+}
+set late_gates {}
+set worst_enable 1e30
+set handle [open $out_dir/gating_slack.txt w]
+puts $handle "# enable slack at each clock gate by synthesis's timing (ideal clocks), margin $gating_setup_margin ns"
+foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  set name [get_full_name $cell]
+  set slack [get_property [get_pins $name/GATE] slack_max]
+  puts $handle "$name $slack"
+  if {[string match *clockgate* $name]} {
+    set worst_enable [expr {min($worst_enable, $slack)}]
+    if {$slack < $gating_setup_margin} {
+      lappend late_gates $name
+    }
+  }
+}
+close $handle
+puts "synthesis: worst enable slack at an inferred clock gate [format %.3f $worst_enable] ns, margin $gating_setup_margin ns"
+if {[llength $late_gates] > 0} {
+  puts "synthesis: FAIL [llength $late_gates] inferred clock gates miss the gating margin, such as [lindex $late_gates 0];\
+ list their registers in tools/gating_except.txt (build/synth/registers.tsv names them)"
+  exit 1
+}
 write_netlist -flat -paths $out_dir/spurrite_cfa.v
 write_register_record $out_dir/registers.tsv
 report_results
@@ -96,4 +167,5 @@ foreach unit [concat $units total] {
   puts $report [format "%-10s %8d %9d %12.1f %12.1f" $unit $cells($unit) $registers($unit) $logic($unit) $macros($unit)]
 }
 close $report
-puts "synthesis: $cells(total) cells, $registers(total) registers, [format %.0f $logic(total)] um2 of logic, units in $out_dir/units.rpt"
+set gates [llength [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]]
+puts "synthesis: $cells(total) cells, $registers(total) registers, $gates clock gates, [format %.0f $logic(total)] um2 of logic, units in $out_dir/units.rpt"
