@@ -109,10 +109,11 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 
 # Pick the levels that may feed each large gate
-# A gate that drives over 1000 registers hangs from the root or from the node of its half, whichever is nearer,
+# A gate that drives over 400 registers hangs from the root or from the node of its half, whichever is nearer,
 # the others from the node of their quadrant, so a gate's own tree starts about as much earlier as it is deeper.
+# The command unit's gate, at 425 registers, set the whole tree's aim from its quadrant node.
 proc feed_levels {fanout} {
-  expr {$fanout > 1000 ? {0 1} : {2}}
+  expr {$fanout > 400 ? {0 1} : {2}}
 }
 
 # Feed one large gate through a wire of its own from a node of the H-tree

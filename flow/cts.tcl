@@ -59,13 +59,17 @@ foreach tap [concat $clock_taps [list $axi_tap]] {
   lappend tap_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $tap -filter "direction==output"]]]
 }
 set far_buffer_distance 80.0
-set tree_options [list -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8]
+# The trees below the taps clock their pins at the full rate, so they take no buffer above sg13g2_buf_8,
+# which halved their buffers' internal power against sg13g2_buf_16 leaves. The trees behind the gates run
+# only as often as their enables.
+set tree_options [list -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_size 8]
+set gated_tree_options [list -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_size 8]
 if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
   source $::env(FLOW_TOOL_OPTIONS)
   lappend tree_options {*}$::clock_tree_tool_options
+  lappend gated_tree_options {*}$::clock_tree_tool_options
 }
-clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -clk_nets $gated_nets {*}$gated_tree_options
 
 # Move lone buffers that stand far from their gate up to the gate
 # Rows in the channels between SRAM strips are full of capture registers, so the buffer behind such a gate is

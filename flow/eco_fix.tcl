@@ -47,37 +47,6 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# End the rows beside the keep-out short of it, and free the cells at their ends
-# A cell's NWell reaches 0.24 um past its outline, so the last site of each row beside the keep-out put
-# NWell inside it. Shortening the rows in the floorplan instead moved every cell and cost 0.3 ns of setup.
-remove_fillers
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set keepout_x [expr {[$die xMax] - round($keepout_size * $dbu)}]
-set keepout_y [expr {[$die yMax] - round($keepout_size * $dbu)}]
-set well_reach [expr {round(0.24 * $dbu)}]
-set freed {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] + $well_reach <= $keepout_x} continue
-  set site_width [[$row getSite] getWidth]
-  set sites [expr {($keepout_x - $well_reach - [$box xMin]) / $site_width}]
-  set row_end [expr {[$box xMin] + $sites * $site_width}]
-  foreach inst [$block getInsts] {
-    set cell [$inst getBBox]
-    if {[$cell xMax] > $row_end && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-      lappend freed [$inst getName]
-    }
-  }
-  set name [$row getName]
-  set origin [$row getOrigin]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_width
-}
-puts "eco fix: rows beside the keep-out end [expr {$well_reach / double($dbu)}] um or more short of it, [llength $freed] cells moved off their ends"
-
 # Size and buffer on the failing paths only
 # This session times the same parasitics as sign-off to within a picosecond, so the margin only covers
 # the new wires of the changed nets, which are estimated here and routed afterwards.
@@ -87,6 +56,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 
@@ -102,7 +72,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED" && $name ni $freed} {
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

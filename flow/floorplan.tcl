@@ -453,13 +453,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
     create_obstruction -region [list $keepout_x $keepout_y $die_width $die_height] -layer [$layer getName]
   }
 }
+# The rows beside it end 0.24 um or more short, since a cell's NWell reaches that far past its outline
+set well_reach 0.24
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_top [expr {[$box yMax] / double($dbu)}]
   set row_right [expr {[$box xMax] / double($dbu)}]
-  if {$row_top > $keepout_y && $row_right > $keepout_x} {
+  if {$row_top > $keepout_y && $row_right + $well_reach > $keepout_x} {
     set site_width [[$row getSite] getWidth]
-    set sites [expr {int((round($keepout_x * $dbu) - [$box xMin]) / $site_width)}]
+    set sites [expr {int((round(($keepout_x - $well_reach) * $dbu) - [$box xMin]) / $site_width)}]
     set name [$row getName]
     set origin [$row getOrigin]
     set site_object [$row getSite]

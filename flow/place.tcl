@@ -28,9 +28,38 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 
-# Global placement
+# Global placement, with the inferred clock gates left out
+# Each gate's clock output and enable would pull its registers and every register of its enable into one
+# heap, away from the logic that feeds them. The gates stand at the centre of their registers afterwards.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell || ![string match *clockgate* [$inst getName]]} continue
+  set output [$inst findITerm GCLK]
+  set enable [$inst findITerm GATE]
+  lappend detached [list $inst [$output getNet] [$enable getNet]]
+  $output disconnect
+  $enable disconnect
+}
 global_placement -density $place_density -routability_driven
-puts "place: global placement done"
+foreach entry $detached {
+  lassign $entry inst output enable
+  [$inst findITerm GCLK] connect $output
+  [$inst findITerm GATE] connect $enable
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+puts "place: global placement done, [llength $detached] clock gates put at the centre of their registers"
 
 # Line each capture flop up under its SRAM read pin
 # The placer spread them along the fence in any order, and the read nets then crossed up to 500 um
@@ -69,7 +98,55 @@ foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] {
 puts "place: $read_nets SRAM read nets kept unbuffered"
 
 # Buffer every port, so that the chip sees one known cell at each pin
+# The port repair passes over inputs under case analysis (scan_en and test_mode), so those get their buffer
+# here. Each input buffer then stands at its pin, which bounds the pin's capacitance to the buffer and a
+# short wire. The clock ports feed their trunk's first buffer instead.
 buffer_ports
+set port_buffer_cell {}
+set core [$block getCoreArea]
+set inserted_ports 0
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk s_axi_aclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+    set buffer $first
+    if {$port_buffer_cell eq ""} {
+      set port_buffer_cell [[$first getMaster] getName]
+    }
+  } else {
+    set load_pins {}
+    foreach iterm $loads {
+      lappend load_pins [get_pins [$iterm getName]]
+    }
+    set cell [expr {$port_buffer_cell eq "" ? "sg13g2_buf_2" : $port_buffer_cell}]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name port_$name -net_name port_${name}_net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    incr inserted_ports
+  }
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved_ports
+}
+puts "place: $inserted_ports input buffers added where the port repair left none, $moved_ports stood at their pins"
 
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement

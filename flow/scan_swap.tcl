@@ -57,6 +57,11 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops now $scan_flop"
 
+# Join the inferred gates of each enable into gates of up to 64 registers
+source flow/gate_merge.tcl
+lassign [merge_clock_gates $block $clock_gate_cell 64] gates_before gates_after
+puts "scan swap: $gates_before inferred clock gates joined into $gates_after of up to 64 registers"
+
 # Open every clock gate in shift, inferred ones included
 set gates 0
 foreach inst [$block getInsts] {
