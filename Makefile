@@ -32,8 +32,8 @@ endef
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc
-$(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.cfg flow/outline.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/gating_except.txt $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.cfg flow/outline.tcl flow/scan_swap.tcl flow/gate_merge.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
 
 # Synthesis
@@ -43,6 +43,17 @@ $(SYNTH_DIR)/spurrite_cfa.v: $(STAMP_DIR)/synth.sum
 	$(SYNTHESIZE) $(FILE_LIST) constraints/func.sdc $(SYNTH_DIR) $(LANES) > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log && false)
 	@grep "^synthesis:" $(SYNTH_DIR).log
 	@cat $(SYNTH_DIR)/units.rpt
+
+# The gating margin check must stop synthesis when enables miss it; a 2 ns margin is more than any has
+.PHONY: test-gating-margin
+test-gating-margin:
+	@mkdir -p $(BUILD)/gating_margin_bad
+	@if GATING_MARGIN=2.0 $(SYNTHESIZE) $(FILE_LIST) constraints/func.sdc $(BUILD)/gating_margin_bad $(LANES) \
+	    > $(BUILD)/gating_margin_bad.log 2>&1; then \
+	  echo "test-gating-margin: FAIL synthesis passed enables that miss a 2 ns margin"; exit 1; \
+	elif grep -q "miss the gating margin" $(BUILD)/gating_margin_bad.log; then \
+	  grep "FAIL" $(BUILD)/gating_margin_bad.log; echo "test-gating-margin: PASS the check caught the late enables"; \
+	else tail -5 $(BUILD)/gating_margin_bad.log; echo "test-gating-margin: FAIL synthesis stopped for another reason"; exit 1; fi
 
 # Outline, regenerated on request only since it is frozen at RTL freeze
 outline: $(SYNTH_DIR)/spurrite_cfa.v
@@ -255,11 +266,21 @@ $(FINAL_DIR)/spurrite_cfa.gds: $(FINAL_DIR)/spurrite_cfa.def
 	@grep -E "^gds merge:" $(FINAL_DIR)/gds.log
 gds: $(FINAL_DIR)/spurrite_cfa.gds
 
-# Count of flops behind a clock gate, for the integration notes
-.PHONY: clock-gates
+# Flops behind a clock gate, at least 85% of the clock pins, and no gate behind another
+.PHONY: clock-gates test-clock-gates
 clock-gates: $(FINAL_DIR)/spurrite_cfa.def
-	@FLOW_DEF=$< $(OPENROAD) flow/clock_gates.tcl > $(FINAL_DIR)/clock_gates.log 2>&1 || (tail -20 $(FINAL_DIR)/clock_gates.log && false)
+	@FLOW_DEF=$< $(OPENROAD) flow/clock_gates.tcl > $(FINAL_DIR)/clock_gates.log 2>&1 || (grep -E "^clock gates:" $(FINAL_DIR)/clock_gates.log; tail -5 $(FINAL_DIR)/clock_gates.log; false)
 	@grep -E "^clock gates:" $(FINAL_DIR)/clock_gates.log
+
+# The check must fail on a layout with one gate clocked through another
+test-clock-gates: $(FINAL_DIR)/spurrite_cfa.def
+	@mkdir -p $(BUILD)/clock_gates_bad
+	@FLOW_DEF=$< BAD_DEF=$(BUILD)/clock_gates_bad/series.def $(OPENROAD) tests/cases/clock_gates_series.tcl > $(BUILD)/clock_gates_bad/case.log 2>&1 || (tail -5 $(BUILD)/clock_gates_bad/case.log && false)
+	@if FLOW_DEF=$(BUILD)/clock_gates_bad/series.def $(OPENROAD) flow/clock_gates.tcl > $(BUILD)/clock_gates_bad/check.log 2>&1; then \
+	  echo "test-clock-gates: FAIL the check passed two gates in series"; exit 1; \
+	elif grep -q "FAIL 1 gates clocked through another gate" $(BUILD)/clock_gates_bad/check.log; then \
+	  grep "FAIL" $(BUILD)/clock_gates_bad/check.log; echo "test-clock-gates: PASS the check caught the gate in series"; \
+	else tail -5 $(BUILD)/clock_gates_bad/check.log; echo "test-clock-gates: FAIL the check stopped for another reason"; exit 1; fi
 
 # Nothing but the die's outline may reach into the north-east keep-out of the GDS, on any layer
 .PHONY: check-keepout test-check-keepout
@@ -301,7 +322,7 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS := check-keepout clock-gates model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
+SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
   seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
@@ -320,3 +341,6 @@ include tools/eqcheck.mk
 include flow/scan_shift.mk
 include flow/models.mk
 include flow/handoff.mk
+include flow/gating.mk
+include flow/estimate.mk
+include flow/buffers.mk
