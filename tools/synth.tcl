@@ -87,11 +87,12 @@ read_sdc -read_dir /opt/signoff $out_dir/synth.sdc
 synthesize
 
 # Gating margin
-# A gate's clock pin runs ahead of its registers by the gate and its buffers, about 0.35 ns at the slow
-# corner, so an enable launched beside those registers loses that lead and its 5% derate. Synthesis does not
-# weigh a gating check margin when it picks enables, so every inferred gate's enable slack is checked here;
-# the registers behind a late one go into tools/gating_except.txt and keep their multiplexer.
-set gating_setup_margin 0.40
+# A gate's clock pin runs ahead of its registers by the gate and its buffers, 0.36 to 0.93 ns at the slow
+# corner in the first layout with these gates, so an enable launched beside those registers loses that lead
+# and its 5% derate: 1.05 x 0.93 + 0.03 ns. Synthesis does not weigh a gating check margin when it picks
+# enables, so every inferred gate's enable slack is checked here; the registers behind a late one go into
+# tools/gating_except.txt and keep their multiplexer.
+set gating_setup_margin 1.01
 if {[info exists ::env(GATING_MARGIN)]} {
   set gating_setup_margin $::env(GATING_MARGIN)
 }
