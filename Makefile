@@ -26,7 +26,7 @@ all: gds
 define stamp
 $(STAMP_DIR)/$(1).sum: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && echo "LANES=$(LANES)" >> $$$$new && \
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && echo "LANES=$(LANES) ECO_PASSES=$(ECO_PASSES)" >> $$$$new && \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -208,12 +208,12 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 	FLOW_IN=$(CTS_DIR) FLOW_OUT=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -20 $(ROUTE_DIR)/route.log && false)
 	@grep -E "^route:" $(ROUTE_DIR)/route.log
 
-# Repair on extracted wires, then a fresh route of the result, in two passes
-# Each pass repairs slew, hold and setup in the main mode at both corners and hold in shift mode. The second
-# pass repairs what the first pass's fresh route moved.
-ECO_PASSES := 1 2
+# Repair on extracted wires, with the changed nets routed in place, in four passes
+# Each pass repairs slew, hold and setup in the main mode at both corners and hold in shift mode. Each later
+# pass repairs what the last one's routes cost.
+ECO_PASSES := 1 2 3 4
 .PHONY: eco
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
 eco: $(ECO_DIR)/route.def
 $(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/route.sum
 	@mkdir -p $(ECO_DIR)
@@ -222,19 +222,16 @@ $(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/r
 	  FLOW_DEF=$$from/route.def FLOW_SPEF=$$from/route.spef $(OPENROAD) flow/extract.tcl > $$out/extract.log 2>&1 \
 	    || { tail -20 $$out/extract.log; exit 1; }; \
 	  FLOW_IN=$$from FLOW_OUT=$$out $(LAYOUT) flow/eco.tcl > $$out/eco.log 2>&1 || { tail -20 $$out/eco.log; exit 1; }; \
-	  FLOW_IN=$$from FLOW_OUT=$$out FLOW_MODE=shift FLOW_DB=$$out/repaired.odb FLOW_SAVE=$$out/repaired_shift.odb \
+	  FLOW_IN=$$from FLOW_OUT=$$out FLOW_MODE=shift FLOW_DB=$$out/repaired.odb FLOW_SAVE=$$out/route.odb \
 	    $(LAYOUT) flow/eco.tcl > $$out/eco_shift.log 2>&1 || { tail -20 $$out/eco_shift.log; exit 1; }; \
 	  grep -h -E "^eco:" $$out/eco.log $$out/eco_shift.log; \
-	  FLOW_DB=$$out/repaired_shift.odb FLOW_IN=$$out FLOW_OUT=$$out $(LAYOUT) flow/route.tcl > $$out/route.log 2>&1 \
-	    || { tail -20 $$out/route.log; exit 1; }; \
-	  grep -E "^route:" $$out/route.log; \
 	  from=$$out; \
 	done; \
 	cp $$from/route.odb $(ECO_DIR)/route.odb && cp $$from/route.def $(ECO_DIR)/route.def
 
 # Last fixes on the routed design: size and buffer on the failing paths, then route only the changed nets
 .PHONY: fix
-$(eval $(call stamp,fix,flow/eco_fix.tcl flow/extract.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,fix,flow/eco_fix.tcl flow/extract.tcl flow/route_rounds.tcl flow/route_changes.tcl $(FLOW_COMMON)))
 fix: $(FIX_DIR)/route.def
 $(FIX_DIR)/route.def: $(ECO_DIR)/route.def $(STAMP_DIR)/fix.sum
 	@mkdir -p $(FIX_DIR)
@@ -322,8 +319,9 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates model-check test-model-check handoff check-abstract test-check-abstract test-check-sdc-view \
-  seam-check test-seam-check
+SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report repair-buffers test-repair-buffers \
+  gating-estimate test-gating-estimate test-gating-margin model-check test-model-check handoff check-abstract test-check-abstract \
+  test-check-sdc-view seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(BUILD)/handoff/spurrite_cfa.lef \

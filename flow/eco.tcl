@@ -37,19 +37,13 @@ proc worst_slack {corner delay} {
   return [format %.3f [get_property $path_end slack]]
 }
 
-# Note every cell's master and place before the repair
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair slew, hold and setup at both corners on the extracted wires, or hold alone in shift mode
 # In shift mode the reset ports are plain inputs, and their synchronizers' first stages missed hold by 0.01 ns.
 # The slew and capacitance margins keep the SRAM inputs within their limits once the changes are routed.
 # Setup repair only sizes, swaps and buffers. Left to remove buffers as well, it resized every cell
 # and rerouted a tenth of the nets.
 # The parasitics are those of sign-off's RC corners, on which this session's timer and sign-off's agree to
-# within a picosecond. The setup margin covers the fresh route that follows, whose worst path moved by up to
-# 0.1 ns from one route to the next.
+# within a picosecond. The setup margin covers the routes of the changed nets, which are estimated here.
 set hold_margin 0.02
 set setup_margin 0.1
 read_spef -corner slow $in_dir/route_max.spef
@@ -59,7 +53,8 @@ puts "eco: $mode mode, $database"
 foreach corner {slow fast} {
   puts "eco: before repair, $corner corner, setup [worst_slack $corner max] ns, hold [worst_slack $corner min] ns"
 }
-remove_fillers
+source flow/route_changes.tcl
+set before [changes_begin]
 if {$mode eq "func"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -hold -hold_margin $hold_margin
@@ -67,34 +62,14 @@ if {$mode eq "func"} {
 } else {
   repair_timing -hold -hold_margin $hold_margin
 }
-detailed_placement
-check_placement -verbose
 
-# Count what the repair changed
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)]} {
-    incr added
-  } elseif {$before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-  }
-}
-puts "eco: $added cells added, $changed cells resized or moved"
-
-# Take up every signal wire, so that the route stage routes the repaired design afresh
-# Routed in place, the changes left 50 to 100 markers after four rounds, where a fresh route of the
-# whole design comes out clean in one.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "eco: $cleared nets left to route again"
+# Route the changed nets in place
+# A fresh route of the whole design after each pass moved the worst paths by up to 0.4 ns, since long
+# nets found other ways round the SRAM rows, and the passes did not converge. Routed in place, each pass
+# keeps what the last one fixed.
+lassign [changes_route $before "eco" $out_dir/route_drc_$mode.rpt $out_dir/antenna_$mode.rpt] added changed nets drc_count antennas
 
 # Save
 write_db $saved
+write_def [file rootname $saved].def
 puts "eco: saved $saved"

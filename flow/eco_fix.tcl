@@ -42,22 +42,15 @@ proc slack_line {label} {
 }
 slack_line "before"
 
-# Note every cell's master and place before the fixes
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Size and buffer on the failing paths only
+# Mend slew and capacitance, then size and buffer on the failing paths only
+# The routes of the last repair pass can leave a long net over its limits, which the repair mends here.
 # This session times the same parasitics as sign-off to within a picosecond, so the margin only covers
 # the new wires of the changed nets, which are estimated here and routed afterwards.
 set setup_margin 0.03
 set hold_margin 0.02
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
-remove_fillers
-global_route -start_incremental
+source flow/route_changes.tcl
+set before [changes_begin]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 
 # Repair hold only where it fails, since the repair otherwise pads a hundred endpoints that already pass
@@ -66,60 +59,8 @@ if {$hold_worst < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# Legalize only the new and resized cells
-# Every other cell is locked, so that no untouched wire loses its pin.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take up the wires of every net on a new, resized or moved cell
-set added 0
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)]} {
-    incr added
-  } elseif {$before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco fix: $added cells added, $changed cells resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental
-slack_line "after the fixes, on estimated wires for the changed nets"
-
-# Fill the rows again and route the changed nets
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-source flow/route_rounds.tcl
-lassign [route_rounds $out_dir/route_drc.rpt $out_dir/antenna.rpt "eco fix" 4] drc_count antennas
-puts "eco fix: $drc_count router DRC violations, $antennas antenna violations"
+# Route the changed nets in place
+lassign [changes_route $before "eco fix" $out_dir/route_drc.rpt $out_dir/antenna.rpt] added changed nets drc_count antennas
 
 # Save
 write_db $out_dir/route.odb
