@@ -352,6 +352,14 @@ if {$mode eq "func"} {
     - - [llength $leads] - -
   puts $details [format "gate lead over %d gates: min %.3f, mean %.3f, max %.3f ns" [llength $leads] \
     [lindex $lead_values 0] $mean [lindex $lead_values end]]
+
+  # The inferred gates alone, whose lead the synthesis gating margin stands for
+  set inferred_values [lmap lead $leads { expr {[string match *clockgate* [lindex $lead 1]] ? [lindex $lead 0] : [continue]} }]
+  if {[llength $inferred_values] > 0} {
+    set inferred_mean [expr {[tcl::mathop::+ 0.0 {*}$inferred_values] / [llength $inferred_values]}]
+    row "gate lead" "inferred min/mean/max" [format "%.3f/%.3f/%.3f" [lindex $inferred_values 0] $inferred_mean \
+      [lindex $inferred_values end]] - - [llength $inferred_values] - -
+  }
   foreach lead [concat [lrange $leads 0 2] [lrange $leads end-2 end]] {
     lassign $lead value name arrival count
     puts $details [format "  lead %.3f ns at %s (clock pin %.3f ns, %d registers)" $value $name $arrival $count]

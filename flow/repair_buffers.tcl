@@ -131,6 +131,7 @@ proc reason_by_name {name master} {
   }
   switch -regexp -- $leaf {
     {^(input|output)\d+$} { return port }
+    {^port_\S+$} { return port }
     {^(clkbuf|clk_tree|clk_trunk|clk_feed|axi_tree|axi_trunk)} { return tree }
     {^clock_(delay|lead)\d*$} { return tree }
     {^fanout\d+$} { return fanout }
