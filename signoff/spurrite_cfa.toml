@@ -57,6 +57,15 @@ reason = "the chains are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
+# release 1.1: clock network a third below release 1.0's 45.4 mW, and the total below its 144.9 mW
+[[goal]]
+figure = "clock_power_mw"
+max = 30.2
+
+[[goal]]
+figure = "power_mw"
+max = 144.89
+
 # the release deck set, since the extra rules run on one core for over an hour at this area
 [decks]
 extra_rules = false
