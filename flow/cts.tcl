@@ -137,6 +137,31 @@ set sram_lead 0.22
 set sram_longest_lead 0.28
 lead_sram_clocks $sram_lead $sram_longest_lead sg13g2_buf_4
 
+# Drop tree buffers that drive nothing
+# Moving an SRAM's clock pin up its tree leaves the leaf buffer that fed it with no load, clocked at the full
+# rate for nothing.
+set dropped 0
+for {set round 0} {$round < 4} {incr round} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 1} {
+      lappend idle [list $inst $net]
+    }
+  }
+  if {[llength $idle] == 0} break
+  foreach entry $idle {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr dropped
+  }
+}
+puts "cts: $dropped tree buffers that drove nothing removed"
+
 # Legalize and freeze the tree
 detailed_placement
 set tree_cells {}
