@@ -106,6 +106,7 @@ set port_buffer_cell {}
 set core [$block getCoreArea]
 set inserted_ports 0
 set moved_ports 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk s_axi_aclk}} continue
   set net [$bterm getNet]
@@ -144,8 +145,11 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend port_buffers [get_cells [$buffer getName]]
   incr moved_ports
 }
+# Hold repair otherwise turns an input buffer into a delay cell and moves it, 237 um from cmd_in_data[40]
+set_dont_touch $port_buffers
 puts "place: $inserted_ports input buffers added where the port repair left none, $moved_ports stood at their pins"
 
 # Repair drive and fanout, scan_en and the resets included, then legalise
