@@ -106,7 +106,6 @@ set port_buffer_cell {}
 set core [$block getCoreArea]
 set inserted_ports 0
 set moved_ports 0
-set port_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk s_axi_aclk}} continue
   set net [$bterm getNet]
@@ -139,61 +138,14 @@ foreach bterm [$block getBTerms] {
     }
     incr inserted_ports
   }
-  lappend port_buffers [list $buffer $bterm]
-}
-
-# Stand each input buffer on a free site of the row nearest its pin, held there
-# Left to the legaliser, the buffers went to the nearest room that the placed cells left, a median 73 um
-# and up to 316 um from their pins. Held FIRM, they make the other cells give way. They are dont_touch too,
-# since hold repair otherwise turned one into a delay cell and moved it 237 um in.
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-}
-set taken {}
-set held {}
-foreach entry $port_buffers {
-  lassign $entry buffer bterm
   set pin [$bterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set width [[$buffer getMaster] getWidth]
-  set best {}
-  foreach row $rows {
-    lassign $row row_y row_left row_right site_width orient
-    if {$row_right - $row_left < $width} continue
-    set x [expr {$row_left + max(0, min(($pin_x - $row_left) / $site_width, ($row_right - $width - $row_left) / $site_width)) * $site_width}]
-    set cost [expr {abs($x - $pin_x) + abs($row_y - $pin_y)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $row_y $x $row_left $row_right $site_width $orient]
-    }
-  }
-  lassign $best cost row_y x row_left row_right site_width orient
-  # Step along the row, out from the pin, to the first sites that no other held buffer takes
-  set sites [expr {($width + $site_width - 1) / $site_width}]
-  for {set step 0} {$step < 200} {incr step} {
-    set candidate [expr {$x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_width}]
-    if {$candidate < $row_left || $candidate + $width > $row_right} continue
-    set free 1
-    for {set index 0} {$index < $sites} {incr index} {
-      if {[dict exists $taken $row_y,[expr {$candidate + $index * $site_width}]]} {
-        set free 0
-        break
-      }
-    }
-    if {$free} break
-  }
-  for {set index 0} {$index < $sites} {incr index} {
-    dict set taken $row_y,[expr {$candidate + $index * $site_width}] 1
-  }
-  $buffer setOrient $orient
-  $buffer setLocation $candidate $row_y
-  $buffer setPlacementStatus FIRM
-  lappend held [get_cells [$buffer getName]]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   incr moved_ports
 }
-set_dont_touch $held
 puts "place: $inserted_ports input buffers added where the port repair left none, $moved_ports stood at their pins"
 
 # Repair drive and fanout, scan_en and the resets included, then legalise
