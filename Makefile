@@ -162,6 +162,7 @@ ci-proofs:
 	$(MAKE) equiv-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v
 	$(MAKE) test-equiv
 ci-models:
+	$(MAKE) clock-gates test-clock-gates gating-report
 	$(MAKE) model-check test-model-check
 	$(MAKE) handoff check-abstract test-check-abstract test-check-sdc-view
 	$(MAKE) seam-check test-seam-check
