@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later from the plan and requirements alone. Each row gives the
-failing case that was shown, its severity, the change that answers it, and
-the test or run that covers it. A row whose test has not landed says so.
+and again later from the plan and requirements alone. Rows T1 to T4 come from
+the review of the plan for release 1.1, clock gating at the register enables.
+Each row gives the failing case that was shown, its severity, the change that
+answers it, and the test or run that covers it. A row whose test has not landed
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +176,43 @@ the test or run that covers it. A row whose test has not landed says so.
      - Each frame replaces the instance's previous set, and the amplifier link
        drives to zero any coil absent from every instance's latest frame.
      - the interface document, Current stream section (an integration rule)
+   * - T1
+     - Release 1.1 gates register enables. With the gates as leaves of the
+       main tree, a register behind a gate is clocked later than the gate's pin
+       by the gate and its buffers, so skew at the registers grows by that
+       delay and fast-corner hold from ungated into gated registers loses it.
+     - high
+     - The tree passes through the gates: each gate's own tree is built first,
+       the trees below the taps take the gate pins as sinks with that depth
+       behind them, and the tap and gate-feed branches are balanced on the
+       arrivals at register and SRAM clock pins. Insertion and skew are
+       reported at those pins, and hold between ungated and gated registers,
+       across the clocks and along the chains, at the fast corner.
+     - ``make clock-report-final`` and ``make gating-report``; run record
+       "Release 1.1: clock gating at the register enables"
+   * - T2
+     - About 1,665 enabled flops already sit behind the six gates of the RTL.
+       An inferred gate on them would put two gates in series on one clock.
+     - medium
+     - Synthesis gates only registers that no RTL gate passes; those keep their
+       multiplexer.
+     - ``make clock-gates`` (fails on a gate whose clock passes another gate)
+   * - T3
+     - Synthesis picks the enables to gate on ideal clocks, before the tree
+       exists. An enable from a gated register into a gate whose pin runs about
+       0.35 ns earlier loses that lead and its derate.
+     - medium
+     - Every inferred gate's enable must keep 0.40 ns of slack in synthesis;
+       a gate that misses it stops synthesis, and its registers are listed to
+       keep their multiplexer. After layout the clock-gating checks are part of
+       setup closure in both modes and at every corner.
+     - ``make test-gating-margin``; ``make gating-report``
+   * - T4
+     - Gating was estimated at 159,000 to 161,000 cells, above the sign-off
+       capacity of about 150,000 for one level, and one lane was proposed.
+     - medium
+     - Not adopted. Release 1.0's whole sign-off run completed at 169,951
+       synthesized cells, and one lane would take the allocation to about 650
+       cycles against the 440-cycle target. Synthesis with gating gave 148,833
+       cells.
+     - release 1.1 sign-off run

@@ -591,7 +591,112 @@ Modes
 Every flop is a scan flop (``sg13g2_sdfrbp_1``). Eight chains run from
 ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global
 placement. No chain mixes the two clocks. Clock gates are the kit's
-``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable.
+``sg13g2_slgcp_1``, behind a wrapper in the RTL or inferred at register enables,
+with ``scan_en`` on the test enable of every one.
+
+Clock gating and power
+----------------------
+
+Six gates of the RTL clock whole units (the command work registers, each lane's
+Gram chain and product stage, and the solver). Release 1.1 also gates the
+registers that load under an enable. Synthesis turns each enable that eight or
+more bits share into ``sg13g2_slgcp_1`` gates, and gives none to registers
+behind an RTL gate, so that no clock passes two gates. It splits each enable's
+bits into gates of eight, the cells' fanout limit, and the layout joins the
+gates of one enable into gates of up to 64 registers before placement, with a
+tree of buffers behind each. Every gate's test enable is ``scan_en``. At least
+85% of the flop and SRAM clock pins sit behind a gate.
+
+A gate's clock pin runs ahead of its registers by the gate and its buffers.
+The plan took that lead as about 0.35 ns at the slow corner; the first layout
+with these gates measured 0.36 to 0.93 ns (mean 0.55 ns) for the inferred
+gates. An enable launched beside gated registers loses that lead and its 5%
+derate, so synthesis stops unless every inferred gate's enable has 1.01 ns of
+slack (1.05 x 0.93 + 0.03), and a late enable's registers keep their
+multiplexer. Synthesis's least enable slack is 1.337 ns, so none does. The clock tree is built through the gates and
+balanced at the register and SRAM clock pins. Insertion to every flop and SRAM
+pin stays within 3.0 ns, and skew across both clocks within 0.6 ns, at the slow
+corner with maximum RC and the fast corner with minimum RC.
+
+Release 1.1 holds the workload's clock power, the power of the clock tree's
+buffers and gates at the typical corner, at most 30.2 mW (a third below release
+1.0's 45.4 mW), and the total below 144.9 mW. Before layout the expected power
+was derived from release 1.0's whole sign-off run at commit 5f54af4 by ``make
+gating-estimate``. The load fraction of an enabled register is the share of
+workload cycles in which its enable is asserted, read from that run's activity
+at the net that holds the register (12,816 of 12,949 enabled registers; the rest
+take their group's value).
+
+.. list-table:: Newly gated registers, as synthesized, and their load fraction
+   :header-rows: 1
+
+   * - unit
+     - bits
+     - gates of eight
+     - load fraction
+   * - ``u_pose``
+     - 898
+     - 120
+     - 0.003
+   * - ``u_select``
+     - 2,118
+     - 275
+     - 0.043
+   * - ``u_lane[0]``
+     - 2,623
+     - 341
+     - 0.086
+   * - ``u_lane[1]``
+     - 2,623
+     - 341
+     - 0.085
+   * - ``u_gram``
+     - 486
+     - 62
+     - 0.010
+   * - ``u_solver``
+     - 76
+     - 10
+     - 0.033
+   * - ``u_output``
+     - 710
+     - 96
+     - 0.139
+   * - total
+     - 9,534
+     - 1,245
+     - 0.068
+
+``u_axi``, ``u_cmd`` and the top gain no gate. The 697 bits that release 1.0
+already gated, and the registers behind RTL gates, are not counted.
+
+Release 1.0's 45.45 mW of clock power splits into 24.28 mW inside the tree's
+buffers, 8.40 mW switching flop clock pins, 8.27 mW switching clock wires,
+3.92 mW switching buffer inputs and 0.58 mW in gates, SRAM pins and what the
+capacitances leave over. A newly gated bit takes its share of the full-rate leaf
+power with it, 2.32 uW (1,571 leaf buffers over 11,182 flops). A gate costs
+3.50 uW at the full rate, and 2.40 uW more in the cycles it is open, and the
+buffers behind a gate run at its load fraction (43.0 uW a gate at the full rate
+with an ``sg13g2_buf_16`` root, as release 1.0 built them):
+
+::
+
+  P_clock = 45.45 mW - 9,534 x 2.32 uW
+            + sum over the new gates of (3.50 uW + (2.40 uW + 43.0 uW) x f)
+          = 45.45 - 22.10 + 4.56 + 3.67 = 31.57 mW
+
+So with gates of eight and trees built as in release 1.0, a third cannot be
+reached on this workload, although only 6.8% of the gated bits' cycles load:
+the gates and the buffers behind them cost nearly as much as they save. With
+one ``sg13g2_buf_4`` behind each gate the estimate is 28.97 mW, and with every
+gated bit idle 27.70 mW. That is why the layout joins each enable's gates into
+gates of up to 64 registers (fewer gate pins at the full rate) and builds the
+trees below the taps without ``sg13g2_buf_16``. The total is expected near
+85 mW (69 to 101 mW, by how the flops' own clock power is taken), since the flops
+behind closed gates no longer switch. Synthesis removed 21,118 cells against
+release 1.0 (the hold multiplexers of the gated bits, less 1,245 gates); the
+measured figures of the layout are in the run record "Release 1.1: clock gating
+at the register enables".
 
 Memories
 --------
@@ -649,9 +754,11 @@ Floorplan
 The die is 1.5 times taller than wide. Its area is set at RTL freeze so that
 the synthesized cell area, scan flops included, plus the SRAM area fills 63% of
 the core less the 250 x 250 um keep-out at the north-east corner. The keep-out
-holds no cell, wire or power stripe on any layer, and the rows beside it end
-0.24 um short of it, since a cell's NWell reaches that far past its outline (run
-record "Closure to sign-off"). The floorplan follows the
+holds no cell, wire or power stripe on any layer, and the floorplan ends the
+rows beside it 0.24 um short of it, since a cell's NWell reaches that far past
+its outline (run record "Closure to sign-off"). Every input port but the two
+clocks drives one buffer placed at its pin; each clock drives the first buffer of
+its trunk, 15 um inside the north edge. The floorplan follows the
 data flow from north to south: the AXI slave, registers and pose in the north
 band west of the keep-out; the geometry and harmonic memories on the west and
 east edges of the upper half, one to a row; selection, the Gram reduction and

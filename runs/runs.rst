@@ -103,3 +103,12 @@ Runs
      - 0 router, 0 deck
      - 195,172 cells, 66.4%
      - Release 1.0
+   * - clock gates at the register enables, whole run
+     - whole sign-off run
+     - +0.185 (sign-off, slow)
+     - 0
+     - +0.067 (fast)
+     - none at detailed routing
+     - 0 router, 0 deck
+     - 175,574 cells, 65.1%
+     - Release 1.1: clock gating at the register enables

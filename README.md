@@ -11,50 +11,80 @@ the saturated coil currents on a valid/ready stream. It is one flat hard macro,
 
 ![Units of the final layout](doc/images/units.png)
 
-The picture shows the final layout of commit 5f54af4 with its cells colored
-by unit, the eight SRAMs, the north-east keep-out and the interface on each
-edge. It is drawn by `flow/picture_units.py` (`make picture-units`).
+The picture shows the final layout of release 1.1 (commit bfea94c) with its
+cells colored by unit, the eight SRAMs, the north-east keep-out and the
+interface on each edge. It is drawn by `flow/picture_units.py`
+(`make picture-units`).
 
 ## Status
 
-The macro is **signed off**. A whole `make signoff` on a fresh clone of commit
-5f54af4, with `build/` empty, ended in **SIGNOFF PASS** at the slow, typical and
-fast corners in both modes, and every script of the project passed in the same
-run (run record "Closure to sign-off", excerpt in `runs/09/signoff_full.txt`).
-The run wrote `runs/signoff.csv`, and `signoff/pending` is empty. Every figure
-below comes from that run unless the run column names another.
+Release 1.1 is **signed off**. `make signoff` on a fresh clone of commit
+bfea94c, with `build/` empty, built the layout and the views; its sign-off
+command was ended by the machine's memory limit while two other layout runs
+shared the machine, after its `rebuilt` check had found the committed views to
+be release 1.0's. The clone was fast-forwarded to commit fe1fc5c, which commits
+the views just built and changes no input of the flow, and `make signoff` ran
+again on the same build: no stage of the flow ran again, the sign-off command
+ended in **SIGNOFF PASS** (30 checks passed) at the slow, typical and fast
+corners in both modes, and every script of the project passed in the same run (run record "Release 1.1: clock gating at the register
+enables", excerpt in `runs/11/signoff_full.txt`). The run wrote
+`runs/signoff.csv`, and `signoff/pending` is empty. The release 1.1 figures
+below come from that run; the release 1.0 figures come from its whole run on
+commit 5f54af4 (run record "Closure to sign-off").
 
-| target | specification | measured | run |
+Release 1.1 gates the clocks of the registers that load under an enable. It
+keeps the RTL (frozen at commit 129692e), the outline and every target of
+release 1.0.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| cells, synthesized (SRAMs apart) | 169,951 | 148,833 |
+| cells, placed (no fill) | 195,172 | 175,574 |
+| buffers, inverters and delay cells that repair left (clock tree apart) | 24,102 | 23,227 |
+| flop and SRAM clock pins behind a gate | 6,712 of 17,996 (37.3%) | 16,246 of 17,996 (90.3%) |
+| clock gates | 94 | 352 (1,339 as synthesized, joined by enable) |
+| power, workload run, typical corner | 144.9 mW | 83.4 mW |
+| clock power | 45.4 mW | 27.2 mW |
+| setup WNS, main mode, slow / typical / fast | +0.037 / +1.769 / +2.289 ns | +0.185 / +1.985 / +2.466 ns |
+| hold WNS, main mode, slow / typical / fast | +0.220 / +0.123 / +0.048 ns | +0.221 / +0.135 / +0.067 ns |
+| insertion and skew, slow corner, maximum RC | 2.906 ns, 0.473 ns | 2.840 ns, 0.494 ns |
+| insertion and skew, fast corner, minimum RC | 1.281 ns, 0.230 ns | 1.225 ns, 0.223 ns |
+| utilization | 66.4% | 65.1% |
+
+| target | specification | release 1.1 | run |
 |---|---|---|---|
-| core clock | 6.25 ns at the slow corner, maximum RC, 5% OCV | setup WNS +0.037 ns, TNS 0 | whole run |
-| setup, every mode and corner | met | func +0.037 / +1.769 / +2.289 ns, shift +9.224 / +11.405 / +12.589 ns (slow / typical / fast) | whole run |
-| hold, every mode and corner | met | func and shift +0.220 / +0.123 / +0.048 ns, TNS 0 | whole run |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | 2.906 ns and 0.473 ns slow, 1.281 ns and 0.230 ns fast, at sign-off's RC | `make clock-report-final` in the whole run |
-| clock pin slew, typical corner | 150 ps | 79 ps | whole run |
+| core clock | 6.25 ns at the slow corner, maximum RC, 5% OCV | setup WNS +0.185 ns, TNS 0 | whole run |
+| setup and hold, every mode and corner | met | main mode in the table above; shift mode setup +9.437 / +11.520 / +12.672 ns, hold +0.155 / +0.074 / +0.016 ns; TNS 0 | whole run |
+| clock-gating checks, both modes, every corner | met | worst +0.692 ns (main mode, slow), hold +0.228 ns (fast) | `make gating-report` in the whole run |
+| clock insertion and skew, through the gates | at most 3.0 ns and 0.6 ns | 2.840 ns and 0.494 ns slow, 1.225 ns and 0.223 ns fast | `make clock-report-final` in the whole run |
+| clock pin slew, typical corner | 150 ps | 55 ps | whole run |
+| clock power, total power | at most 30.2 mW, below 144.9 mW (goals) | 27.2 mW, 83.4 mW | whole run |
+| gated share of the clock pins | at least 85% | 90.3%, no gate behind another | `make clock-gates` in the whole run |
 | allocation latency, 48 coils | 440 cycles at two lanes | 420 cycles | testbench `+test=workload` in the whole run |
-| size | about 105,000 cells, ceiling 210,000 | 169,951 cells synthesized, 195,172 placed | whole run |
-| outline | frozen at 1909.44 x 2855.16 um | die 5,451,757 um2, 66.4% utilization | whole run |
-| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, 12 of 12 | whole run |
+| size | about 105,000 cells, ceiling 210,000 | 148,833 cells synthesized, 175,574 placed | whole run |
+| outline | frozen at 1909.44 x 2855.16 um | die 5,451,757 um2 | whole run |
+| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS 12 of 12 | whole run |
 | DRC (the kit's deck, extra rules off) | clean | 0 markers | whole run |
 | keep-out, 250 x 250 um north-east | nothing on any layer | nothing but the die outline in the GDS | `make check-keepout` in the whole run |
-| static IR drop | 2% for the macro | 0.097% (1.16 mV) with feed points at 150 um straps | whole run |
-| power | | 144.9 mW on the workload run, 45.4 mW of it in the clock network | whole run |
+| static IR drop | 2% for the macro | 0.063% (0.76 mV) with feed points at 150 um straps | whole run |
 | testbench, coverage | every output word equal to the model, 90% | 12 of 12 items, 97.7% of lines, 97.5% of branches | whole run |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | whole run |
-| equivalence | the final netlist equal to the RTL | proved (scan held off); sign-off's equiv and rtl checks pass | whole run |
-| scan | full scan, 8 chains, no clock mixing | 17,988 scan flops, every chain shifts on the final netlist | `make scan-shift` in the whole run |
-| Liberty models | within 3% of the period of the extracted macro | worst 8 ps of 1312 arcs at each corner | `make model-check` in the whole run |
-| abutment seam | setup and hold met, pins meet | 65 of 65 pins meet; setup +1.906 ns slow, hold +0.279 ns fast, with 0.2 ns between instances | `make seam-check` in the whole run |
+| equivalence | the final netlist equal to the RTL | proved (scan held off); sign-off's equiv and rtl checks pass | `make equiv-layout` in the whole run |
+| scan | full scan, 8 chains, no clock mixing | 17,988 scan flops, every chain shifts on the final netlist with the gates open | `make scan-shift` in the whole run |
+| Liberty models | within 3% of the period of the extracted macro | worst 6 ps of 1312 arcs at each corner | `make model-check` in the whole run |
+| abutment seam | setup and hold met, pins meet | 65 of 65 pins meet; setup +1.895 ns slow, hold +0.388 ns fast | `make seam-check` in the whole run |
 
 LANES is 2, not the planned 4: four lanes synthesize to 249,116 cells, beyond
 the sign-off capacity for this kit, and two give the count nearest the plan
-(see the run record "First synthesis and the lane count"). The RTL is frozen at
-commit 129692e; no change to it was needed for closure.
+(see the run record "First synthesis and the lane count").
 
 Nothing is open against the sign-off command. What was not run or stays weak:
 
-- the kit's extra DRC rules and its density rules (`[decks] extra_rules = false`); check density at chip level;
-- the fix stage closes misses of about 0.1 ns; a layout that comes out of the repair passes 0.4 ns short is beyond it (run record "Closure to sign-off");
+- the repair passes alone closed setup in the whole run (+0.184 ns before the fix stage), but the layout is chaotic: a run with the input buffers held at their pins came out of the same passes at -0.549 ns and missed after the fix stage (run record "Release 1.1: clock gating at the register enables");
+- each lane's sine stage still spans a harmonic SRAM row, and its paths go round the row; a fence that held it on one side took insertion to 3.589 ns and was dropped (same record);
+- the input buffers stand up to 299 um from their pins (integration notes, Timing views), and hold repair turned 14 of them into delay cells;
+- hold cells doubled against release 1.0 (7,310 against 3,627), for the paths from ungated into gated registers;
+- the kit's extra DRC rules and its density rules were not run (`[decks] extra_rules = false`); check density at chip level;
 - four mutants survive (26 of 30), and one in control logic (19 of 20), each with its reading in the run record "Bench gaps: exact race cycles, the multiply-add survivor and the fault bound";
 - the solver's fault paths can't be reached from the ports, because no legal damping can make a pivot fault (specification, Solver), so they stay uncovered;
 - the IR figure rests on chip straps every 150 um for each net (integration notes, Power).
@@ -62,14 +92,16 @@ Nothing is open against the sign-off command. What was not run or stays weak:
 The integration notes (`doc/integration.rst`) give the row, pins, keep-out,
 clocks, resets, power, timing views, seam check and hand-off files.
 
-## Release
+## Releases
 
-Release 1.0 is commit 80dec0d. On the build of the whole run above, the
-release run (`signoff run signoff/spurrite_cfa.toml --release`) gave
-**SIGNOFF PASS** with 31 checks passed, its `rebuilt` check proving the
-released views under `views/` equal to the build and its `record` check
-finding every recorded figure again (run record "Release 1.0"). The other
-hand-off views are built by `make handoff`, as the integration notes list.
+Release 1.1 is judged by its release run (`signoff run signoff/spurrite_cfa.toml --release`) on the build of the whole run above; the run record "Release 1.1: clock gating at the register enables" gives its verdict.
+
+Release 1.0 is commit 80dec0d, and stays buildable from it: check it out and
+run `make signoff` as for any commit. Its release run gave SIGNOFF PASS with 31
+checks passed (run record "Release 1.0"). The two releases share the RTL, the
+outline and the testbench; they differ in synthesis (clock gates at the
+enables), the placement of the gates and the input buffers, the clock tree and
+the repair passes.
 
 ## Using the repository
 
@@ -98,11 +130,12 @@ the early sign-off run and the keep-out check, and then side by side: the
 sign-off routing check, the other sign-off groups on the routed layout
 (constraints, placement, macros, supplies, antennas, parasitics and slack;
 failures not listed in `signoff/pending` fail CI), the scan shift simulation
-and the equivalence proof of the final netlist, and the model, hand-off and
-seam checks. Each of the project's own checks has a `test-` target that shows
-it failing on a bad input. On a fresh clone of commit d3a3851 with an empty HOME, CI passed in 28
-minutes 44 seconds. At commit d092aed, with a whole sign-off run on four more
-cores beside it, it took 33 minutes 46 seconds.
+and the equivalence proof of the final netlist, and the clock-gate, gating
+report, model, hand-off and seam checks. Each of the project's own checks has a
+`test-` target that shows it failing on a bad input. On a fresh clone of commit fe1fc5c with an empty HOME, CI passed in 40
+minutes 49 seconds, over the 30-minute aim, with the whole sign-off run above
+beside it for its first 25 minutes. Release 1.0's CI alone took 28 minutes 44
+seconds at commit d3a3851.
 
 `make gds` builds everything from synthesis to `build/final/spurrite_cfa.gds`.
 Each stage reruns only when the content of its inputs changes. `make handoff`
@@ -111,8 +144,14 @@ builds the hand-off views into `build/handoff/` (see the integration notes).
 with `--record`, which writes `runs/signoff.csv`, and beside it the project's
 own scripts: the clock report on the final layout, the four-state reset check,
 the scan shift simulation, the equivalence proof, the keep-out check, the
-clock-gate count, the model check, the hand-off views and their checks, and
-the seam check. `make bench` runs every testbench run in Verilator.
+clock-gate check (`make clock-gates`: the gated share of the clock pins and no
+gate behind another), the gating report (`make gating-report`: clock-gating
+checks in both modes at every corner, hold between gated and ungated registers,
+insertion, skew and each gate's lead), the repair buffers by stage and reason
+(`make repair-buffers`), the power estimate from release 1.0's workload
+activity (`make gating-estimate`), the synthesis gating-margin test, the model
+check, the hand-off views and their checks, and the seam check. `make bench`
+runs every testbench run in Verilator.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD, OpenSTA, Verilator and KLayout, with the IHP SG13G2 kit in
