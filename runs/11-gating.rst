@@ -214,6 +214,12 @@ on the same build. No stage of the flow ran again, and the run took 57 minutes.
 
 Every script of the project passed beside it (``runs/11/scripts.txt``).
 
+Release 1.1 is commit 8c62b9f, which records this run. The clone was
+fast-forwarded to it, with no stage of the flow run again, and ``signoff run
+signoff/spurrite_cfa.toml --release`` on the same build gave SIGNOFF PASS with
+31 checks passed in 51 minutes, ``rebuilt`` 3 of 3 and ``record`` 16 of 16
+(``runs/11/release.txt``).
+
 .. list-table:: Slack, sign-off command, ns
    :header-rows: 1
 

@@ -112,3 +112,12 @@ Runs
      - 0 router, 0 deck
      - 175,574 cells, 65.1%
      - Release 1.1: clock gating at the register enables
+   * - release 1.1, commit 8c62b9f
+     - release sign-off run
+     - +0.185 (sign-off, slow)
+     - 0
+     - +0.067 (fast)
+     - none at detailed routing
+     - 0 router, 0 deck
+     - 175,574 cells, 65.1%
+     - Release 1.1: clock gating at the register enables

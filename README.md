@@ -94,7 +94,12 @@ clocks, resets, power, timing views, seam check and hand-off files.
 
 ## Releases
 
-Release 1.1 is judged by its release run (`signoff run signoff/spurrite_cfa.toml --release`) on the build of the whole run above; the run record "Release 1.1: clock gating at the register enables" gives its verdict.
+Release 1.1 is commit 8c62b9f (tag v1.1). On the build of the whole run above,
+fast-forwarded to that commit with no stage of the flow run again, the release
+run (`signoff run signoff/spurrite_cfa.toml --release`) gave **SIGNOFF PASS**
+with 31 checks passed, its `rebuilt` check proving the released views under
+`views/` equal to the build and its `record` check finding all 16 recorded
+figures again (`runs/11/release.txt`).
 
 Release 1.0 is commit 80dec0d, and stays buildable from it: check it out and
 run `make signoff` as for any commit. Its release run gave SIGNOFF PASS with 31
