@@ -608,7 +608,7 @@ tree of buffers behind each. Every gate's test enable is ``scan_en``. At least
 85% of the flop and SRAM clock pins sit behind a gate.
 
 A gate's clock pin runs ahead of its registers by the gate and its buffers.
-The plan took that lead as about 0.35 ns at the slow corner; the first layout
+Before layout that lead was taken as about 0.35 ns at the slow corner; the first layout
 with these gates measured 0.36 to 0.93 ns (mean 0.55 ns) for the inferred
 gates. An enable launched beside gated registers loses that lead and its 5%
 derate, so synthesis stops unless every inferred gate's enable has 1.01 ns of
