@@ -343,3 +343,4 @@ include flow/handoff.mk
 include flow/gating.mk
 include flow/estimate.mk
 include flow/buffers.mk
+include eco/eco.mk

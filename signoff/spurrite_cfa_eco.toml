@@ -1,0 +1,66 @@
+include = ["signoff/spurrite_cfa_eco.limits.toml", "signoff/power_sources.toml"]
+design = "eco/design.json"
+
+# the ECO's final layout; -D layout=build/final points the run at release 1.1's
+[vars]
+layout = "build/eco12/final"
+
+# clk and s_axi_aclk come from one root, with aligned rising edges
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/eco12/src/build/synth/spurrite_cfa.v"
+def = "$layout/spurrite_cfa.def"
+gds = "$layout/spurrite_cfa.gds"
+
+# kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset port is synchronized in assertion and release by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode passes each reset port straight through, so scan controls the clears"
+
+# byte offset within a 32-bit register
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32-bit and address bits 1:0 are ignored (interface document, Registers)"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+
+# the deck's extra rules too, since this GDS is the hand-off that chip integration merges
+[decks]
+extra_rules = true
