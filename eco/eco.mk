@@ -3,7 +3,7 @@
 ECO12_DIR := $(BUILD)/eco12
 ECO12_SRC := $(ECO12_DIR)/src
 ECO12_PATCH := eco/saturation_report.patch
-ECO12_COPY := Makefile design.json tools flow constraints rtl model tb tests signoff
+ECO12_COPY := Makefile design.json eco tools flow constraints rtl model tb tests signoff
 
 .PHONY: eco-sources eco-synth eco-equiv-synth eco-bench
 
@@ -27,3 +27,94 @@ eco-equiv-synth: eco-sources
 # Testbench of the patched copy, every run
 eco-bench: eco-sources
 	$(MAKE) -C $(ECO12_SRC) bench
+
+# Layout of the ECO, stage by stage from release 1.1's final database
+ECO12_REFERENCE := $(ECO12_SRC)/build/synth/spurrite_cfa.v
+ECO12_PASSES := 1 2
+ECO12_FINAL := $(ECO12_DIR)/final
+ECO12_TOUCHED := $(ECO12_DIR)/copy/touched_nets.txt:$(ECO12_DIR)/clock/touched_nets.txt
+.PHONY: eco-reference eco-layout eco-timing
+
+# The reference netlist is remade only when the patched copy's content changes. The layout's files are made
+# in a second make, so that none of them waits on a phony target.
+eco-reference: eco-sources
+	@$(MAKE) --no-print-directory -C $(ECO12_SRC) synth
+
+$(eval $(call stamp,eco12_cones,eco/cones.py eco/changed_registers.txt))
+$(ECO12_DIR)/cones/cones.tcl: $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.def $(STAMP_DIR)/eco12_cones.sum
+	@mkdir -p $(@D)
+	python3 eco/cones.py $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.v eco/changed_registers.txt \
+	  $$(tclsh flow/lef_list.tcl) --tcl $@ --report $(@D)/estimate.txt > $(@D)/cones.log 2>&1 || (tail -5 $(@D)/cones.log && false)
+	@grep "^cones:" $(@D)/cones.log | tail -1
+
+$(eval $(call stamp,eco12_copy,eco/copy_cones.tcl $(FLOW_COMMON)))
+$(ECO12_DIR)/copy/copy.odb: $(ECO12_DIR)/cones/cones.tcl $(STAMP_DIR)/eco12_copy.sum
+	@mkdir -p $(@D)
+	ECO_START=$(FINAL_DIR)/spurrite_cfa.odb ECO_CONES=$< FLOW_OUT=$(@D) $(LAYOUT) eco/copy_cones.tcl > $(@D)/copy.log 2>&1 \
+	  || (tail -20 $(@D)/copy.log && false)
+	@grep "^eco copy:" $(@D)/copy.log
+
+$(eval $(call stamp,eco12_place,eco/place_cells.tcl eco/clock_tree.tcl eco/clock_leaves.tcl $(FLOW_COMMON)))
+$(ECO12_DIR)/place/place.odb: $(ECO12_DIR)/copy/copy.odb $(STAMP_DIR)/eco12_place.sum
+	@mkdir -p $(@D)
+	ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/place_cells.tcl \
+	  > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log && false)
+	@grep "^eco place:" $(@D)/place.log
+
+$(eval $(call stamp,eco12_clock,eco/clock_scan.tcl eco/clock_tree.tcl eco/clock_leaves.tcl $(FLOW_COMMON)))
+$(ECO12_DIR)/clock/clock.odb: $(ECO12_DIR)/place/place.odb $(STAMP_DIR)/eco12_clock.sum
+	@mkdir -p $(@D)
+	FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/clock_scan.tcl > $(@D)/clock.log 2>&1 || (tail -20 $(@D)/clock.log && false)
+	@grep "^eco clock and scan:" $(@D)/clock.log
+
+$(eval $(call stamp,eco12_route,eco/route_eco.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(ECO12_DIR)/route/route.def: $(ECO12_DIR)/clock/clock.odb $(STAMP_DIR)/eco12_route.sum
+	@mkdir -p $(@D)
+	ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/route_eco.tcl > $(@D)/route.log 2>&1 \
+	  || (tail -20 $(@D)/route.log && false)
+	@grep "^eco route:" $(@D)/route.log
+
+# Repair passes on extracted wires, the main mode at both corners and then hold in shift mode, each routing
+# only what it changed
+$(eval $(call stamp,eco12_repair,eco/repair_pass.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(ECO12_DIR)/repair/route.def: $(ECO12_DIR)/route/route.def $(STAMP_DIR)/eco12_repair.sum
+	@mkdir -p $(@D)
+	@from=$(ECO12_DIR)/route; for pass in $(ECO12_PASSES); do \
+	  out=$(@D)/pass$$pass; mkdir -p $$out; echo "eco repair: pass $$pass from $$from"; \
+	  FLOW_DEF=$$from/route.def FLOW_SPEF=$$from/route.spef $(OPENROAD) flow/extract.tcl > $$out/extract.log 2>&1 \
+	    || { tail -20 $$out/extract.log; exit 1; }; \
+	  for mode in func shift; do \
+	    db=$$(test $$mode = func && echo $$from/route.odb || echo $$out/repaired.odb); \
+	    save=$$(test $$mode = func && echo $$out/repaired.odb || echo $$out/route.odb); \
+	    ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$$from FLOW_OUT=$$out \
+	      FLOW_MODE=$$mode FLOW_DB=$$db FLOW_SAVE=$$save $(LAYOUT) eco/repair_pass.tcl > $$out/repair_$$mode.log 2>&1 \
+	      || { tail -20 $$out/repair_$$mode.log; exit 1; }; \
+	    grep -h -E "^eco repair:" $$out/repair_$$mode.log; \
+	  done; \
+	  from=$$out; \
+	done; \
+	cp $$from/route.odb $(@D)/route.odb && cp $$from/route.def $(@D)/route.def
+
+# Views that sign-off reads, by the flow's own final stage and GDS merge
+$(ECO12_FINAL)/spurrite_cfa.def: $(ECO12_DIR)/repair/route.def $(STAMP_DIR)/final.sum
+	@mkdir -p $(@D)
+	FLOW_IN=$(ECO12_DIR)/repair FLOW_OUT=$(@D) $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log && false)
+	@grep -E "^final:" $(@D)/final.log
+$(ECO12_FINAL)/spurrite_cfa.gds: $(ECO12_FINAL)/spurrite_cfa.def
+	klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd gds_file=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log && false)
+	@grep -E "^gds merge:" $(@D)/gds.log
+$(ECO12_FINAL)/spurrite_cfa.spef: $(ECO12_FINAL)/spurrite_cfa.def flow/extract.tcl
+	FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log && false)
+	@grep -E "^extract:" $(@D)/extract.log
+eco-layout: eco-reference
+	@$(MAKE) --no-print-directory $(ECO12_FINAL)/spurrite_cfa.gds $(ECO12_FINAL)/spurrite_cfa.spef
+
+# Timing of the ECO's layout at both corners
+eco-timing: eco-layout
+	@for corner in slow fast; do \
+	  rc=$$(test $$corner = slow && echo max || echo min); \
+	  FLOW_DB=$(ECO12_FINAL)/spurrite_cfa.odb FLOW_SPEF=$(ECO12_FINAL)/spurrite_cfa_$$rc.spef FLOW_OUT=$(ECO12_FINAL) \
+	    FLOW_CORNER=$$corner $(LAYOUT) flow/route_timing.tcl > $(ECO12_FINAL)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO12_FINAL)/timing_$$corner.log; exit 1; }; \
+	  grep -E "^route timing:" $(ECO12_FINAL)/timing_$$corner.log; \
+	done

@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+"""Fan-in cones of the ECO's changed and new registers
+
+Reads the reference netlist of the patched RTL and the netlist of the start database, finds the registers
+that the patch adds and those that eco/changed_registers.txt names, and writes the cells of their data cones
+as a Tcl file that eco/copy_cones.tcl reads. Also writes the estimate of cells removed, since the old cones of
+the changed registers are swept once their registers take the new ones.
+
+usage: cones.py REFERENCE START CHANGED LEF... --tcl OUT.tcl --report OUT.txt
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+FLOP_MASTERS = {"sg13g2_dfrbp_1", "sg13g2_sdfrbp_1"}
+GATE_MASTER = "sg13g2_slgcp_1"
+TIE_MASTERS = {"sg13g2_tiehi", "sg13g2_tielo"}
+FLOP_DATA_PINS = {"D"}
+FLOP_OUTPUTS = {"Q", "Q_N"}
+
+
+def fail(message):
+    print(f"cones: FAIL {message}")
+    sys.exit(1)
+
+
+def read_directions(lef_files):
+    """Pin directions of every master in the LEF files"""
+    directions = defaultdict(dict)
+    for path in lef_files:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].rstrip(";").upper()
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return directions
+
+
+def unescape(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+def read_netlist(path):
+    """Instances (master, {pin: net}), input ports and output ports of a flat netlist"""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    instances = {}
+    inputs = set()
+    outputs = set()
+    statement_pattern = re.compile(r"([^;]*);")
+    connection_pattern = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", flags=re.S)
+    for match in statement_pattern.finditer(text):
+        statement = match.group(1).strip()
+        if not statement:
+            continue
+        head = statement.split(None, 1)[0]
+        if head in ("module", "endmodule", "wire"):
+            if head == "endmodule" and "endmodule" not in statement:
+                continue
+            continue
+        if head in ("input", "output"):
+            body = statement.split(None, 1)[1]
+            width = re.match(r"\[(\d+):(\d+)\]\s*(.*)", body)
+            names = []
+            if width:
+                high, low, rest = int(width.group(1)), int(width.group(2)), width.group(3)
+                for base in rest.split(","):
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        names.append(f"{base.strip()}[{bit}]")
+            else:
+                names = [name.strip() for name in body.split(",")]
+            (inputs if head == "input" else outputs).update(names)
+            continue
+        if head == "assign":
+            fail(f"unparsed assignment in {path}: {statement[:100]}")
+        instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
+        if not instance:
+            if statement.startswith("endmodule"):
+                continue
+            fail(f"unparsed statement in {path}: {statement[:100]}")
+        master, name, body = instance.group(1), unescape(instance.group(2)), instance.group(3)
+        pins = {}
+        for pin, net in connection_pattern.findall(body):
+            net = net.strip()
+            if net.startswith("{"):
+                # A bus, most significant bit first
+                bits = [bit.strip() for bit in net.strip("{} \n").split(",")]
+                for index, bit in enumerate(bits):
+                    if bit:
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = unescape(bit)
+            elif net:
+                pins[pin] = unescape(net)
+        instances[name] = (master, pins)
+    return instances, inputs, outputs
+
+
+def drivers_of(instances, directions):
+    drivers = {}
+    loads = defaultdict(list)
+    for name, (master, pins) in instances.items():
+        if master not in directions:
+            fail(f"no LEF for master {master} of {name}")
+        for pin, net in pins.items():
+            direction = directions[master].get(pin)
+            if direction is None:
+                fail(f"no direction for {master}/{pin}")
+            if direction == "OUTPUT":
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    return drivers, loads
+
+
+def is_flop(master):
+    return master in FLOP_MASTERS
+
+
+def is_macro(master):
+    return master.startswith("RM_")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference")
+    parser.add_argument("start")
+    parser.add_argument("changed")
+    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    directions = read_directions(arguments.lefs)
+    print(f"cones: reading {arguments.reference}")
+    reference, reference_inputs, _ = read_netlist(arguments.reference)
+    print(f"cones: reading {arguments.start}")
+    start, _, _ = read_netlist(arguments.start)
+    reference_drivers, reference_loads = drivers_of(reference, directions)
+    start_drivers, start_loads = drivers_of(start, directions)
+
+    # Registers of both netlists, by instance name
+    reference_flops = {name for name, (master, _) in reference.items() if is_flop(master)}
+    start_flops = {name for name, (master, _) in start.items() if is_flop(master)}
+    new_flops = sorted(reference_flops - start_flops)
+    lost_flops = sorted(start_flops - reference_flops)
+    if lost_flops:
+        fail(f"{len(lost_flops)} registers of the start database are not in the reference, first {lost_flops[0]}")
+
+    # Changed registers, named by pattern
+    patterns = []
+    with open(arguments.changed) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                patterns.append(line)
+    # Patterns take '*' alone as a wildcard, since register names hold brackets
+    expressions = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in patterns]
+    changed = sorted(name for name in reference_flops & start_flops
+                     if any(expression.match(name) for expression in expressions))
+    for pattern, expression in zip(patterns, expressions):
+        if not any(expression.match(name) for name in changed):
+            fail(f"pattern {pattern} matches no register of both netlists")
+    print(f"cones: {len(new_flops)} new registers, {len(changed)} changed registers")
+
+    # New registers must be clocked straight from clk, with no gate
+    for name in new_flops:
+        master, pins = reference[name]
+        if pins.get("CLK") != "clk":
+            fail(f"new register {name} is clocked by {pins.get('CLK')}, not by clk")
+
+    # Copy the data cones, cell by cell, from the reference
+    copied = {}
+    new_nets = {}
+    boundary = defaultdict(int)
+
+    def net_reference(net):
+        """What the copy connects for a reference net: a new net or an existing driver"""
+        if net in new_nets:
+            return new_nets[net]
+        if net not in reference_drivers:
+            if net in reference_inputs:
+                fail(f"a cone reaches input port {net}")
+            fail(f"net {net} of the reference has no driver")
+        driver, pin = reference_drivers[net]
+        master = reference[driver][0]
+        if is_flop(master) and driver in start_flops:
+            reference_text = f"output {driver} {pin}"
+            boundary["register outputs"] += 1
+        elif is_macro(master):
+            if driver not in start:
+                fail(f"macro {driver} is not in the start database")
+            reference_text = f"output {driver} {pin}"
+            boundary["memory outputs"] += 1
+        elif master == GATE_MASTER:
+            fail(f"a data cone reaches clock gate {driver}")
+        else:
+            reference_text = f"new eco12_net_{len(new_nets)}"
+            new_nets[net] = reference_text
+            copy_cell(driver)
+            return reference_text
+        new_nets[net] = reference_text
+        return reference_text
+
+    def copy_cell(name):
+        if name in copied:
+            return
+        master, pins = reference[name]
+        cell_name = name if is_flop(master) else f"eco12_cell_{len(copied)}"
+        copied[name] = (cell_name, master, {})
+        for pin, net in sorted(pins.items()):
+            if directions[master][pin] == "OUTPUT":
+                continue
+            copied[name][2][pin] = net_reference(net)
+
+    # Outputs of the new registers are new nets before any cone reaches them
+    for name in new_flops:
+        for pin in FLOP_OUTPUTS:
+            net = reference[name][1].get(pin)
+            if net:
+                new_nets[net] = f"flop {name} {pin}"
+    targets = []
+    for name in new_flops + changed:
+        master, pins = reference[name]
+        data = net_reference(pins["D"])
+        targets.append((name, data, name in new_flops))
+
+    # Reset of each new register: the reset net of an existing register on the same reference net
+    resets = {}
+    for name in new_flops:
+        net = reference[name][1]["RESET_B"]
+        peers = sorted(load for load, pin in reference_loads[net]
+                       if pin == "RESET_B" and load in start_flops)
+        if not peers:
+            fail(f"no existing register shares the reset of {name}")
+        unit = name.split(".", 1)[0]
+        same_unit = [peer for peer in peers if peer.split(".", 1)[0] == unit]
+        resets[name] = (same_unit or peers)[0]
+
+    # Old cones swept once the changed registers take new data: follow the start netlist's drivers back from
+    # each changed register's data pin and remove a cell once none of its outputs has a load left
+    removed = set()
+    load_count = {net: len(items) for net, items in start_loads.items()}
+    stack = []
+    for name in changed:
+        net = start[name][1]["D"]
+        load_count[net] -= 1
+        stack.append(net)
+    while stack:
+        net = stack.pop()
+        if load_count.get(net, 0) > 0 or net not in start_drivers:
+            continue
+        driver, _ = start_drivers[net]
+        master, pins = start[driver]
+        if driver in removed or is_flop(master) or is_macro(master) or master == GATE_MASTER:
+            continue
+        outputs = [pins[pin] for pin in pins if directions[master][pin] == "OUTPUT"]
+        if any(load_count.get(output, 0) > 0 for output in outputs):
+            continue
+        removed.add(driver)
+        for pin, input_net in pins.items():
+            if directions[master][pin] != "OUTPUT":
+                load_count[input_net] -= 1
+                stack.append(input_net)
+
+    # Tcl for the copy
+    combinational = [entry for name, entry in copied.items() if not is_flop(entry[1])]
+    with open(arguments.tcl, "w") as handle:
+        handle.write(f"# generated by eco/cones.py from {arguments.reference} and {arguments.start}; do not edit\n")
+        handle.write("set eco_cells {\n")
+        for cell_name, master, pins in combinational:
+            connections = " ".join(f"{{{pin} {{{reference_text}}}}}" for pin, reference_text in sorted(pins.items()))
+            handle.write(f"  {{{cell_name} {master} {{{connections}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_outputs {\n")
+        for name, (cell_name, master, pins) in copied.items():
+            if is_flop(master):
+                continue
+            for pin, net in reference[name][1].items():
+                if directions[master][pin] == "OUTPUT":
+                    handle.write(f"  {{{cell_name} {pin} {{{new_nets.get(net, 'unloaded')}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_registers {\n")
+        for name, data, is_new in targets:
+            reset = resets.get(name, "")
+            handle.write(f"  {{{{{name}}} {{{data}}} {int(is_new)} {{{reset}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_swept {\n")
+        for name in sorted(removed):
+            handle.write(f"  {{{name}}}\n")
+        handle.write("}\n")
+
+    # Estimate
+    masters = defaultdict(int)
+    for cell_name, master, pins in combinational:
+        masters[master] += 1
+    with open(arguments.report, "w") as handle:
+        handle.write(f"# generated by eco/cones.py from {arguments.reference} and {arguments.start}\n")
+        handle.write(f"new registers\t{len(new_flops)}\n")
+        handle.write(f"changed registers\t{len(changed)}\n")
+        handle.write(f"cone cells copied\t{len(combinational)}\n")
+        handle.write(f"old cone cells swept\t{len(removed)}\n")
+        handle.write(f"cone inputs from start registers\t{boundary['register outputs']}\n")
+        handle.write(f"cone inputs from memories\t{boundary['memory outputs']}\n")
+        for master, count in sorted(masters.items(), key=lambda item: -item[1]):
+            handle.write(f"copied {master}\t{count}\n")
+        for name in new_flops:
+            handle.write(f"new register\t{name}\n")
+        for name in changed:
+            handle.write(f"changed register\t{name}\n")
+    print(f"cones: {len(combinational)} cone cells to copy, {len(removed)} old cone cells to sweep, "
+          f"{len(new_flops)} new registers, {len(changed)} changed registers")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,211 @@
+# ECO placement of the new cells
+
+source flow/settings.tcl
+set in_dir $::env(FLOW_IN)
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+set_thread_count $thread_count
+
+# Read the database with the copied cones
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $memory_lefs {
+  read_lef $lef
+}
+read_liberty $slow_lib
+foreach lib $memory_slow_libs {
+  read_liberty $lib
+}
+read_db $in_dir/copy.odb
+set block [ord::get_db_block]
+set start_names {}
+set file [open $::env(ECO_START_CELLS)]
+foreach name [split [read $file] \n] {
+  if {$name ne ""} {
+    dict set start_names $name 1
+  }
+}
+close $file
+
+# New cells are those that the start database lacks
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+puts "eco place: [llength $new_cells] new cells"
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Anchors of each new cell: the start cells on its nets, and its new neighbours
+# A net with many start loads anchors by its driver alone. A new register is drawn only by its data input,
+# so that the report registers stay beside the output unit rather than move towards the register file.
+set fixed {}
+set neighbours {}
+foreach inst $new_cells {
+  set name [$inst getName]
+  set is_flop [expr {[[$inst getMaster] getName] eq $scan_flop}]
+  dict set fixed $name {}
+  dict set neighbours $name {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$is_flop && $pin ne "D"} continue
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend others $other
+      }
+    }
+    if {[llength $others] > 24} {
+      set drivers {}
+      foreach other $others {
+        if {[$other isOutputSignal]} {
+          lappend drivers $other
+        }
+      }
+      set others $drivers
+    }
+    foreach other $others {
+      set other_inst [$other getInst]
+      if {[dict exists $start_names [$other_inst getName]]} {
+        dict lappend fixed $name [center $other_inst]
+      } else {
+        dict lappend neighbours $name [$other_inst getName]
+      }
+    }
+  }
+}
+
+# Anchor each new register also at the middle of its unit's registers, so that it stands beside its unit
+set unit_points {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop || ![dict exists $start_names [$inst getName]]} continue
+  dict lappend unit_points [lindex [split [$inst getName] .] 0] [center $inst]
+}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set points [dict get $unit_points [lindex [split [$inst getName] .] 0]]
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  dict lappend fixed [$inst getName] $middle $middle
+}
+
+# Start every new cell at the mean of all fixed anchors, then relax towards its own anchors
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+dict for {name points} $fixed {
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+    incr count
+  }
+}
+set position {}
+foreach inst $new_cells {
+  dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+# Move each new cell to the mean of its anchors, sixty times over, leaving the held ones in place
+proc relax {new_cells held} {
+  global fixed neighbours position
+  for {set round 0} {$round < 60} {incr round} {
+    foreach inst $new_cells {
+      set name [$inst getName]
+      if {[dict exists $held $name]} continue
+      set x 0.0
+      set y 0.0
+      set weight 0
+      foreach point [dict get $fixed $name] {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+        incr weight
+      }
+      foreach other [dict get $neighbours $name] {
+        lassign [dict get $position $other] other_x other_y
+        set x [expr {$x + $other_x}]
+        set y [expr {$y + $other_y}]
+        incr weight
+      }
+      if {$weight > 0} {
+        dict set position $name [list [expr {$x / $weight}] [expr {$y / $weight}]]
+      }
+    }
+  }
+}
+relax $new_cells {}
+
+# Put each new register at its clock leaf, then relax the cone cells again around them
+source eco/clock_tree.tcl
+source eco/clock_leaves.tcl
+set registers {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] eq $scan_flop} {
+    lappend registers [$inst getName]
+  }
+}
+set registers [lsort $registers]
+if {[catch {choose_leaves $block [ungated_leaves $block] $registers $position $clock_leaves} chosen]} {
+  puts "eco place: FAIL $chosen"
+  exit 1
+}
+set file [open $out_dir/clock_leaves.tcl w]
+puts $file "set clock_leaves {"
+dict for {name leaf} $chosen {
+  puts $file "  {$name} $leaf"
+  set box [[$block findInst $leaf] getBBox]
+  dict set position $name [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+puts $file "}"
+close $file
+set held {}
+foreach name $registers {
+  dict set held $name 1
+}
+relax $new_cells $held
+
+# Set each new cell down at its place, then legalize the new cells alone on free sites
+remove_fillers
+foreach inst $new_cells {
+  lassign [dict get $position [$inst getName]] x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {400 200}
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# Report how far legalizing took each cell from its place
+set moves {}
+foreach inst $new_cells {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [center $inst] center_x center_y
+  lappend moves [expr {(abs($center_x - $x) + abs($center_y - $y)) / 1000.0}]
+}
+set moves [lsort -real $moves]
+puts [format "eco place: %d new cells placed, legalizing moved them by %.1f um at the median and %.1f um at most" \
+  [llength $new_cells] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
+
+# Save
+write_db $out_dir/place.odb
+puts "eco place: saved $out_dir/place.odb"
