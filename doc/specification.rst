@@ -795,3 +795,85 @@ above, derived from that RTL's synthesis, is frozen with it and never grows.
 The core area is the cell and SRAM area over 0.63, plus the keep-out, and the
 core is 1.5 times taller than wide. The run records give the measured figures
 of each placement.
+
+Saturation report (added in release 1.2)
+----------------------------------------
+
+Release 1.2 gives the register file a view of saturation: ``SAT_COUNT`` at
+0x002C counts the saturated and the valid entries of the last allocation that
+``ALLOC_COUNT`` has counted, with that count's low byte, and ``STATUS[11]``
+SATURATED is a sticky flag (interface document, Registers and Status flags).
+
+The output unit counts the frame's entries as it forms the stream words, two
+entries at a time from its entry queue, and never from ``cur_ready``, which
+arrives late from the south edge. Its counts clear at ``alloc_start``. The
+report registers stand beside the output unit and load from ``alloc_done``
+registered once more, which is the cycle in which the register file counts the
+allocation, so ``SAT_COUNT`` and ``ALLOC_COUNT`` change at the same edge. The
+report keeps its own copy of the count's low byte, since both clear with the
+core and count the same pulse. ``SATURATED`` is raised by a registered pulse from
+the same place, as ``FAULT`` is. Only the report's register outputs cross the
+die to the read multiplexer in the north band, which gives them a whole ``clk``
+cycle for about 2.5 mm. No register of the ``s_axi_aclk`` domain changes, so no
+crossing is added.
+
+The change is made as a functional ECO on release 1.1's routed database, and
+release 1.1's RTL, flow and testbench stay as they are. The RTL, the model and
+the testbench change by one patch, which make applies to a copy of the sources.
+That copy is synthesized by release 1.1's synthesis script and settings, with
+one addition: the new registers keep their multiplexers, so the reference has
+no clock gate that release 1.1's tree lacks. The ECO copies the data cones of
+the new and the changed registers from the reference into the database
+(register names match, gate and net names don't), sweeps the old cones that
+then drive nothing, and places the new cells on free sites with every start
+cell locked. The new registers are scan flops on ungated ``clk`` leaves of the
+tree that drive fewer than eight sinks, and join the scan chains behind a
+register of their own leaf. Only the changed nets are repaired and routed again.
+
+Estimate
+~~~~~~~~
+
+The estimate was made from the reference netlist and release 1.1's final
+netlist by ``eco/cones.py``, before the ECO's first layout run, and bounds the
+ECO's own sign-off goals.
+
+.. list-table:: ECO estimate
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - bound
+   * - registers added
+     - 35 (counts 12, report 20, pulses 2, ``SATURATED`` 1)
+     - 35
+   * - registers changed
+     - 22 (20 bits of ``read_data``, ``read_error``, ``write_error``)
+     - 22
+   * - cone cells copied
+     - 717
+     - 717
+   * - repair buffers on the changed nets
+     - about 150 (long nets to the north band, fanout of the shared decode)
+     - 300
+   * - cells added
+     - 902
+     - 1,100
+   * - cells removed (old cones swept)
+     - 343
+     - 400
+   * - cells moved
+     - 0
+     - 0
+   * - nets routed again
+     - 1,494 changed by the copy, clock and scan, and about 300 by the repairs
+     - 2,200
+
+The new paths are one ``clk`` cycle each. The longest runs from a report
+register beside the output unit through about 2.5 mm of buffered wire and the
+read multiplexer's five levels to ``read_data``: about 1.3 ns of wire and
+buffers and 1.2 ns of logic against 6.25 ns less 0.19 ns of uncertainty, so
+about +3 ns of setup slack at the slow corner. The count registers close a
+two-entry adder within the output unit, about +4 ns. The new registers' clock
+pins join leaves whose arrival lies within the tree's spread, so insertion and
+skew stay at release 1.1's 2.840 and 0.494 ns at the slow corner, against limits
+of 3.0 and 0.6 ns.
