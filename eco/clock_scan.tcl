@@ -66,32 +66,48 @@ foreach inst $new_registers {
 }
 close $file
 
-# Follow a scan link from an output net through buffers and inverters to the scan input that it reaches
-proc link_load {net depth} {
+# Scan links, walked back once from every scan input through buffers and inverters to the register output
+# or port that starts them. Each link is kept by its start as the pin that leaves it and the load on its net.
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "SCD" && [$master getName] eq $::scan_flop} {
+    if {[$iterm isOutputSignal]} {
       return $iterm
-    }
-    if {$depth < 16 && [regexp {^sg13g2_(buf_|dlygate|inv_)} [$master getName]]} {
-      set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]]
-      if {[$output getNet] ne "NULL" && [link_load [$output getNet] [expr {$depth + 1}]] ne ""} {
-        return $iterm
-      }
     }
   }
   return ""
 }
-
-# Scan input that a link reaches
-proc link_end {iterm} {
-  while {[[$iterm getMTerm] getName] ne "SCD"} {
-    set inst [$iterm getInst]
-    set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
-    set iterm [link_load [$output getNet] 0]
+set links {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set load [$inst findITerm SCD]
+  set net [$load getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      dict set links "port [[lindex [$net getBTerms] 0] getName]" [list $load $inst]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {$master eq $scan_flop} {
+      dict set links "[$driver_inst getName] [[$driver getMTerm] getName]" [list $load $inst]
+      break
+    }
+    if {![regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} break
+    set load [$driver_inst findITerm A]
+    set net [$load getNet]
   }
-  return $iterm
+}
+
+# Output pin of a register that starts a scan link, Q first
+proc chained_output {inst} {
+  foreach pin {Q Q_N} {
+    if {[dict exists $::links "[$inst getName] $pin"]} {
+      return [$inst findITerm $pin]
+    }
+  }
+  return ""
 }
 
 proc output_net {inst pin} {
@@ -102,8 +118,18 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
-# Put each new register into a chain behind a register of its own leaf
-# The link that left that register now leaves the new one, so each chain grows by the registers put into it.
+# Put each new register into a chain behind a chained register of its own leaf, or else behind the nearest
+# chained register of any ungated leaf. The link that left that register now leaves the new one, so each
+# chain grows by the registers put into it.
+set ungated_flops {}
+dict for {leaf sinks} $leaves {
+  foreach iterm [[[[$block findInst $leaf] findITerm X] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[[$other getMaster] getName] eq $scan_flop && [chained_output $other] ne ""} {
+      lappend ungated_flops $other
+    }
+  }
+}
 set touched {}
 set stitched {}
 foreach inst $new_registers {
@@ -111,23 +137,38 @@ foreach inst $new_registers {
   set previous ""
   foreach iterm [$leaf_net getITerms] {
     set other [$iterm getInst]
-    if {$other eq $inst || [[$other getMaster] getName] ne $scan_flop} continue
-    if {[$other findITerm Q] eq "NULL" || [$other findITerm Q] eq ""} continue
-    set q_net [[$other findITerm Q] getNet]
-    if {$q_net eq "NULL" || [link_load $q_net 0] eq ""} continue
+    if {$other eq $inst || [[$other getMaster] getName] ne $scan_flop || [chained_output $other] eq ""} continue
     if {$previous eq "" || [string compare [$other getName] [$previous getName]] < 0} {
       set previous $other
     }
   }
   if {$previous eq ""} {
-    fail "no chained register shares the leaf of [$inst getName]"
+    lassign [center $inst] x y
+    set best_distance 0
+    foreach other $ungated_flops {
+      if {$other eq $inst} continue
+      lassign [center $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$previous eq "" || $distance < $best_distance} {
+        set previous $other
+        set best_distance $distance
+      }
+    }
   }
-  set from_net [[$previous findITerm Q] getNet]
-  set link [link_load $from_net 0]
+  if {$previous eq ""} {
+    fail "no chained register for [$inst getName]"
+  }
+  set from [chained_output $previous]
+  set from_net [$from getNet]
+  set key "[$previous getName] [[$from getMTerm] getName]"
+  lassign [dict get $links $key] link next
   set next_net [output_net $inst Q]
   $link disconnect
   $link connect $next_net
   [$inst findITerm SCD] connect $from_net
+  dict unset links $key
+  dict set links "[$inst getName] Q" [list $link $next]
+  dict set links $key [list [$inst findITerm SCD] $inst]
   dict set touched [$from_net getName] 1
   dict set touched [$next_net getName] 1
   lappend stitched [list [$inst getName] [$previous getName]]
@@ -140,25 +181,15 @@ foreach inst $new_registers {
 }
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL"} {
-    fail "no port scan_in\[$chain\]"
+  set key "port scan_in\[$chain\]"
+  if {![dict exists $links $key]} {
+    fail "no chain starts at scan_in\[$chain\]"
   }
-  set net [$port getNet]
   set length 0
   set inserted 0
   set seen {}
-  set nets [list $net]
-  while {1} {
-    set link ""
-    foreach net $nets {
-      if {$net ne "NULL"} {
-        set link [link_load $net 0]
-      }
-      if {$link ne ""} break
-    }
-    if {$link eq ""} break
-    set flop [[link_end $link] getInst]
+  while {[dict exists $links $key]} {
+    set flop [lindex [dict get $links $key] 1]
     if {[dict exists $seen [$flop getName]]} {
       fail "chain $chain loops at [$flop getName]"
     }
@@ -167,7 +198,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {[dict exists $new_names [$flop getName]]} {
       incr inserted
     }
-    set nets [list [[$flop findITerm Q] getNet] [[$flop findITerm Q_N] getNet]]
+    set key ""
+    foreach pin {Q Q_N} {
+      if {[dict exists $links "[$flop getName] $pin"]} {
+        set key "[$flop getName] $pin"
+      }
+    }
   }
   lappend chains [list $length [expr {$length - $inserted}]]
 }

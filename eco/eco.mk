@@ -54,7 +54,7 @@ $(ECO12_DIR)/copy/copy.odb: $(ECO12_DIR)/cones/cones.tcl $(STAMP_DIR)/eco12_copy
 	  || (tail -20 $(@D)/copy.log && false)
 	@grep "^eco copy:" $(@D)/copy.log
 
-$(eval $(call stamp,eco12_place,eco/place_cells.tcl eco/clock_tree.tcl eco/clock_leaves.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco12_place,eco/place_cells.tcl eco/start_cells.tcl eco/clock_tree.tcl eco/clock_leaves.tcl $(FLOW_COMMON)))
 $(ECO12_DIR)/place/place.odb: $(ECO12_DIR)/copy/copy.odb $(STAMP_DIR)/eco12_place.sum
 	@mkdir -p $(@D)
 	ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/place_cells.tcl \
@@ -67,16 +67,17 @@ $(ECO12_DIR)/clock/clock.odb: $(ECO12_DIR)/place/place.odb $(STAMP_DIR)/eco12_cl
 	FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/clock_scan.tcl > $(@D)/clock.log 2>&1 || (tail -20 $(@D)/clock.log && false)
 	@grep "^eco clock and scan:" $(@D)/clock.log
 
-$(eval $(call stamp,eco12_route,eco/route_eco.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco12_route,eco/route_eco.tcl eco/start_cells.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
 $(ECO12_DIR)/route/route.def: $(ECO12_DIR)/clock/clock.odb $(STAMP_DIR)/eco12_route.sum
 	@mkdir -p $(@D)
-	ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/route_eco.tcl > $(@D)/route.log 2>&1 \
+	ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$(<D) FLOW_OUT=$(@D) \
+	  $(LAYOUT) eco/route_eco.tcl > $(@D)/route.log 2>&1 \
 	  || (tail -20 $(@D)/route.log && false)
 	@grep "^eco route:" $(@D)/route.log
 
 # Repair passes on extracted wires, the main mode at both corners and then hold in shift mode, each routing
 # only what it changed
-$(eval $(call stamp,eco12_repair,eco/repair_pass.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco12_repair,eco/repair_pass.tcl eco/start_cells.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
 $(ECO12_DIR)/repair/route.def: $(ECO12_DIR)/route/route.def $(STAMP_DIR)/eco12_repair.sum
 	@mkdir -p $(@D)
 	@from=$(ECO12_DIR)/route; for pass in $(ECO12_PASSES); do \

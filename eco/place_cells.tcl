@@ -88,17 +88,61 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop || ![dict exists $start_names [$inst getName]]} continue
   dict lappend unit_points [lindex [split [$inst getName] .] 0] [center $inst]
 }
-foreach inst $new_cells {
-  if {[[$inst getMaster] getName] ne $scan_flop} continue
-  set points [dict get $unit_points [lindex [split [$inst getName] .] 0]]
+set unit_middle {}
+dict for {unit points} $unit_points {
   set x 0.0
   set y 0.0
   foreach point $points {
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
   }
-  set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  dict set unit_middle $unit [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set middle [dict get $unit_middle [lindex [split [$inst getName] .] 0]]
   dict lappend fixed [$inst getName] $middle $middle
+}
+
+# Anchor each cone cell at the middle of the units whose registers it feeds, so that a cone stays by its
+# registers rather than spread towards a far source such as alloc_start
+set units {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] eq $scan_flop} {
+    dict set units [$inst getName] [list [lindex [split [$inst getName] .] 0]]
+  }
+}
+set changed_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop || ![dict exists $start_names [$inst getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL" && [regexp {^eco12_} [$data getName]]} {
+    dict set units [$inst getName] [list [lindex [split [$inst getName] .] 0]]
+    lappend changed_registers $inst
+  }
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_cells {
+    if {[[$inst getMaster] getName] eq $scan_flop} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set reached {}
+    foreach load [[$output getNet] getITerms] {
+      set name [[$load getInst] getName]
+      if {[dict exists $units $name]} {
+        set reached [lsort -unique [concat $reached [dict get $units $name]]]
+      }
+    }
+    if {[llength $reached] > 0} {
+      dict set units [$inst getName] $reached
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] eq $scan_flop || ![dict exists $units [$inst getName]]} continue
+  foreach unit [dict get $units [$inst getName]] {
+    dict lappend fixed [$inst getName] [dict get $unit_middle $unit]
+  }
 }
 
 # Start every new cell at the mean of all fixed anchors, then relax towards its own anchors
@@ -182,17 +226,10 @@ foreach inst $new_cells {
   $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_names [$inst getName]]} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
+source eco/start_cells.tcl
+set statuses [lock_start_cells $block $start_names]
 detailed_placement -max_displacement {400 200}
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
+restore_start_cells $block $statuses
 check_placement -verbose
 
 # Report how far legalizing took each cell from its place

@@ -43,17 +43,15 @@ foreach corner {slow fast} {
   puts "eco repair: before, $corner corner, setup [worst_slack $corner max] ns, hold [worst_slack $corner min] ns"
 }
 
+# Take the fill out and open the incremental route first, since the fill is placed again afterwards
+source flow/route_changes.tcl
+set before [changes_begin]
+
 # Hold every start cell and every net that the ECO did not change
 # The repair may then only buffer the changed nets and size the ECO's own cells, so no start cell moves or
 # changes. The flags are taken off again before the database is saved.
-set start_names {}
-set file [open $::env(ECO_START_CELLS)]
-foreach name [split [read $file] \n] {
-  if {$name ne ""} {
-    dict set start_names $name 1
-  }
-}
-close $file
+source eco/start_cells.tcl
+set start_names [read_start_cells $::env(ECO_START_CELLS)]
 set changed_nets {}
 foreach list [split $::env(ECO_TOUCHED) :] {
   set file [open $list]
@@ -80,11 +78,13 @@ foreach inst [$block getInsts] {
   }
 }
 set held_nets {}
+set held_net_names {}
 foreach net [$block getNets] {
   if {[dict exists $changed_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} continue
   if {![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets $net
+    dict set held_net_names [$net getName] 1
   }
 }
 puts "eco repair: [llength $held_cells] start cells and [llength $held_nets] nets held"
@@ -92,11 +92,30 @@ puts "eco repair: [llength $held_cells] start cells and [llength $held_nets] net
 # Repair slew, capacitance and fanout, then hold and setup, or hold alone in shift mode
 set hold_margin 0.02
 set setup_margin 0.1
-source flow/route_changes.tcl
-set before [changes_begin]
 if {$mode eq "func"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+
+  # Free the nets of the paths still failing and buffer them too
+  # The router moves neighbouring wires as it routes the changed nets, and the extracted capacitance of some
+  # untouched nets on the read path of the register file grew by up to half. Their cells stay held.
+  set freed {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+    foreach pin [get_property [get_property $path_end path] pins] {
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [dict exists $held_net_names [$net getName]]} {
+        $net setDoNotTouch 0
+        dict set freed [$net getName] 1
+      }
+    }
+  }
+  if {[dict size $freed] > 0} {
+    puts "eco repair: [dict size $freed] nets of failing paths freed for buffering"
+    repair_timing -setup -setup_margin $setup_margin -sequence "buffer"
+    set file [open $out_dir/freed_nets_$mode.txt w]
+    puts $file [join [lsort [dict keys $freed]] \n]
+    close $file
+  }
   repair_timing -hold -hold_margin $hold_margin
 } else {
   repair_timing -hold -hold_margin $hold_margin
@@ -105,11 +124,15 @@ foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
-  $net setDoNotTouch 0
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
 }
 
-# Route the changed nets in place
+# Route the changed nets in place, with every start cell locked
+set statuses [lock_start_cells $block $start_names]
 lassign [changes_route $before "eco repair" $out_dir/route_drc_$mode.rpt $out_dir/antenna_$mode.rpt] added changed nets drc_count antennas
+restore_start_cells $block $statuses
 
 # Save
 write_db $saved

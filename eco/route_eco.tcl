@@ -63,7 +63,10 @@ if {[llength $signal_nets] > 0} {
   set_net_routing -layers $::min_routing_layer-Metal5 $signal_nets
 }
 puts "eco route: [llength $nets] changed nets to route, [llength $signal_nets] of them signal nets"
+source eco/start_cells.tcl
+set statuses [lock_start_cells $block [read_start_cells $::env(ECO_START_CELLS)]]
 lassign [changes_route $before "eco route" $out_dir/route_drc.rpt $out_dir/antenna.rpt] added changed routed drc_count antennas
+restore_start_cells $block $statuses
 
 # Save
 write_db $out_dir/route.odb

@@ -1,4 +1,4 @@
-include = ["signoff/spurrite_cfa_eco.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/spurrite_cfa_eco.limits.toml", "signoff/power_sources.toml", "signoff/spurrite_cfa_eco_frozen.toml"]
 design = "eco/design.json"
 
 # the ECO's final layout; -D layout=build/final points the run at release 1.1's
@@ -64,3 +64,20 @@ workload = "test=workload"
 # the deck's extra rules too, since this GDS is the hand-off that chip integration merges
 [decks]
 extra_rules = true
+
+# the change's own figures, within the specification's estimate (Saturation report, Estimate)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1100
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2200
