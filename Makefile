@@ -140,7 +140,7 @@ define side_by_side
 endef
 .PHONY: ci ci-sources ci-flow ci-routing ci-layout ci-proofs ci-models
 ci:
-	$(call side_by_side,ci-sources ci-flow)
+	$(call side_by_side,ci-sources ci-flow ci-eco)
 	$(call side_by_side,ci-routing ci-layout ci-proofs ci-models)
 ci-sources:
 	$(MAKE) signoff-sources SIGNOFF_SOURCE_JOBS=4
@@ -164,7 +164,7 @@ ci-proofs:
 ci-models:
 	$(MAKE) clock-gates test-clock-gates gating-report
 	$(MAKE) model-check test-model-check
-	$(MAKE) handoff check-abstract test-check-abstract test-check-sdc-view
+	$(MAKE) handoff-views check-abstract test-check-abstract test-check-sdc-view
 	$(MAKE) seam-check test-seam-check
 
 # Layout pictures of the placed and the final design, committed under doc/images
@@ -255,10 +255,13 @@ path-classes: $(FIX_DIR)/route.def
 # Views that sign-off reads: DEF, database, netlist and the merged GDS
 $(eval $(call stamp,final,flow/final.tcl flow/gds_merge.py $(FLOW_COMMON)))
 final: $(FINAL_DIR)/spurrite_cfa.gds
+# A make that checks the ECO's layout sets ECO_VIEWS and must never build that layout from this flow.
+ifndef ECO_VIEWS
 $(FINAL_DIR)/spurrite_cfa.def: $(FIX_DIR)/route.def $(STAMP_DIR)/final.sum
 	@mkdir -p $(FINAL_DIR)
 	FLOW_IN=$(FIX_DIR) FLOW_OUT=$(FINAL_DIR) $(LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log && false)
 	@grep -E "^final:" $(FINAL_DIR)/final.log
+endif
 $(FINAL_DIR)/spurrite_cfa.gds: $(FINAL_DIR)/spurrite_cfa.def
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DIR)/spurrite_cfa.def -rd gds_file=$@ > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log && false)
 	@grep -E "^gds merge:" $(FINAL_DIR)/gds.log
@@ -321,13 +324,16 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report repair-buffers test-repair-buffers \
-  gating-estimate test-gating-estimate test-gating-margin model-check test-model-check handoff check-abstract test-check-abstract \
+  gating-estimate test-gating-estimate test-gating-margin model-check test-model-check handoff-views check-abstract test-check-abstract \
   test-check-sdc-view seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
+# Release 1.1's run comes first, then the saturation-report ECO's, one after the other since each takes most of
+# the machine's memory.
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(BUILD)/handoff/spurrite_cfa.lef \
   $(BUILD)/models/spurrite_cfa_slow_1p08V_125C.lib $(BUILD)/models/spurrite_cfa_fast_1p32V_m40C.lib
 	$(call side_by_side,signoff-whole signoff-scripts)
+	$(MAKE) signoff-eco
 signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j 4
 signoff-scripts:

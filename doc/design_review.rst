@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again later from the plan and requirements alone. Rows T1 to T4 come from
-the review of the plan for release 1.1, clock gating at the register enables.
+the review of the plan for release 1.1, clock gating at the register enables,
+and rows U1 to U6 from the review of the plan for release 1.2, the saturation
+report made as a functional ECO on release 1.1's routed database.
 Each row gives the failing case that was shown, its severity, the change that
 answers it, and the test or run that covers it. A row whose test has not landed
 says so.
@@ -216,3 +218,61 @@ says so.
        cycles against the 440-cycle target. Synthesis with gating gave 148,833
        cells.
      - release 1.1 sign-off run
+   * - U1
+     - Release 1.1's synthesis gates every enable of eight bits or more, so the
+       patched copy's report and counters would get new gates. Copying only the
+       registers' data cones then loads them every cycle, and copying the gates
+       adds tree cells that the frozen clock tree rejects and 0.36 ns after a
+       leaf, past the skew limit from a leaf later than 2.59 ns.
+     - high
+     - The new registers keep their multiplexers in the reference synthesis,
+       and their clock pins join ungated ``clk`` leaves with fewer than eight
+       sinks, named in ``eco/clock_leaves.tcl``.
+     - reference synthesis (1,339 gates, as in release 1.1); ECO sign-off run,
+       ``frozen`` ``clock_tree`` and ``make clock-report-final`` on the ECO
+   * - U2
+     - Loading north-band registers in the cycle after the last transfer puts
+       ``cur_ready`` (2.8 ns input delay) into a 2.5 mm path with 3.26 ns left,
+       on a database at +0.185 ns where no start cell can move.
+     - high
+     - The counts are taken as the output unit forms its words, registered
+       before they are added, and never from ``cur_ready``. The report
+       registers stand beside the output unit and load from a registered pulse;
+       only their outputs cross to the read multiplexer.
+     - ECO timing: no path from ``cur_ready`` into a new register; slack of the
+       report paths in the ECO sign-off run
+   * - U3
+     - Back to back at 420 cycles, firmware that reads ``ALLOC_COUNT`` and then
+       ``SAT_COUNT`` could get the next frame's counts.
+     - medium
+     - ``SAT_COUNT`` changes in the cycle in which ``ALLOC_COUNT`` counts and
+       carries that count's low byte; ``SATURATED`` means that an allocation
+       saturated since the last clear.
+     - patched testbench, ``SAT_COUNT`` checked after every allocation and read
+       in the cycle in which it changes (``+test=saturation``)
+   * - U4
+     - A configuration sharing the name ``spurrite_cfa`` would share the build
+       folder, recorded rows, pending keys and ``rebuilt`` views with release
+       1.1.
+     - medium
+     - A configuration ``spurrite_cfa_eco`` that includes the locked
+       ``spurrite_cfa_eco.limits.toml``, with its own folder, rows, pending
+       keys and views (``views_1.2/``).
+     - ``signoff run signoff/spurrite_cfa_eco.toml`` (``lock``, ``record``,
+       ``rebuilt``)
+   * - U5
+     - CI already took 40 min 49 s, and the extra DRC rules, never run on
+       release 1.1's GDS, would first show a marker at the end of a long run
+       with little room left.
+     - medium
+     - The extra rules ran once on release 1.1's GDS before the ECO. CI runs
+       the patch, the reference, its proof and the ECO configuration's source
+       checks; the ECO's layout runs in ``make signoff``, after release 1.1's
+       sign-off.
+     - run record "Release 1.2: saturation report by ECO"; ``make ci-eco``
+   * - U6
+     - The register test expects ``SLVERR`` at 0x002C.
+     - low
+     - The patch changes that check to the new register; the released
+       testbench keeps release 1.1's check.
+     - patched register test in every bench run of the ECO configuration

@@ -204,7 +204,8 @@ effect.
      - RO, W1C
      - 0
      - ``[0]`` BUSY, ``[1]`` TABLE_PENDING, ``[8]`` OVERRUN, ``[9]`` INCOMPLETE,
-       ``[10]`` FAULT; writing 1 clears bits 8 to 10
+       ``[10]`` FAULT, ``[11]`` SATURATED (added in release 1.2); writing 1
+       clears bits 8 to 11
    * - 0x000C
      - ``ALLOC_COUNT``
      - RO
@@ -245,6 +246,12 @@ effect.
      - RW
      - 0x54000000
      - lambda, FP32
+   * - 0x002C
+     - ``SAT_COUNT`` (added in release 1.2)
+     - RO
+     - 0
+     - ``[5:0]`` saturated entries, ``[13:8]`` valid entries and ``[23:16]``
+       the low byte of ``ALLOC_COUNT``, all of the last allocation counted
    * - 0x0030
      - ``TABLE_COIL``
      - RW
@@ -287,8 +294,8 @@ while a table commit or fetch waits for the allocation to end.
 Status flags
 ~~~~~~~~~~~~
 
-``OVERRUN``, ``INCOMPLETE`` and ``FAULT`` are sticky. Each is set by its event
-and stays set until you write 1 to its bit or the core is reset.
+``OVERRUN``, ``INCOMPLETE``, ``FAULT`` and ``SATURATED`` are sticky. Each is set
+by its event and stays set until you write 1 to its bit or the core is reset.
 
 A commit word that is dropped with a flag raises ``OVERRUN`` or
 ``INCOMPLETE`` in the cycle after the one in which the decode sees it (Command
@@ -314,7 +321,23 @@ the bit stays set:
    * - one cycle later, or any later cycle
      - 0
 
-So a clear can never lose an event that it did not see. No legal damping makes
+So a clear can never lose an event that it did not see.
+
+Saturation report
+~~~~~~~~~~~~~~~~~
+
+``SAT_COUNT`` and ``SATURATED`` are added in release 1.2. ``SAT_COUNT`` describes
+the last allocation that ``ALLOC_COUNT`` has counted: the entries of its frame
+with the saturated bit set, the entries with the valid bit set, and the low
+eight bits of ``ALLOC_COUNT`` after that allocation was counted. It changes in
+the same ``clk`` cycle as ``ALLOC_COUNT``, so one read of ``SAT_COUNT`` names the
+allocation that its counts belong to, even when allocations run back to back. A
+fault frame counts its valid entries and 0 saturated ones, and an empty frame
+counts 0 of both. ``SATURATED`` is raised in the cycle in which ``ALLOC_COUNT``
+counts an allocation with at least one saturated entry, so it means that an
+allocation saturated since the last clear. Its clear against its raise follows
+the table above. A core reset clears both, and an allocation that the reset cut
+short is never counted. The AXI reset alone leaves both as they are. No legal damping makes
 the solver fault (the specification, Solver), so you can't produce the
 ``FAULT`` race from the ports.
 
@@ -404,3 +427,13 @@ Where two requests can meet on one address or resource, the outcome is:
      - dropped, ``STATUS.OVERRUN`` set
    * - ``STATUS`` write of 1 in the cycle a flag is raised
      - the flag stays set (Status flags above)
+   * - a read of ``SAT_COUNT`` or ``ALLOC_COUNT`` sampled in the ``clk`` cycle
+       in which an allocation is counted (added in release 1.2)
+     - the read returns both registers' values from before the count; the next
+       read returns the new ones
+   * - a ``STATUS`` write of 1 to bit 11 one cycle before, in or after the
+       cycle in which ``SATURATED`` is raised (added in release 1.2)
+     - 1, 1 and 0 afterwards, as for the other flags
+   * - a core reset in the middle of a frame (added in release 1.2)
+     - ``SAT_COUNT`` and ``SATURATED`` read 0 after it, and the cut frame is
+       never counted

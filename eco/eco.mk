@@ -119,3 +119,42 @@ eco-timing: eco-layout
 	    || { tail -20 $(ECO12_FINAL)/timing_$$corner.log; exit 1; }; \
 	  grep -E "^route timing:" $(ECO12_FINAL)/timing_$$corner.log; \
 	done
+
+# The project's scripts on the ECO's layout: the release's own targets, run with the ECO's folders
+# Equivalence and the four-state check run in the patched copy, against the patched RTL.
+ECO12_VIEWS := ECO_VIEWS=1 FINAL_DIR=$(ECO12_FINAL) HANDOFF_DIR=$(ECO12_DIR)/handoff HANDOFF_WORK=$(ECO12_DIR)/handoff_work \
+  MODEL_DIR=$(ECO12_DIR)/models GATING_DIR=$(ECO12_DIR)/gating BUFFERS_DIR=$(ECO12_DIR)/buffers \
+  SCAN_SHIFT_DIR=$(ECO12_DIR)/scanshift SEAM_LEF=$(ECO12_DIR)/handoff/spurrite_cfa.lef
+ECO12_SCRIPTS := clock-report-final "scan-shift NETLIST=$(ECO12_FINAL)/spurrite_cfa.v" check-keepout clock-gates \
+  gating-report repair-buffers model-check handoff-views check-abstract seam-check
+.PHONY: eco-scripts eco-handoff eco-equiv-layout eco-fourstate handoff
+
+# Hand-off views of both releases: release 1.1's from the flow, release 1.2's from the ECO
+handoff: handoff-views eco-handoff
+eco-handoff: eco-layout
+	@$(MAKE) --no-print-directory $(ECO12_VIEWS) handoff-views
+eco-equiv-layout:
+	@$(MAKE) --no-print-directory -C $(ECO12_SRC) equiv-layout NETLIST=$(abspath $(ECO12_FINAL))/spurrite_cfa.v
+eco-fourstate:
+	@$(MAKE) --no-print-directory -C $(ECO12_SRC) fourstate
+eco-scripts: eco-layout
+	@status=0; for target in $(ECO12_SCRIPTS); do \
+	  echo "eco: make $$target"; $(MAKE) --no-print-directory $(ECO12_VIEWS) $$target || { echo "eco: FAIL make $$target"; status=1; }; \
+	done; \
+	for target in eco-fourstate eco-equiv-layout; do \
+	  echo "eco: make $$target"; $(MAKE) --no-print-directory $$target || { echo "eco: FAIL make $$target"; status=1; }; \
+	done; exit $$status
+
+# Whole sign-off of the ECO's layout with the scripts beside it, after release 1.1's; outside CI
+ECO12_CONFIG := signoff/spurrite_cfa_eco.toml
+.PHONY: signoff-eco signoff-eco-whole ci-eco
+signoff-eco: eco-handoff
+	$(call side_by_side,signoff-eco-whole eco-scripts)
+signoff-eco-whole:
+	signoff run $(ECO12_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/eco_full -j 4
+
+# In CI: the patch, the reference and its proof, and the ECO configuration's source checks
+ci-eco:
+	$(MAKE) eco-reference
+	signoff run $(ECO12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_sources -j 2
+	$(MAKE) eco-equiv-synth

@@ -89,6 +89,9 @@ foreach net [$block getNets] {
 }
 puts "eco repair: [llength $held_cells] start cells and [llength $held_nets] nets held"
 
+# Lock every start cell as well, since the repairs legalize what they insert and would shift a neighbour
+set statuses [lock_start_cells $block $start_names]
+
 # Repair slew, capacitance and fanout, then hold and setup, or hold alone in shift mode
 set hold_margin 0.02
 set setup_margin 0.1
@@ -101,7 +104,8 @@ if {$mode eq "func"} {
   # untouched nets on the read path of the register file grew by up to half. Their cells stay held.
   set freed {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
-    foreach pin [get_property [get_property $path_end path] pins] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
       set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [dict exists $held_net_names [$net getName]]} {
         $net setDoNotTouch 0
@@ -129,8 +133,7 @@ foreach net $held_nets {
   }
 }
 
-# Route the changed nets in place, with every start cell locked
-set statuses [lock_start_cells $block $start_names]
+# Route the changed nets in place
 lassign [changes_route $before "eco repair" $out_dir/route_drc_$mode.rpt $out_dir/antenna_$mode.rpt] added changed nets drc_count antennas
 restore_start_cells $block $statuses
 

@@ -25,6 +25,11 @@ units = [
     ("repair", "buffers added by repair", 0xC8C8C8),
     ("clock", "clock tree", 0x404040),
 ]
+# Cells that an ECO added, drawn apart when a list of them is given
+added_cells = set()
+if os.environ.get("PICTURE_ADDED"):
+    added_cells = set(open(os.environ["PICTURE_ADDED"]).read().split())
+    units.append(("added", "cells added by the ECO", 0xFF00FF))
 memory_names = [
     ("u_select.u_geometry_ram", "geometry"),
     ("u_select.u_harmonic_ram[0]", "harmonic 0"),
@@ -94,7 +99,9 @@ for match in placement.finditer(components):
     if master.startswith("RM_"):
         memories.append((name, master, box))
         continue
-    key = next((prefix for prefix, _, _ in units if name.startswith(prefix + ".")), None)
+    key = "added" if name in added_cells else None
+    if key is None:
+        key = next((prefix for prefix, _, _ in units if name.startswith(prefix + ".")), None)
     if key is None:
         key = "clock" if name.startswith(("clkbuf", "clkload", "clock_")) else "repair"
     regions[key].insert(box)

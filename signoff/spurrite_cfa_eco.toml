@@ -81,3 +81,12 @@ max = 400
 [[goal]]
 figure = "nets_rerouted"
 max = 2200
+
+# release 1.2's views, written by make eco-handoff
+[[rebuilt]]
+committed = "views_1.2/spurrite_cfa.lef"
+built = "build/eco12/handoff/spurrite_cfa.lef"
+
+[[rebuilt]]
+committed = "views_1.2/spurrite_cfa_*.lib"
+built = "build/eco12/models/spurrite_cfa_*.lib"
