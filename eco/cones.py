@@ -3,13 +3,16 @@
 
 Reads the reference netlist of the patched RTL and the netlist of the start database, finds the registers
 that the patch adds and those that eco/changed_registers.txt names, and writes the cells of their data cones
-as a Tcl file that eco/copy_cones.tcl reads. Also writes the estimate of cells removed, since the old cones of
+as a Tcl file that eco/copy_cones.tcl reads. A cone net whose function a net of the start database already
+gives, by random simulation over the registers, memories and ports that both netlists share, is taken from
+the database instead of copied; the equivalence check of the ECO's netlist proves every such choice. Also writes the estimate of cells removed, since the old cones of
 the changed registers are swept once their registers take the new ones.
 
-usage: cones.py REFERENCE START CHANGED LEF... --tcl OUT.tcl --report OUT.txt
+usage: cones.py REFERENCE START CHANGED LIBERTY LEF... --tcl OUT.tcl --report OUT.txt
 """
 
 import argparse
+import random
 import re
 import sys
 from collections import defaultdict
@@ -19,6 +22,8 @@ GATE_MASTER = "sg13g2_slgcp_1"
 TIE_MASTERS = {"sg13g2_tiehi", "sg13g2_tielo"}
 FLOP_DATA_PINS = {"D"}
 FLOP_OUTPUTS = {"Q", "Q_N"}
+PATTERN_BITS = 2048
+MASK = (1 << PATTERN_BITS) - 1
 
 
 def fail(message):
@@ -136,11 +141,82 @@ def is_macro(master):
     return master.startswith("RM_")
 
 
+def read_functions(liberty):
+    """Python expressions of each cell's combinational outputs, from Liberty's function strings"""
+    functions = defaultdict(dict)
+    cell = None
+    pin = None
+    with open(liberty) as handle:
+        for line in handle:
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                text = match.group(1)
+                if "IQ" in text:
+                    continue
+                expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                functions[cell][pin] = compile(f"({expression}) & MASK", f"{cell}/{pin}", "eval")
+    return functions
+
+
+def simulate(instances, drivers, functions, directions, seeds):
+    """Values of every net over random patterns; register, memory and port values come from their names"""
+    values = {}
+
+    def source(name):
+        if name not in seeds:
+            seeds[name] = random.Random(name).getrandbits(PATTERN_BITS)
+        return seeds[name]
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in drivers:
+                values[current] = source("port " + current)
+                stack.pop()
+                continue
+            instance, pin = drivers[current]
+            master, pins = instances[instance]
+            if master in FLOP_MASTERS:
+                base = source("register " + instance)
+                values[current] = base if pin == "Q" else (~base) & MASK
+                stack.pop()
+                continue
+            if pin not in functions.get(master, {}):
+                values[current] = source(f"output {instance} {pin}")
+                stack.pop()
+                continue
+            inputs = {name: net_name for name, net_name in pins.items() if directions[master][name] != "OUTPUT"}
+            missing = [net_name for net_name in inputs.values() if net_name not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            arguments = {name: values[net_name] for name, net_name in inputs.items()}
+            arguments["MASK"] = MASK
+            values[current] = eval(functions[master][pin], {}, arguments)
+            stack.pop()
+        return values[net]
+
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("start")
     parser.add_argument("changed")
+    parser.add_argument("liberty")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -153,6 +229,23 @@ def main():
     start, _, _ = read_netlist(arguments.start)
     reference_drivers, reference_loads = drivers_of(reference, directions)
     start_drivers, start_loads = drivers_of(start, directions)
+
+    # Simulate both netlists on the same random values of their shared registers, memories and ports
+    functions = read_functions(arguments.liberty)
+    seeds = {}
+    reference_value = simulate(reference, reference_drivers, functions, directions, seeds)
+    start_value = simulate(start, start_drivers, functions, directions, seeds)
+    start_nets = {}
+    for net, (driver, pin) in sorted(start_drivers.items()):
+        master = start[driver][0]
+        if master in FLOP_MASTERS or is_macro(master) or master == GATE_MASTER or pin not in functions.get(master, {}):
+            continue
+        if driver.startswith(("clkbuf", "clkload", "clock_", "clk_")):
+            continue
+        # Of the nets that give one function, take the one with the fewest loads
+        pattern = start_value(net)
+        if pattern not in start_nets or len(start_loads[net]) < len(start_loads[start_nets[pattern]]):
+            start_nets[pattern] = net
 
     # Registers of both netlists, by instance name
     reference_flops = {name for name, (master, _) in reference.items() if is_flop(master)}
@@ -188,6 +281,15 @@ def main():
     copied = {}
     new_nets = {}
     boundary = defaultdict(int)
+    reused = set()
+    inverters = []
+
+    def reuse_allowed(net, inverted):
+        """A start net of the same function or its complement, where that function is not near a constant"""
+        pattern = reference_value(net)
+        ones = bin(pattern).count("1")
+        wanted = (~pattern) & MASK if inverted else pattern
+        return wanted in start_nets and 16 <= ones <= PATTERN_BITS - 16
 
     def net_reference(net):
         """What the copy connects for a reference net: a new net or an existing driver"""
@@ -209,6 +311,20 @@ def main():
             boundary["memory outputs"] += 1
         elif master == GATE_MASTER:
             fail(f"a data cone reaches clock gate {driver}")
+        elif reuse_allowed(net, False):
+            start_net = start_nets[reference_value(net)]
+            driver, pin = start_drivers[start_net]
+            reference_text = f"output {driver} {pin}"
+            reused.add(start_net)
+            boundary["start nets taken"] += 1
+        elif reuse_allowed(net, True):
+            # The complement of a start net, through one new inverter
+            start_net = start_nets[(~reference_value(net)) & MASK]
+            driver, pin = start_drivers[start_net]
+            reference_text = f"new eco12_net_{len(new_nets)}"
+            inverters.append((f"eco12_inverter_{len(inverters)}", f"output {driver} {pin}", reference_text))
+            reused.add(start_net)
+            boundary["start nets taken inverted"] += 1
         else:
             reference_text = f"new eco12_net_{len(new_nets)}"
             new_nets[net] = reference_text
@@ -256,6 +372,8 @@ def main():
     # each changed register's data pin and remove a cell once none of its outputs has a load left
     removed = set()
     load_count = {net: len(items) for net, items in start_loads.items()}
+    for net in reused:
+        load_count[net] = load_count.get(net, 0) + 1
     stack = []
     for name in changed:
         net = start[name][1]["D"]
@@ -286,6 +404,8 @@ def main():
         for cell_name, master, pins in combinational:
             connections = " ".join(f"{{{pin} {{{reference_text}}}}}" for pin, reference_text in sorted(pins.items()))
             handle.write(f"  {{{cell_name} {master} {{{connections}}}}}\n")
+        for cell_name, source_text, output_text in inverters:
+            handle.write(f"  {{{cell_name} sg13g2_inv_1 {{{{A {{{source_text}}}}}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_outputs {\n")
         for name, (cell_name, master, pins) in copied.items():
@@ -294,6 +414,8 @@ def main():
             for pin, net in reference[name][1].items():
                 if directions[master][pin] == "OUTPUT":
                     handle.write(f"  {{{cell_name} {pin} {{{new_nets.get(net, 'unloaded')}}}}}\n")
+        for cell_name, source_text, output_text in inverters:
+            handle.write(f"  {{{cell_name} Y {{{output_text}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_registers {\n")
         for name, data, is_new in targets:
@@ -313,17 +435,21 @@ def main():
         handle.write(f"# generated by eco/cones.py from {arguments.reference} and {arguments.start}\n")
         handle.write(f"new registers\t{len(new_flops)}\n")
         handle.write(f"changed registers\t{len(changed)}\n")
-        handle.write(f"cone cells copied\t{len(combinational)}\n")
+        handle.write(f"cone cells copied, inverters included\t{len(combinational) + len(inverters)}\n")
         handle.write(f"old cone cells swept\t{len(removed)}\n")
         handle.write(f"cone inputs from start registers\t{boundary['register outputs']}\n")
         handle.write(f"cone inputs from memories\t{boundary['memory outputs']}\n")
+        handle.write(f"cone nets taken from the start database\t{boundary['start nets taken']}\n")
+        handle.write(f"cone nets taken inverted, through a new inverter\t{boundary['start nets taken inverted']}\n")
         for master, count in sorted(masters.items(), key=lambda item: -item[1]):
             handle.write(f"copied {master}\t{count}\n")
         for name in new_flops:
             handle.write(f"new register\t{name}\n")
         for name in changed:
             handle.write(f"changed register\t{name}\n")
-    print(f"cones: {len(combinational)} cone cells to copy, {len(removed)} old cone cells to sweep, "
+    print(f"cones: {boundary['start nets taken']} cone nets taken from the start database")
+    print(f"cones: {boundary['start nets taken inverted']} more taken inverted, through a new inverter each")
+    print(f"cones: {len(combinational) + len(inverters)} cone cells to copy, {len(removed)} old cone cells to sweep, "
           f"{len(new_flops)} new registers, {len(changed)} changed registers")
 
 

@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=review",
       "+test=precision",
-      "+test=races"
+      "+test=races",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,12 +10,11 @@ ECO12_COPY := Makefile design.json eco tools flow constraints rtl model tb tests
 # Patched copy of the sources, with release 1.1's synthesis script and settings. The copy is written
 # aside and synced by content, so that the copy's own stamps rerun only what the patch changed.
 eco-sources:
-	@rm -rf $(ECO12_DIR)/next && mkdir -p $(ECO12_DIR)/next $(ECO12_SRC)
-	@cp -r $(ECO12_COPY) $(ECO12_DIR)/next/
-	@patch -p1 -s -d $(ECO12_DIR)/next < $(ECO12_PATCH) || (echo "eco sources: FAIL the patch does not apply" && false)
-	@grep -v '^#' eco/gating_except.txt >> $(ECO12_DIR)/next/tools/gating_except.txt
-	@rsync -rc --delete --exclude /build $(ECO12_DIR)/next/ $(ECO12_SRC)/
-	@rm -rf $(ECO12_DIR)/next
+	@next=$(ECO12_DIR)/next.$$$$; rm -rf $$next && mkdir -p $$next $(ECO12_SRC) && \
+	cp -r $(ECO12_COPY) $$next/ && \
+	{ patch -p1 -s -d $$next < $(ECO12_PATCH) || { echo "eco sources: FAIL the patch does not apply"; rm -rf $$next; exit 1; }; } && \
+	grep -v '^#' eco/gating_except.txt >> $$next/tools/gating_except.txt && \
+	rsync -rc --delete --exclude /build $$next/ $(ECO12_SRC)/ && rm -rf $$next
 	@echo "eco sources: $(ECO12_PATCH) applied to a copy in $(ECO12_SRC)"
 
 # Reference netlist of the patched RTL, and its proof against that RTL
@@ -44,7 +43,7 @@ $(eval $(call stamp,eco12_cones,eco/cones.py eco/changed_registers.txt))
 $(ECO12_DIR)/cones/cones.tcl: $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.def $(STAMP_DIR)/eco12_cones.sum
 	@mkdir -p $(@D)
 	python3 eco/cones.py $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.v eco/changed_registers.txt \
-	  $$(tclsh flow/lef_list.tcl) --tcl $@ --report $(@D)/estimate.txt > $(@D)/cones.log 2>&1 || (tail -5 $(@D)/cones.log && false)
+	  $$(echo 'source flow/settings.tcl; puts $$slow_lib' | tclsh) $$(tclsh flow/lef_list.tcl) --tcl $@ --report $(@D)/estimate.txt > $(@D)/cones.log 2>&1 || (tail -5 $(@D)/cones.log && false)
 	@grep "^cones:" $(@D)/cones.log | tail -1
 
 $(eval $(call stamp,eco12_copy,eco/copy_cones.tcl $(FLOW_COMMON)))

@@ -93,8 +93,10 @@ puts "eco repair: [llength $held_cells] start cells and [llength $held_nets] net
 set statuses [lock_start_cells $block $start_names]
 
 # Repair slew, capacitance and fanout, then hold and setup, or hold alone in shift mode
+# The changed nets are routed and extracted before each pass, so setup is repaired to zero and no further;
+# a margin of 0.1 ns cost 550 buffers in the first pass.
 set hold_margin 0.02
-set setup_margin 0.1
+set setup_margin 0.0
 if {$mode eq "func"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"

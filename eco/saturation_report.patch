@@ -212,6 +212,17 @@ diff -ruN base/rtl/spurrite_cfa.sv work/rtl/spurrite_cfa.sv
      .tbl_limits_rdata (tbl_limits_rdata)
    );
  
+diff -ruN base/tb/run.sh work/tb/run.sh
+--- base/tb/run.sh
++++ work/tb/run.sh
+@@ -18,6 +18,7 @@
+   "+test=review"
+   "+test=precision"
+   "+test=races"
++  "+test=saturation"
+ )
+ if [ -n "${RUNS:-}" ]; then
+   IFS=',' read -r -a runs <<< "$RUNS"
 diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
 --- base/tb/spurrite_cfa_tb.sv
 +++ work/tb/spurrite_cfa_tb.sv
@@ -481,18 +492,19 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
    end
  
    // Count clk edges from one sampled event to another
-@@ -2195,6 +2314,373 @@
+@@ -2195,6 +2314,379 @@
      race_status_clear(settings);
    endtask
  
-+  // Coil records whose limits, 0.03 A to 0.75 A, clamp most currents of a large wrench. The least limit
-+  // stays above the largest offset trim, so that a zero wrench clamps no entry.
++  // Coil records with limits of 0 to 0.125 A, which clamp most currents of a large wrench. The offset trim
++  // is cleared, so that a zero wrench gives zero currents and clamps no entry even at a limit of 0.
 +  task automatic load_low_limits(int first_column, int last_column, int first_row, int last_row);
 +    coil_record_t record;
 +    for (int row = first_row; row <= last_row; row++) begin
 +      for (int column = first_column; column <= last_column; column++) begin
 +        record = random_record(16 * row + column, 1, 0);
-+        record.limits[11:0] = 12'($urandom_range(2, 48));
++        record.limits[11:0] = 12'($urandom_range(0, 8));
++        record.limits[31:24] = '0;
 +        load_coil(16 * row + column, record);
 +      end
 +    end
@@ -506,20 +518,21 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
 +    return int'(report[5:0]);
 +  endfunction
 +
-+  // Sample whose frame has from low to high saturated entries; a zero wrench clamps none
++  // Sample whose frame has from low to high saturated entries, from wrenches of random scale. A zero
++  // wrench clamps none.
 +  function automatic sample_t saturating_sample(settings_t settings, int low, int high);
 +    sample_t sample;
++    sample_t best_sample;
 +    int      best;
 +    int      saturated;
-+    sample_t best_sample;
++    int      scale;
 +    best = -1;
-+    for (int k = 0; k < 40; k++) begin
++    for (int k = 0; k < (low > 16 ? 400 : 40); k++) begin
 +      sample = sample_near(settings, 7 * PITCH, 9 * PITCH, 7 * PITCH, 9 * PITCH);
 +      if (high == 0) return sample;
-+      choose_wrench(settings, sample, 1 << $urandom_range(0, 7));
-+      if (k % 2 == 1) foreach (sample.wrench[j]) sample.wrench[j] = 24'($urandom);
++      scale = $urandom_range(low > 16 ? 23 : 1, 24);
++      foreach (sample.wrench[j]) sample.wrench[j] = 24'($signed($urandom) >>> (32 - scale));
 +      saturated = saturated_entries(settings, sample);
-+      $display("debug amperes try %0d saturated %0d", k, saturated);
 +      if (saturated >= low && saturated <= high) return sample;
 +      if (saturated > best) begin
 +        best = saturated;
@@ -840,6 +853,10 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
 +      while (pending.size() == 0 || pending[0].index < 1 + i) @(negedge clk);
 +      core_reset(8);
 +      ready_percent = 100;
++      bus_read(REG_SAT_COUNT, data, response);
++      if (data !== 32'd0 || (response != OKAY && response != SLVERR)) begin
++        fail($sformatf("SAT_COUNT in the first cycle after the core reset: %08x response %0d", data, response));
++      end
 +      wait_cycles(3);
 +      check_core_registers_reset();
 +      configure(settings);
@@ -855,7 +872,7 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
    // Watchdog and run selection
    initial begin
      int     seed;
-@@ -2225,6 +2711,7 @@
+@@ -2225,6 +2717,7 @@
        "review":   test_review();
        "precision": test_precision();
        "races":    test_races();

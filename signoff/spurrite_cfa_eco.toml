@@ -1,12 +1,12 @@
 include = ["signoff/spurrite_cfa_eco.limits.toml", "signoff/power_sources.toml", "signoff/spurrite_cfa_eco_frozen.toml"]
 design = "eco/design.json"
 
+# clk and s_axi_aclk come from one root, with aligned rising edges
+related_clocks = [["clk", "s_axi_aclk"]]
+
 # the ECO's final layout; -D layout=build/final points the run at release 1.1's
 [vars]
 layout = "build/eco12/final"
-
-# clk and s_axi_aclk come from one root, with aligned rising edges
-related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/eco12/src/build/synth/spurrite_cfa.v"
