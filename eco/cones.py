@@ -242,10 +242,7 @@ def main():
             continue
         if driver.startswith(("clkbuf", "clkload", "clock_", "clk_")):
             continue
-        # Of the nets that give one function, take the one with the fewest loads
-        pattern = start_value(net)
-        if pattern not in start_nets or len(start_loads[net]) < len(start_loads[start_nets[pattern]]):
-            start_nets[pattern] = net
+        start_nets.setdefault(start_value(net), net)
 
     # Registers of both netlists, by instance name
     reference_flops = {name for name, (master, _) in reference.items() if is_flop(master)}

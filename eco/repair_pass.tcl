@@ -93,10 +93,9 @@ puts "eco repair: [llength $held_cells] start cells and [llength $held_nets] net
 set statuses [lock_start_cells $block $start_names]
 
 # Repair slew, capacitance and fanout, then hold and setup, or hold alone in shift mode
-# The changed nets are routed and extracted before each pass, so setup is repaired to zero and no further;
-# a margin of 0.1 ns cost 550 buffers in the first pass.
+# The setup margin covers the routes of the cells that a pass adds, which are estimated until the next pass.
 set hold_margin 0.02
-set setup_margin 0.0
+set setup_margin 0.1
 if {$mode eq "func"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"

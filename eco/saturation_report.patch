@@ -443,10 +443,16 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
      for (logic [15:0] a = REG_OFFSET_X; a <= REG_PHASE_OFFSET; a += 4) check_register(a, 32'd0);
      check_register(REG_TABLE_COIL, 32'd0);
      for (int i = 0; i < 11; i++) check_register(REG_STAGE + 16'(4 * i), 32'd0);
-@@ -1314,8 +1418,14 @@
+@@ -1314,8 +1418,20 @@
        end
      end
  
++    // Write each CONTROL field alone, whatever the random strobes above gave
++    write_register(REG_CONTROL, 32'h0000_0200, 4'b0010);
++    check_register(REG_CONTROL, register_value(REG_CONTROL));
++    write_register(REG_CONTROL, 32'h0000_0100, 4'b0001);
++    check_register(REG_CONTROL, register_value(REG_CONTROL));
++
 +    $display("traffic: writes to the read-only SAT_COUNT");
 +    for (int i = 0; i < 3; i++) begin
 +      write_register(REG_SAT_COUNT, $urandom, i == 0 ? 4'hf : 4'($urandom_range(1, 15)));
@@ -459,7 +465,7 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
      foreach (unlisted[i]) begin
        bus_write(unlisted[i], $urandom, 4'hf, random_order(), write_response);
        if (write_response != SLVERR) fail($sformatf("write %04x: response %0d, expected SLVERR", unlisted[i], write_response));
-@@ -1593,6 +1703,7 @@
+@@ -1593,6 +1709,7 @@
      check_register(REG_CONTROL, 32'd0);
      check_status(0);
      check_register(REG_ALLOC_COUNT, 32'd0);
@@ -467,7 +473,7 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
      check_register(REG_OFFSET_X, 32'd0);
      check_register(REG_FOOT_Y, 32'd0);
      check_register(REG_DAMPING, DAMPING_FLOOR);
-@@ -1858,6 +1969,7 @@
+@@ -1858,6 +1975,7 @@
        write_across_reset(REG_OFFSET_X, 32'd0, value, "both resets during a write");
        check_register(REG_CONTROL, 32'd0);
        check_register(REG_ALLOC_COUNT, 32'd0);
@@ -475,7 +481,7 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
        check_register(REG_DAMPING, DAMPING_FLOOR);
        configure(settings);
        run_sample(sample, settings.array_number);
-@@ -2010,9 +2122,16 @@
+@@ -2010,9 +2128,16 @@
      end
    end
  
@@ -492,7 +498,7 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
    end
  
    // Count clk edges from one sampled event to another
-@@ -2195,6 +2314,379 @@
+@@ -2195,6 +2320,379 @@
      race_status_clear(settings);
    endtask
  
@@ -872,7 +878,7 @@ diff -ruN base/tb/spurrite_cfa_tb.sv work/tb/spurrite_cfa_tb.sv
    // Watchdog and run selection
    initial begin
      int     seed;
-@@ -2225,6 +2717,7 @@
+@@ -2225,6 +2723,7 @@
        "review":   test_review();
        "precision": test_precision();
        "races":    test_races();
