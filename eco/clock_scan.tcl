@@ -46,6 +46,7 @@ if {[catch {choose_leaves $block $leaves $names {} $clock_leaves} chosen]} {
   fail $chosen
 }
 foreach name $names {
+  set name [string map {\\ ""} $name]
   if {![dict exists $clock_leaves $name]} {
     fail "eco/clock_leaves.tcl names no leaf for $name"
   }
@@ -56,7 +57,7 @@ set added {}
 set file [open $out_dir/clock_leaves.txt w]
 puts $file "# register\tleaf buffer\tsinks before the ECO\tdistance um"
 foreach inst $new_registers {
-  set leaf [$block findInst [dict get $chosen [$inst getName]]]
+  set leaf [$block findInst [dict get $chosen [string map {\\ ""} [$inst getName]]]]
   [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
   dict incr added [$leaf getName]
   lassign [center $inst] x y
@@ -113,7 +114,7 @@ proc chained_output {inst} {
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create [ord::get_db_block] "eco12_[$inst getName]_$pin"]
+    $iterm connect [odb::dbNet_create [ord::get_db_block] [string map {\\ "" [ _ ] _ . _ $ _} "eco12_[$inst getName]_$pin"]]
   }
   return [$iterm getNet]
 }

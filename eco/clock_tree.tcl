@@ -41,8 +41,10 @@ proc choose_leaves {block leaves registers positions named} {
   set added {}
   set chosen {}
   foreach name $registers {
-    if {[dict exists $named $name]} {
-      set leaf [dict get $named $name]
+    # The database keeps register names with escaped brackets, the list names them as the netlist does
+    set key [string map {\\ ""} $name]
+    if {[dict exists $named $key]} {
+      set leaf [dict get $named $key]
     } else {
       lassign [dict get $positions $name] x y
       set leaf ""
@@ -57,7 +59,7 @@ proc choose_leaves {block leaves registers positions named} {
           set best_distance $distance
         }
       }
-      puts "eco clock leaves: no leaf named for $name, the nearest with room is $leaf"
+      puts "eco clock leaves: no leaf named for $key, the nearest with room is $leaf"
     }
     if {![dict exists $leaves $leaf]} {
       error "$leaf is not a leaf buffer of the ungated clk tree"
@@ -66,7 +68,7 @@ proc choose_leaves {block leaves registers positions named} {
     if {[dict get $leaves $leaf] >= 8 || [dict get $leaves $leaf] + [dict get $added $leaf] > 8} {
       error "$leaf drives [dict get $leaves $leaf] sinks and can't take [dict get $added $leaf] more"
     }
-    dict set chosen $name $leaf
+    dict set chosen $key $leaf
   }
   return $chosen
 }

@@ -42,6 +42,18 @@ proc find_inst {name} {
   return $inst
 }
 
+# Name for a new net, without the brackets, dots and dollars of register names
+proc plain_name {name} {
+  return [string map {\\ "" [ _ ] _ . _ $ _} $name]
+}
+
+# Name of a new register as the database keeps names read from a netlist, with its brackets escaped
+# A name with bare brackets reads as a bus bit in the DEF and the extracted SPEF, and sign-off then finds
+# its pins without parasitics.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Net of an existing cell's output pin, made if the pin has none
 proc output_net {inst_name pin} {
   set iterm [[find_inst $inst_name] findITerm $pin]
@@ -50,7 +62,7 @@ proc output_net {inst_name pin} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "eco12_${inst_name}_$pin"]
+    set net [odb::dbNet_create [ord::get_db_block] [plain_name "eco12_${inst_name}_$pin"]]
     $iterm connect $net
   }
   return $net
@@ -90,7 +102,7 @@ foreach entry $eco_registers {
   if {[$block findInst $name] ne "NULL"} {
     fail "new register $name is already in the database"
   }
-  set inst [odb::dbInst_create $block [$db findMaster $scan_flop] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_flop] [database_name $name]]
   set peer [find_inst $reset_peer]
   [$inst findITerm RESET_B] connect [[$peer findITerm RESET_B] getNet]
   [$inst findITerm SCE] connect [[$peer findITerm SCE] getNet]
@@ -193,9 +205,13 @@ while {[llength $pending] > 0} {
 
 # Note the nets that the copy changed, which the route stage takes up and routes again
 # A changed register's only new connection is its data pin.
+set register_names {}
+foreach name $eco_register_names {
+  dict set register_names $name 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^eco12_} $name] && [lsearch -exact $eco_register_names $name] < 0} continue
+  if {![regexp {^eco12_} $name] && ![dict exists $register_names [string map {\\ ""} $name]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue

@@ -205,8 +205,9 @@ if {[catch {choose_leaves $block [ungated_leaves $block] $registers $position $c
 }
 set file [open $out_dir/clock_leaves.tcl w]
 puts $file "set clock_leaves {"
-dict for {name leaf} $chosen {
-  puts $file "  {$name} $leaf"
+foreach name $registers {
+  set leaf [dict get $chosen [string map {\\ ""} $name]]
+  puts $file "  {[string map {\\ ""} $name]} $leaf"
   set box [[$block findInst $leaf] getBBox]
   dict set position $name [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
