@@ -166,13 +166,23 @@ def read_functions(liberty):
     return functions
 
 
-def simulate(instances, drivers, functions, directions, seeds):
-    """Values of every net over random patterns; register, memory and port values come from their names"""
+def simulate(instances, drivers, functions, directions, seeds, salt="", density=2):
+    """Values of every net over random patterns; register, memory and port values come from their names
+
+    A salt gives another set of patterns, and a density of 1 or 3 makes an input 1 in one or seven of eight
+    patterns, which reaches the rare cases of a wide decode."""
     values = {}
 
     def source(name):
         if name not in seeds:
-            seeds[name] = random.Random(name).getrandbits(PATTERN_BITS)
+            generator = random.Random(salt + name)
+            words = [generator.getrandbits(PATTERN_BITS) for _ in range(3)]
+            if density == 1:
+                seeds[name] = words[0] & words[1] & words[2]
+            elif density == 3:
+                seeds[name] = words[0] | words[1] | words[2]
+            else:
+                seeds[name] = words[0]
         return seeds[name]
 
     def value(net):
@@ -244,6 +254,24 @@ def main():
             continue
         start_nets.setdefault(start_value(net), net)
 
+    # Check each start net that could stand in for a reference net on further sets of patterns, sparse and
+    # dense as well as even, and keep a function only where every set agrees
+    checks = []
+    for round_index in range(24):
+        salt = f"check {round_index} "
+        density = (1, 2, 3)[round_index % 3]
+        checks.append((simulate(reference, reference_drivers, functions, directions, {}, salt, density),
+                       simulate(start, start_drivers, functions, directions, {}, salt, density)))
+
+    def same_function(reference_net, start_net, inverted):
+        for reference_check, start_check in checks:
+            wanted = reference_check(reference_net)
+            if inverted:
+                wanted = (~wanted) & MASK
+            if start_check(start_net) != wanted:
+                return False
+        return True
+
     # Registers of both netlists, by instance name
     reference_flops = {name for name, (master, _) in reference.items() if is_flop(master)}
     start_flops = {name for name, (master, _) in start.items() if is_flop(master)}
@@ -286,7 +314,12 @@ def main():
         pattern = reference_value(net)
         ones = bin(pattern).count("1")
         wanted = (~pattern) & MASK if inverted else pattern
-        return wanted in start_nets and 16 <= ones <= PATTERN_BITS - 16
+        if wanted not in start_nets or not 16 <= ones <= PATTERN_BITS - 16:
+            return False
+        if not same_function(net, start_nets[wanted], inverted):
+            boundary["start nets that a further check refused"] += 1
+            return False
+        return True
 
     def net_reference(net):
         """What the copy connects for a reference net: a new net or an existing driver"""
@@ -438,13 +471,15 @@ def main():
         handle.write(f"cone inputs from memories\t{boundary['memory outputs']}\n")
         handle.write(f"cone nets taken from the start database\t{boundary['start nets taken']}\n")
         handle.write(f"cone nets taken inverted, through a new inverter\t{boundary['start nets taken inverted']}\n")
+        handle.write(f"start nets refused by the further checks\t{boundary['start nets that a further check refused']}\n")
         for master, count in sorted(masters.items(), key=lambda item: -item[1]):
             handle.write(f"copied {master}\t{count}\n")
         for name in new_flops:
             handle.write(f"new register\t{name}\n")
         for name in changed:
             handle.write(f"changed register\t{name}\n")
-    print(f"cones: {boundary['start nets taken']} cone nets taken from the start database")
+    print(f"cones: {boundary['start nets taken']} cone nets taken from the start database, "
+          f"{boundary['start nets that a further check refused']} refused by the further checks")
     print(f"cones: {boundary['start nets taken inverted']} more taken inverted, through a new inverter each")
     print(f"cones: {len(combinational) + len(inverters)} cone cells to copy, {len(removed)} old cone cells to sweep, "
           f"{len(new_flops)} new registers, {len(changed)} changed registers")
