@@ -806,7 +806,10 @@ SATURATED is a sticky flag (interface document, Registers and Status flags).
 
 The output unit counts the frame's entries as it forms the stream words, two
 entries at a time from its entry queue, and never from ``cur_ready``, which
-arrives late from the south edge. Its counts clear at ``alloc_start``. The
+arrives late from the south edge. Each word's counts are registered before
+they are added, which keeps the entry multiplexers off the adders, and the last
+word's counts reach the totals two cycles after its load, ahead of the earliest
+``alloc_done``. The counts clear at ``alloc_start``. The
 report registers stand beside the output unit and load from ``alloc_done``
 registered once more, which is the cycle in which the register file counts the
 allocation, so ``SAT_COUNT`` and ``ALLOC_COUNT`` change at the same edge. The
@@ -835,7 +838,11 @@ Estimate
 
 The estimate was made from the reference netlist and release 1.1's final
 netlist by ``eco/cones.py``, before the ECO's first layout run, and bounds the
-ECO's own sign-off goals.
+ECO's own sign-off goals. It was made with counts added straight from the entry
+multiplexers and with every cone cell copied. The ECO as built registers the
+word counts (four more registers) and takes a cone net from the start database
+wherever a start net has the same function, and the run record "Release 1.2:
+saturation report by ECO" compares its figures with this estimate.
 
 .. list-table:: ECO estimate
    :header-rows: 1

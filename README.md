@@ -9,28 +9,84 @@ minimum-norm currents through an FP32 LDL-transpose factorization, and sends
 the saturated coil currents on a valid/ready stream. It is one flat hard macro,
 `spurrite_cfa`, in IHP SG13G2 at 160 MHz, placed four times in an abutted row.
 
-![Units of the final layout](doc/images/units.png)
+![Units of the final layout of release 1.2](doc/images/units_1.2.png)
 
-The picture shows the final layout of release 1.1 (commit bfea94c) with its
-cells colored by unit, the eight SRAMs, the north-east keep-out and the
-interface on each edge. It is drawn by `flow/picture_units.py`
-(`make picture-units`).
+The picture shows the final layout of release 1.2 with its cells colored by
+unit and the cells that the saturation-report ECO added in magenta, the eight
+SRAMs, the north-east keep-out and the interface on each edge. It is drawn by
+`flow/picture_units.py` with the ECO's list of added cells.
 
 ## Status
 
-Release 1.1 is **signed off**. `make signoff` on a fresh clone of commit
-bfea94c, with `build/` empty, built the layout and the views; its sign-off
-command was ended by the machine's memory limit while two other layout runs
-shared the machine, after its `rebuilt` check had found the committed views to
-be release 1.0's. The clone was fast-forwarded to commit fe1fc5c, which commits
-the views just built and changes no input of the flow, and `make signoff` ran
-again on the same build: no stage of the flow ran again, the sign-off command
-ended in **SIGNOFF PASS** (30 checks passed) at the slow, typical and fast
-corners in both modes, and every script of the project passed in the same run (run record "Release 1.1: clock gating at the register
-enables", excerpt in `runs/11/signoff_full.txt`). The run wrote
-`runs/signoff.csv`, and `signoff/pending` is empty. The release 1.1 figures
-below come from that run; the release 1.0 figures come from its whole run on
-commit 5f54af4 (run record "Closure to sign-off").
+Release 1.2 adds a saturation report to the register file: `SAT_COUNT` at
+0x002C counts the saturated and valid entries of the last allocation that
+`ALLOC_COUNT` counted, and `STATUS[11]` SATURATED is a sticky flag (interface
+document, Saturation report). It is made as a functional ECO on release 1.1's
+routed database: release 1.1's RTL, model, testbench, flow and settings stay as
+they are, the changes to the RTL, model and testbench are one patch
+(`eco/saturation_report.patch`), and the ECO's stages (`eco/`) copy the new
+logic into the database with every start cell locked (run record "Release 1.2:
+saturation report by ECO").
+
+The ECO's whole sign-off run (`make signoff-eco`: `signoff run
+signoff/spurrite_cfa_eco.toml --record` with the project's scripts beside it) on
+commit @COMMIT@, on the build that `make` rebuilt from release 1.1's committed
+files, gave @VERDICT@. Every project script passed on the ECO's layout: clock
+report, four-state check, scan shift through all eight chains, equivalence of
+the final netlist to the patched RTL, keep-out, clock gates, gating report,
+repair buffers, model check, hand-off views and seam check. One goal of the
+ECO's own is missed and stays in `signoff/pending`: 2,580 nets were routed
+again against the specification's estimate of at most 2,200.
+
+| figure | release 1.1 | release 1.2 (ECO) |
+|---|---|---|
+| function | no `SAT_COUNT` (0x002C answers `SLVERR`) | `SAT_COUNT` and `STATUS[11]` |
+| cells, placed (no fill) | 175,574 | 176,321 (1,060 added, 313 swept, 0 moved) |
+| registers | 17,988 | 18,027 (39 added on ungated `clk` leaves) |
+| nets routed again | | 2,580 (estimate at most 2,200, missed) |
+| setup WNS, main mode, slow / typical / fast | +0.185 / +1.985 / +2.466 ns | +0.147 / +1.975 / +2.460 ns |
+| hold WNS, main mode, slow / typical / fast | +0.221 / +0.135 / +0.067 ns | +0.214 / +0.144 / +0.085 ns |
+| hold WNS, shift mode, slow / typical / fast | +0.155 / +0.074 / +0.016 ns | +0.134 / +0.061 / +0.007 ns |
+| insertion and skew, slow corner, maximum RC | 2.840 ns, 0.494 ns | 2.917 ns, 0.500 ns |
+| insertion and skew, fast corner, minimum RC | 1.225 ns, 0.223 ns | 1.258 ns, 0.225 ns |
+| power, workload run, typical corner | 83.4 mW | @POWER@ |
+| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | @DRC@ |
+| gated share of the clock pins | 90.3% | 90.1% |
+| pins, outline, LEF abstract | | unchanged (`views_1.2/spurrite_cfa.lef` equals `views/`) |
+
+Release 1.2's figures come from that run (`runs/12/signoff_full.txt`),
+release 1.1's from its own whole run (run record "Release 1.1: clock gating at
+the register enables"). The extra-rules DRC on release 1.1's GDS ran once before
+the ECO (`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
+
+- nets routed again, 2,580 against the estimate's 2,200; the repairs buffered
+  the long nets of the copied read multiplexer and the report with 574 cells,
+  where about 150 were estimated, and the router moved about 590 neighbouring
+  nets (run record);
+- a `make signoff` from a clean checkout with `build/` empty, which builds
+  both releases and runs both sign-off configurations one after the other, was
+  not run: the runs above used this machine's build, which `make` rebuilt from
+  release 1.1's committed files, and release 1.1's configuration was run again
+  only in part (12 checks passed before it was stopped to keep the memory for
+  the ECO's run);
+- the testbench can't make a fault frame from the ports (no legal damping
+  faults the solver), so the fault frame's zero saturated count is checked on
+  the model only, and the bench accepts the old or the new value, whole, for a
+  read in the cycle in which `SAT_COUNT` changes, where the interface document
+  gives the old one;
+- the macro has no spare cells, so a later change is again an ECO on every
+  layer.
+
+## Release 1.1
+
+Release 1.1 is signed off. `make signoff` on a fresh clone of commit bfea94c,
+with `build/` empty, built the layout and the views, and on the same build at
+commit fe1fc5c, which commits those views, its sign-off command gave **SIGNOFF
+PASS** (30 checks passed) with every script of the project passing (run record
+"Release 1.1: clock gating at the register enables", excerpt in
+`runs/11/signoff_full.txt`). The release 1.1 figures below come from that run;
+the release 1.0 figures come from its whole run on commit 5f54af4 (run record
+"Closure to sign-off").
 
 Release 1.1 gates the clocks of the registers that load under an enable. It
 keeps the RTL (frozen at commit 129692e), the outline and every target of
@@ -118,9 +174,11 @@ the repair passes.
 | `tb/` | the self-checking testbench, the four-state reset check and the scan shift simulation |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one script a stage: floorplan, pins, power grid, scan, placement, clock tree, routing, repair, fix stage, final views, GDS merge, models, hand-off views, checks |
-| `views/` | the released LEF abstract and Liberty models |
+| `views/` | release 1.1's LEF abstract and Liberty models |
+| `eco/` | release 1.2's ECO: the patch, the ECO's stages, its design description and the names that it fixes |
+| `views_1.2/` | release 1.2's LEF abstract and Liberty models |
 | `tools/` | the synthesis script, the tool commands and which tool runs each step, with their versions |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -136,15 +194,23 @@ sign-off routing check, the other sign-off groups on the routed layout
 (constraints, placement, macros, supplies, antennas, parasitics and slack;
 failures not listed in `signoff/pending` fail CI), the scan shift simulation
 and the equivalence proof of the final netlist, and the clock-gate, gating
-report, model, hand-off and seam checks. Each of the project's own checks has a
-`test-` target that shows it failing on a bad input. On a fresh clone of commit fe1fc5c with an empty HOME, CI passed in 40
+report, model, hand-off and seam checks. Beside them CI applies the ECO's patch to a copy
+of the sources, synthesizes the reference netlist, runs the ECO configuration's
+`lock`, `design` and `bench` checks and proves the reference equal to the
+patched RTL (`make ci-eco`). The ECO's layout stages run in `make signoff`,
+not in CI: they take about 20 minutes and their checks about 40 more, on top of
+CI's 40 minutes 49 seconds for release 1.1. Each of
+the project's own checks has a `test-` target that shows it failing on a bad
+input. On a fresh clone of commit fe1fc5c with an empty HOME, CI passed in 40
 minutes 49 seconds, over the 30-minute aim, with the whole sign-off run above
 beside it for its first 25 minutes. Release 1.0's CI alone took 28 minutes 44
 seconds at commit d3a3851.
 
-`make gds` builds everything from synthesis to `build/final/spurrite_cfa.gds`.
+`make gds` builds release 1.1 from synthesis to `build/final/spurrite_cfa.gds`,
+and `make eco-layout` builds release 1.2's ECO from it into `build/eco12/`.
 Each stage reruns only when the content of its inputs changes. `make handoff`
-builds the hand-off views into `build/handoff/` (see the integration notes).
+builds both releases' hand-off views into `build/handoff/` and
+`build/eco12/handoff/` (see the integration notes).
 `make signoff` rebuilds what is missing, then runs the whole sign-off command
 with `--record`, which writes `runs/signoff.csv`, and beside it the project's
 own scripts: the clock report on the final layout, the four-state reset check,
@@ -155,7 +221,9 @@ checks in both modes at every corner, hold between gated and ungated registers,
 insertion, skew and each gate's lead), the repair buffers by stage and reason
 (`make repair-buffers`), the power estimate from release 1.0's workload
 activity (`make gating-estimate`), the synthesis gating-margin test, the model
-check, the hand-off views and their checks, and the seam check. `make bench`
+check, the hand-off views and their checks, and the seam check. It then runs the ECO's whole sign-off run the same way
+(`make signoff-eco`), with the same scripts on the ECO's layout, equivalence
+and the four-state check against the patched RTL. `make bench`
 runs every testbench run in Verilator.
 
 The project needs the installed `signoff` command, which is its sign-off, and
