@@ -81,19 +81,19 @@ figures are sign-off's ``frozen`` figures of the final layout.
    * - cone cells copied
      - 717
      - 717
-     - @COPIED@ (@TAKEN@ cone nets taken from the start database)
+     - 443 (143, and 10 through an inverter, cone nets taken from the start database)
    * - repair buffers
      - about 150
      - 300
-     - @REPAIR@
+     - 578
    * - cells added
      - 902
      - 1,100
-     - @ADDED@
+     - 1,060
    * - cells removed
      - 343
      - 400
-     - @REMOVED@
+     - 313
    * - cells moved
      - 0
      - 0
@@ -101,14 +101,14 @@ figures are sign-off's ``frozen`` figures of the final layout.
    * - nets routed again
      - about 1,794
      - 2,200
-     - @NETS@ (missed, listed in ``signoff/pending``)
+     - 2,678 (missed, listed in ``signoff/pending``)
 
 The estimate missed on the repairs. The copied read multiplexer's cells sit
 between the registers that they select from, which lie across the north band,
 and the report registers beside the output unit drive 2.5 mm to it, so the
 first routed pass missed setup by 3 to 5 ns on about 45 endpoints, and the
-repairs buffered those nets with about 580 cells. The router also moved about
-590 neighbouring nets as it routed the changed ones.
+repairs buffered those nets with 578 cells. The router also moved about
+700 neighbouring nets as it routed the changed ones.
 
 Trials
 ------
@@ -164,3 +164,78 @@ are the flow's timer at the slow corner on extracted wires, and sign-off's
      - +0.021 ns
      - 981, 270, 0; 2,589
      - no gain in nets, and less slack; not taken
+   * - the check on 24 further pattern sets (the ECO as released)
+     - -3.337 ns
+     - +0.147 ns
+     - 1,060, 313, 0; 2,678
+     - 143 start nets taken and 2 refused; sign-off's ``equiv`` passes
+
+Whole run
+---------
+
+``make signoff-eco`` at commit e671527, on the build that ``make`` rebuilt from
+release 1.1's committed files, ended in **SIGNOFF OPEN**: 30 checks passed, and
+the goal on nets routed again is open (``runs/12/signoff_full.txt``)::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  OPEN  goals        5 of 6 items passed
+  SIGNOFF OPEN spurrite_cfa_eco (not signed off): 30 passed; open: goals
+
+Every project script passed beside it on the ECO's layout
+(``runs/12/scripts.txt``): clock report, scan shift (chains of 2,556, 2,556,
+2,558, 2,588, 2,562, 2,556, 2,557 and 94 registers), keep-out, clock gates
+(90.1%), gating report (0 rows unmet), repair buffers, model check, hand-off
+views, seam check, four-state check and the equivalence proof against the
+patched RTL.
+
+.. list-table:: Slack at sign-off, release 1.1 against the ECO (ns)
+   :header-rows: 1
+
+   * - mode, check
+     - slow, 1.1
+     - slow, ECO
+     - typical, 1.1
+     - typical, ECO
+     - fast, 1.1
+     - fast, ECO
+   * - main, setup
+     - +0.185
+     - +0.147
+     - +1.985
+     - +1.975
+     - +2.466
+     - +2.460
+   * - main, hold
+     - +0.221
+     - +0.214
+     - +0.135
+     - +0.144
+     - +0.067
+     - +0.085
+   * - shift, hold
+     - +0.155
+     - +0.134
+     - +0.074
+     - +0.061
+     - +0.016
+     - +0.007
+
+Insertion and skew at flop and SRAM pins stay within 3.0 and 0.6 ns: 2.917 and
+0.500 ns at the slow corner, 1.258 and 0.225 ns at the fast corner (release
+1.1: 2.840 and 0.494, 1.225 and 0.223). Power is 83.8 mW, of which the clock
+network takes 27.3 mW (release 1.1: 83.4 and 27.2). The ECO's figures are the
+sign-off command's, from ``timing/*/sta.tsv`` of that run; release 1.1's come
+from its own whole run.
+
+Not run or not met
+------------------
+
+- The goal on nets routed again is missed (2,678 against 2,200) and listed in
+  ``signoff/pending``, so the release run of the ECO configuration can't pass.
+- Release 1.1's configuration ran again only in part on this build (12 checks
+  passed, then stopped to leave memory to the ECO's run).
+- No ``make signoff`` from a clean checkout was run in this record.
+- The fault frame is checked on the model only (no port can make one).

@@ -30,12 +30,12 @@ saturation report by ECO").
 
 The ECO's whole sign-off run (`make signoff-eco`: `signoff run
 signoff/spurrite_cfa_eco.toml --record` with the project's scripts beside it) on
-commit @COMMIT@, on the build that `make` rebuilt from release 1.1's committed
-files, gave @VERDICT@. Every project script passed on the ECO's layout: clock
+commit e671527, on the build that `make` rebuilt from release 1.1's committed
+files, gave **SIGNOFF OPEN**: 30 checks passed, among them DRC with the kit's extra rules, LVS, `frozen`, `equiv`, `rtl`, `gatesim`, bench, coverage and mutants, and one goal is open. Every project script passed on the ECO's layout: clock
 report, four-state check, scan shift through all eight chains, equivalence of
 the final netlist to the patched RTL, keep-out, clock gates, gating report,
 repair buffers, model check, hand-off views and seam check. One goal of the
-ECO's own is missed and stays in `signoff/pending`: 2,580 nets were routed
+ECO's own is missed and stays in `signoff/pending`: 2,678 nets were routed
 again against the specification's estimate of at most 2,200.
 
 | figure | release 1.1 | release 1.2 (ECO) |
@@ -43,14 +43,16 @@ again against the specification's estimate of at most 2,200.
 | function | no `SAT_COUNT` (0x002C answers `SLVERR`) | `SAT_COUNT` and `STATUS[11]` |
 | cells, placed (no fill) | 175,574 | 176,321 (1,060 added, 313 swept, 0 moved) |
 | registers | 17,988 | 18,027 (39 added on ungated `clk` leaves) |
-| nets routed again | | 2,580 (estimate at most 2,200, missed) |
+| nets routed again | | 2,678 (estimate at most 2,200, missed) |
 | setup WNS, main mode, slow / typical / fast | +0.185 / +1.985 / +2.466 ns | +0.147 / +1.975 / +2.460 ns |
 | hold WNS, main mode, slow / typical / fast | +0.221 / +0.135 / +0.067 ns | +0.214 / +0.144 / +0.085 ns |
 | hold WNS, shift mode, slow / typical / fast | +0.155 / +0.074 / +0.016 ns | +0.134 / +0.061 / +0.007 ns |
+| IR drop | 0.063% | 0.063% |
+| coverage; mutants | 97.7% / 97.5%; 26 of 30, 19 of 20 | 97.7% / 97.5%; 26 of 30, 19 of 20 (patched copy) |
 | insertion and skew, slow corner, maximum RC | 2.840 ns, 0.494 ns | 2.917 ns, 0.500 ns |
 | insertion and skew, fast corner, minimum RC | 1.225 ns, 0.223 ns | 1.258 ns, 0.225 ns |
-| power, workload run, typical corner | 83.4 mW | @POWER@ |
-| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | @DRC@ |
+| power, workload run, typical corner; clock power | 83.4 mW; 27.2 mW | 83.8 mW; 27.3 mW |
+| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | 0 markers |
 | gated share of the clock pins | 90.3% | 90.1% |
 | pins, outline, LEF abstract | | unchanged (`views_1.2/spurrite_cfa.lef` equals `views/`) |
 
@@ -59,7 +61,7 @@ release 1.1's from its own whole run (run record "Release 1.1: clock gating at
 the register enables"). The extra-rules DRC on release 1.1's GDS ran once before
 the ECO (`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
 
-- nets routed again, 2,580 against the estimate's 2,200; the repairs buffered
+- nets routed again, 2,678 against the estimate's 2,200; the repairs buffered
   the long nets of the copied read multiplexer and the report with 574 cells,
   where about 150 were estimated, and the router moved about 590 neighbouring
   nets (run record);
