@@ -201,11 +201,11 @@ of the sources, synthesizes the reference netlist, runs the ECO configuration's
 `lock`, `design` and `bench` checks and proves the reference equal to the
 patched RTL (`make ci-eco`). The ECO's layout stages run in `make signoff`,
 not in CI: they take about 20 minutes and their checks about 40 more, on top of
-CI's 40 minutes 49 seconds for release 1.1. Each of
+the 41 minutes that CI takes alone. Each of
 the project's own checks has a `test-` target that shows it failing on a bad
-input. On a fresh clone of commit fe1fc5c with an empty HOME, CI passed in 40
-minutes 49 seconds, over the 30-minute aim, with the whole sign-off run above
-beside it for its first 25 minutes. Release 1.0's CI alone took 28 minutes 44
+input. On a fresh clone of commit bc58345 with an empty HOME, with no
+other run on the machine, CI passed in 41 minutes 23 seconds, within the
+45 minutes that the ECO's checks allow but over the 30-minute aim. Release 1.0's CI alone took 28 minutes 44
 seconds at commit d3a3851.
 
 `make gds` builds release 1.1 from synthesis to `build/final/spurrite_cfa.gds`,
