@@ -121,3 +121,48 @@ Runs
      - 0 router, 0 deck
      - 175,574 cells, 65.1%
      - Release 1.1: clock gating at the register enables
+   * - extra DRC rules on release 1.1's GDS
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0 deck (extra rules on)
+     - 175,574 cells
+     - Release 1.2: saturation report by ECO
+   * - ECO, cone copy, no repair
+     - routed ECO
+     - -4.702 (flow, slow)
+     -
+     - +0.040 (fast)
+     - none at detailed routing
+     - 0 router
+     - 752 cells added
+     - Release 1.2: saturation report by ECO
+   * - ECO, two repair passes, freed nets
+     - routed ECO
+     - +0.078 (flow, slow)
+     - 0
+     - +0.089 (fast)
+     - none at detailed routing
+     - 0 router
+     - 1,316 added, 343 removed, 3,197 nets
+     - Release 1.2: saturation report by ECO
+   * - ECO, start nets of the same function
+     - routed ECO
+     - +0.170 (flow, slow)
+     - 0
+     - +0.086 (fast)
+     - none at detailed routing
+     - 0 router
+     - 1,005 added, 272 removed, 2,570 nets
+     - Release 1.2: saturation report by ECO
+   * - ECO as released, whole run, commit e671527
+     - whole sign-off run
+     - +0.147 (sign-off, slow)
+     - 0
+     - +0.007 (fast, shift)
+     - none at detailed routing
+     - 0 router, 0 deck (extra rules on)
+     - 1,060 added, 313 removed, 0 moved, 2,678 nets
+     - Release 1.2: saturation report by ECO
