@@ -235,8 +235,9 @@ Not run or not met
 
 - The goal on nets routed again is missed (2,678 against 2,200) and listed in
   ``signoff/pending``, so the release run of the ECO configuration can't pass.
-- Release 1.1's configuration ran again only in part on this build (12 checks
-  passed, then stopped to leave memory to the ECO's run).
+- Release 1.1's configuration, run again on the same build after the ECO's
+  run, gave SIGNOFF PASS with 31 checks passed and all 16 recorded figures
+  found again (``runs/12/signoff_release_1.1.txt``).
 - No ``make signoff`` from a clean checkout was run in this record. CI passed
   alone on a fresh clone of commit bc58345 in 41 min 23 s.
 - The fault frame is checked on the model only (no port can make one).

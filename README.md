@@ -68,9 +68,9 @@ the ECO (`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
 - a `make signoff` from a clean checkout with `build/` empty, which builds
   both releases and runs both sign-off configurations one after the other, was
   not run: the runs above used this machine's build, which `make` rebuilt from
-  release 1.1's committed files, and release 1.1's configuration was run again
-  only in part (12 checks passed before it was stopped to keep the memory for
-  the ECO's run);
+  release 1.1's committed files. On that build release 1.1's configuration
+  still gives **SIGNOFF PASS** (31 checks passed, record 16 of 16,
+  `runs/12/signoff_release_1.1.txt`);
 - the testbench can't make a fault frame from the ports (no legal damping
   faults the solver), so the fault frame's zero saturated count is checked on
   the model only, and the bench accepts the old or the new value, whole, for a
