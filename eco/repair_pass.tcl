@@ -44,8 +44,8 @@ foreach corner {slow fast} {
 }
 
 # Take the fill out and open the incremental route first, since the fill is placed again afterwards
-source flow/route_changes.tcl
-set before [changes_begin]
+source eco/route_held.tcl
+set before [held_begin]
 
 # Hold every start cell and every net that the ECO did not change
 # The repair may then only buffer the changed nets and size the ECO's own cells, so no start cell moves or
@@ -135,7 +135,7 @@ foreach net $held_nets {
 }
 
 # Route the changed nets in place
-lassign [changes_route $before "eco repair" $out_dir/route_drc_$mode.rpt $out_dir/antenna_$mode.rpt] added changed nets drc_count antennas
+lassign [held_changes_route $before "eco repair" $out_dir $out_dir/route_drc_$mode.rpt $out_dir/antenna_$mode.rpt] added changed nets drc_count antennas
 restore_start_cells $block $statuses
 
 # Save

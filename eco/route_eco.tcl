@@ -41,8 +41,8 @@ foreach name [dict keys $names] {
 # Take up their wires and route them again in place, below TopMetal1 for the signal nets as in the flow's repairs
 # Each net is marked for the incremental global route by taking one pin of a cell that may be touched off and
 # back on, since a net that was made in an earlier session has no guide for the route to start from.
-source flow/route_changes.tcl
-set before [changes_begin]
+source eco/route_held.tcl
+set before [held_begin]
 set signal_nets {}
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
@@ -65,7 +65,8 @@ if {[llength $signal_nets] > 0} {
 puts "eco route: [llength $nets] changed nets to route, [llength $signal_nets] of them signal nets"
 source eco/start_cells.tcl
 set statuses [lock_start_cells $block [read_start_cells $::env(ECO_START_CELLS)]]
-lassign [changes_route $before "eco route" $out_dir/route_drc.rpt $out_dir/antenna.rpt] added changed routed drc_count antennas
+lassign [held_changes_route $before "eco route" $out_dir $out_dir/route_drc.rpt $out_dir/antenna.rpt $nets] \
+  added changed routed drc_count antennas
 restore_start_cells $block $statuses
 
 # Save
