@@ -826,12 +826,23 @@ the testbench change by one patch, which make applies to a copy of the sources.
 That copy is synthesized by release 1.1's synthesis script and settings, with
 one addition: the new registers keep their multiplexers, so the reference has
 no clock gate that release 1.1's tree lacks. The ECO copies the data cones of
-the new and the changed registers from the reference into the database
-(register names match, gate and net names don't), sweeps the old cones that
-then drive nothing, and places the new cells on free sites with every start
-cell locked. The new registers are scan flops on ungated ``clk`` leaves of the
-tree that drive fewer than eight sinks, and join the scan chains behind a
-register of their own leaf. Only the changed nets are repaired and routed again.
+the new registers from the reference into the database (register names match,
+gate and net names don't), taking a cone net from the start database wherever a
+start net has the same function. The changed registers are rectified rather
+than copied: each keeps release 1.1's data logic, and a patch gate joins the
+change to it (``eco/rectify.txt``): the 20 read-data bits of ``SAT_COUNT`` take
+"old data OR (read of 0x002C AND report bit)", bit 11 also takes ``SATURATED``
+on a read of ``STATUS``, and the two error flags take "old data AND NOT (access
+to 0x002C)", since 0x002C is now a listed address. The patch is checked against
+the reference on 25 sets of random patterns when it is made, and the ECO's
+netlist is proved equal to the reference and to the patched RTL. No start cell
+is then left without a load, so none is removed. The new cells are placed on
+free sites with every start cell locked, each patch gate at the register that
+it patches. The new registers are scan flops on ungated ``clk`` leaves of the
+tree that drive fewer than eight sinks, join the scan chains behind a register
+of their own leaf, and take their reset and scan enable from the nearest buffer
+of the tree that serves a register of their unit. Only the changed nets are
+repaired and routed again, with every other wire held in place.
 
 Estimate
 ~~~~~~~~
@@ -839,10 +850,13 @@ Estimate
 The estimate was made from the reference netlist and release 1.1's final
 netlist by ``eco/cones.py``, before the ECO's first layout run, and bounds the
 ECO's own sign-off goals. It was made with counts added straight from the entry
-multiplexers and with every cone cell copied. The ECO as built registers the
-word counts (four more registers) and takes a cone net from the start database
-wherever a start net has the same function, and the run record "Release 1.2:
-saturation report by ECO" compares its figures with this estimate.
+multiplexers and with every cone cell copied, the changed registers' cones
+included. The ECO as built registers the word counts (four more registers),
+takes a cone net from the start database wherever a start net has the same
+function, and rectifies the changed registers instead of copying their cones,
+so that it adds far fewer cells and removes none; the run record "Release 1.2:
+saturation report by ECO" compares its figures with this estimate. The
+estimate was not changed after the ECO's runs.
 
 .. list-table:: ECO estimate
    :header-rows: 1

@@ -222,7 +222,104 @@ foreach entry $stitched {
 close $file
 puts "eco clock and scan: [llength $new_registers] registers on [dict size $added] leaf buffers, chains of [join [lmap entry $chains {lindex $entry 0}] {, }] registers"
 
-# Note the nets to route again: the leaves and the scan links
+# Reset and scan enable of each new register, from the buffer trees of the register that the copy named for it
+# Each new register takes the net, of all those reached from the tree's root through buffers, whose driver lies
+# nearest to it among those that stay within the fanout limit of 8 with it, so that the new registers spread
+# over the tree's buffers rather than load one.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc buffer_tree {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} break
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set net $input
+  }
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+set peers {}
+set file [open $in_dir/../copy/reset_peers.txt]
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line \t] name peer
+  dict set peers $name $peer
+}
+close $file
+set tree_nets {}
+set file [open $out_dir/resets.txt w]
+puts $file "# register\tpin\tnet\tits loads"
+foreach pin {RESET_B SCE} {
+  foreach inst $new_registers {
+    if {![dict exists $peers [$inst getName]]} {
+      fail "no register named for the reset of [$inst getName]"
+    }
+    set peer [$block findInst [dict get $peers [$inst getName]]]
+    if {$peer eq "NULL"} {
+      fail "register [dict get $peers [$inst getName]] is not in the database"
+    }
+    lassign [center $inst] x y
+    set best ""
+    set best_distance 0
+    foreach net [buffer_tree [[$peer findITerm $pin] getNet]] {
+      set driver [driver_iterm $net]
+      if {$driver eq "" || [net_loads $net] + 1 > 8} continue
+      lassign [center [$driver getInst]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      fail "no $pin net within the fanout limit for [$inst getName]"
+    }
+    [$inst findITerm $pin] connect $best
+    dict set tree_nets $pin,[$best getName] 1
+    dict set touched [$best getName] 1
+  }
+  foreach inst $new_registers {
+    set net [[$inst findITerm $pin] getNet]
+    puts $file [join [list [$inst getName] $pin [$net getName] [net_loads $net]] \t]
+  }
+}
+close $file
+set reset_count [llength [lsearch -all [dict keys $tree_nets] RESET_B,*]]
+set enable_count [llength [lsearch -all [dict keys $tree_nets] SCE,*]]
+puts "eco clock and scan: [llength $new_registers] registers on $reset_count reset nets and $enable_count scan enable nets"
+
+# Note the nets to route again: the leaves, the scan links and the resets
 dict for {leaf count} $added {
   dict set touched [[[[$block findInst $leaf] findITerm X] getNet] getName] 1
 }

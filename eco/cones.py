@@ -5,10 +5,15 @@ Reads the reference netlist of the patched RTL and the netlist of the start data
 that the patch adds and those that eco/changed_registers.txt names, and writes the cells of their data cones
 as a Tcl file that eco/copy_cones.tcl reads. A cone net whose function a net of the start database already
 gives, by random simulation over the registers, memories and ports that both netlists share, is taken from
-the database instead of copied; the equivalence check of the ECO's netlist proves every such choice. Also writes the estimate of cells removed, since the old cones of
-the changed registers are swept once their registers take the new ones.
+the database instead of copied; the equivalence check of the ECO's netlist proves every such choice.
 
-usage: cones.py REFERENCE START CHANGED LIBERTY LEF... --tcl OUT.tcl --report OUT.txt
+Without --rectify the changed registers' cones are copied too, and the old cones are swept once their
+registers take the new ones. With --rectify FILE the changed registers keep their start data logic, and the
+file's patch gates join the change to it; the rectified data of each changed register must equal the
+reference's on the main set of patterns and on 24 further sets, or the script fails. Also writes the
+estimate of cells added and removed.
+
+usage: cones.py REFERENCE START CHANGED LIBERTY LEF... --tcl OUT.tcl --report OUT.txt [--rectify FILE]
 """
 
 import argparse
@@ -221,6 +226,91 @@ def simulate(instances, drivers, functions, directions, seeds, salt="", density=
     return value
 
 
+def data_net_name(text):
+    """The net name that the check's patched netlist gives a connection text"""
+    kind, rest = text.split(" ", 1)
+    if kind == "new":
+        return rest
+    return f"rectify {text}"
+
+
+def rectify(path, start, start_drivers, start_flops, new_flops, reference, directions, functions, new_nets,
+            changed):
+    """Patch gates of a rectify file: their cells, with the check's net names and the copy's connection texts
+
+    Lines: 'gate NAME MASTER OUTPUT PIN=SIGNAL...' makes a gate whose output is net:NAME; 'patch REGISTER MASTER
+    OUTPUT OLDPIN PIN=SIGNAL...' puts a gate between a changed register's start data net, on OLDPIN, and its D.
+    A SIGNAL is reg:REGISTER/PIN (a start or new register's output), start:NET (a net of the start database)
+    or net:NAME."""
+    cells = []
+    outputs = []
+    patched = []
+    nets = {}
+
+    def signal(text, check_nets):
+        kind, name = text.split(":", 1)
+        if kind == "reg":
+            register, pin = name.rsplit("/", 1)
+            if register in start_flops:
+                if pin not in start[register][1]:
+                    fail(f"rectify: start register {register} has no net on {pin}")
+                return start[register][1][pin], f"output {register} {pin}"
+            if register in new_flops:
+                return f"rectify flop {register} {pin}", f"flop {register} {pin}"
+            fail(f"rectify: no register {register}")
+        if kind == "start":
+            if name not in start_drivers:
+                fail(f"rectify: start net {name} has no driver")
+            driver, pin = start_drivers[name]
+            return name, f"output {driver} {pin}"
+        if kind == "net":
+            if name not in nets:
+                fail(f"rectify: net:{name} is used before its gate")
+            return nets[name]
+        fail(f"rectify: signal {text} not understood")
+
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "gate" and len(words) >= 5:
+                name, master, output_pin, assignments = words[1], words[2], words[3], words[4:]
+                old_pin = None
+            elif words[0] == "patch" and len(words) >= 6:
+                name, master, output_pin, old_pin, assignments = words[1], words[2], words[3], words[4], words[5:]
+                if name not in changed:
+                    fail(f"rectify: {name} is not a changed register")
+            else:
+                fail(f"rectify: line not understood: {line.strip()}")
+            if master not in directions or output_pin not in functions.get(master, {}):
+                fail(f"rectify: {master} has no output {output_pin}")
+            cell_name = f"eco12_patch_{len(cells)}"
+            output_net = f"eco12_net_patch_{len(cells)}"
+            check_pins = {}
+            texts = {}
+            for assignment in assignments:
+                pin, text = assignment.split("=", 1)
+                check_pins[pin], texts[pin] = signal(text, nets)
+            if old_pin:
+                old_net = start[name][1]["D"]
+                check_pins[old_pin], texts[old_pin] = signal(f"start:{old_net}", nets)
+            inputs = {pin for pin, direction in directions[master].items()
+                      if direction != "OUTPUT" and pin not in ("VDD", "VSS")}
+            if set(check_pins) != inputs:
+                fail(f"rectify: {cell_name} ({master}) connects {sorted(check_pins)}, the cell has {sorted(inputs)}")
+            cells.append((cell_name, master, check_pins, output_pin, output_net))
+            outputs.append((cell_name, master, texts))
+            if old_pin:
+                patched.append((name, f"new {output_net}"))
+            else:
+                nets[name] = (output_net, f"new {output_net}")
+    missing = sorted(set(changed) - {name for name, _ in patched})
+    if missing:
+        fail(f"rectify: {len(missing)} changed registers have no patch, first {missing[0]}")
+    return cells, outputs, patched
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
@@ -230,6 +320,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rectify", help="patch gates for the changed registers, in place of copying their cones")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lefs)
@@ -381,10 +472,43 @@ def main():
             if net:
                 new_nets[net] = f"flop {name} {pin}"
     targets = []
-    for name in new_flops + changed:
+    for name in new_flops + ([] if arguments.rectify else changed):
         master, pins = reference[name]
         data = net_reference(pins["D"])
         targets.append((name, data, name in new_flops))
+
+    # Rectification: each changed register keeps its start data logic, and the patch gates of the rectify file
+    # join the change to it. Checked here on every set of patterns against the reference, and proved later by
+    # the equivalence checks of the ECO's netlist.
+    patch_cells = []
+    patch_outputs = []
+    if arguments.rectify:
+        patch_cells, patch_outputs, patched = rectify(arguments.rectify, start, start_drivers, start_flops, new_flops,
+                                                      reference, directions, functions, new_nets, changed)
+        for name, data in patched:
+            targets.append((name, data, False))
+        checks_passed = 0
+        for round_index, salt, density in [(-1, "", 2)] + [(index, f"check {index} ", (1, 2, 3)[index % 3])
+                                                           for index in range(24)]:
+            patched_start = dict(start)
+            for name in new_flops:
+                patched_start[name] = (reference[name][0], {pin: f"rectify flop {name} {pin}"
+                                                            for pin in FLOP_OUTPUTS})
+            for cell_name, master, pins, output_pin, output_net in patch_cells:
+                patched_start[cell_name] = (master, dict(pins, **{output_pin: output_net}))
+            for name, data in patched:
+                master, pins = patched_start[name]
+                patched_start[name] = (master, dict(pins, D=data_net_name(data)))
+            patched_drivers, _ = drivers_of(patched_start, directions)
+            patched_value = simulate(patched_start, patched_drivers, functions, directions, {}, salt, density)
+            reference_check = simulate(reference, reference_drivers, functions, directions, {}, salt, density)
+            for name in changed:
+                if patched_value(patched_start[name][1]["D"]) != reference_check(reference[name][1]["D"]):
+                    which = "the main pattern set" if round_index < 0 else f"further pattern set {round_index}"
+                    fail(f"the rectified data of {name} differs from the reference on {which}")
+            checks_passed += 1
+        print(f"cones: {len(changed)} changed registers rectified by {len(patch_cells)} patch gates, "
+              f"equal to the reference on {checks_passed} pattern sets")
 
     # Reset of each new register: the reset net of an existing register on the same reference net
     resets = {}
@@ -405,7 +529,7 @@ def main():
     for net in reused:
         load_count[net] = load_count.get(net, 0) + 1
     stack = []
-    for name in changed:
+    for name in ([] if arguments.rectify else changed):
         net = start[name][1]["D"]
         load_count[net] -= 1
         stack.append(net)
@@ -436,6 +560,9 @@ def main():
             handle.write(f"  {{{cell_name} {master} {{{connections}}}}}\n")
         for cell_name, source_text, output_text in inverters:
             handle.write(f"  {{{cell_name} sg13g2_inv_1 {{{{A {{{source_text}}}}}}}}}\n")
+        for cell_name, master, texts in patch_outputs:
+            connections = " ".join(f"{{{pin} {{{text}}}}}" for pin, text in sorted(texts.items()))
+            handle.write(f"  {{{cell_name} {master} {{{connections}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_outputs {\n")
         for name, (cell_name, master, pins) in copied.items():
@@ -446,6 +573,8 @@ def main():
                     handle.write(f"  {{{cell_name} {pin} {{{new_nets.get(net, 'unloaded')}}}}}\n")
         for cell_name, source_text, output_text in inverters:
             handle.write(f"  {{{cell_name} Y {{{output_text}}}}}\n")
+        for cell_name, master, pins, output_pin, output_net in patch_cells:
+            handle.write(f"  {{{cell_name} {output_pin} {{new {output_net}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_registers {\n")
         for name, data, is_new in targets:
@@ -466,6 +595,7 @@ def main():
         handle.write(f"new registers\t{len(new_flops)}\n")
         handle.write(f"changed registers\t{len(changed)}\n")
         handle.write(f"cone cells copied, inverters included\t{len(combinational) + len(inverters)}\n")
+        handle.write(f"patch gates of the rectified registers\t{len(patch_cells)}\n")
         handle.write(f"old cone cells swept\t{len(removed)}\n")
         handle.write(f"cone inputs from start registers\t{boundary['register outputs']}\n")
         handle.write(f"cone inputs from memories\t{boundary['memory outputs']}\n")
@@ -481,7 +611,8 @@ def main():
     print(f"cones: {boundary['start nets taken']} cone nets taken from the start database, "
           f"{boundary['start nets that a further check refused']} refused by the further checks")
     print(f"cones: {boundary['start nets taken inverted']} more taken inverted, through a new inverter each")
-    print(f"cones: {len(combinational) + len(inverters)} cone cells to copy, {len(removed)} old cone cells to sweep, "
+    print(f"cones: {len(combinational) + len(inverters) + len(patch_cells)} cells to add "
+          f"({len(patch_cells)} of them patch gates), {len(removed)} old cone cells to sweep, "
           f"{len(new_flops)} new registers, {len(changed)} changed registers")
 
 

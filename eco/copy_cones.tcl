@@ -96,6 +96,7 @@ set eco_register_names [lmap entry $eco_registers {lindex $entry 0}]
 
 # Make the new registers, as scan flops like every other register
 set added_registers 0
+set reset_peers {}
 foreach entry $eco_registers {
   lassign $entry name data is_new reset_peer
   if {!$is_new} continue
@@ -103,11 +104,19 @@ foreach entry $eco_registers {
     fail "new register $name is already in the database"
   }
   set inst [odb::dbInst_create $block [$db findMaster $scan_flop] [database_name $name]]
-  set peer [find_inst $reset_peer]
-  [$inst findITerm RESET_B] connect [[$peer findITerm RESET_B] getNet]
-  [$inst findITerm SCE] connect [[$peer findITerm SCE] getNet]
+  find_inst $reset_peer
+  lappend reset_peers [list [$inst getName] $reset_peer]
   incr added_registers
 }
+
+# The reset and scan enable of each new register come from the buffer trees of a register that shares them; the
+# clock and scan stage connects them once the new register is placed
+set file [open $out_dir/reset_peers.txt w]
+puts $file "# new register\tregister that shares its reset"
+foreach pair $reset_peers {
+  puts $file [join $pair \t]
+}
+close $file
 
 # Make the cone cells and their output nets
 set added_cells 0

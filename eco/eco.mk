@@ -39,11 +39,11 @@ ECO12_TOUCHED := $(ECO12_DIR)/copy/touched_nets.txt:$(ECO12_DIR)/clock/touched_n
 eco-reference: eco-sources
 	@$(MAKE) --no-print-directory -C $(ECO12_SRC) synth
 
-$(eval $(call stamp,eco12_cones,eco/cones.py eco/changed_registers.txt))
+$(eval $(call stamp,eco12_cones,eco/cones.py eco/changed_registers.txt eco/rectify.txt))
 $(ECO12_DIR)/cones/cones.tcl: $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.def $(STAMP_DIR)/eco12_cones.sum
 	@mkdir -p $(@D)
 	python3 eco/cones.py $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.v eco/changed_registers.txt \
-	  $$(echo 'source flow/settings.tcl; puts $$slow_lib' | tclsh) $$(tclsh flow/lef_list.tcl) --tcl $@ --report $(@D)/estimate.txt > $(@D)/cones.log 2>&1 || (tail -5 $(@D)/cones.log && false)
+	  $$(echo 'source flow/settings.tcl; puts $$slow_lib' | tclsh) $$(tclsh flow/lef_list.tcl) --tcl $@ --report $(@D)/estimate.txt --rectify eco/rectify.txt > $(@D)/cones.log 2>&1 || (tail -5 $(@D)/cones.log && false)
 	@grep "^cones:" $(@D)/cones.log | tail -1
 
 $(eval $(call stamp,eco12_copy,eco/copy_cones.tcl $(FLOW_COMMON)))
@@ -66,17 +66,17 @@ $(ECO12_DIR)/clock/clock.odb: $(ECO12_DIR)/place/place.odb $(STAMP_DIR)/eco12_cl
 	FLOW_IN=$(<D) FLOW_OUT=$(@D) $(LAYOUT) eco/clock_scan.tcl > $(@D)/clock.log 2>&1 || (tail -20 $(@D)/clock.log && false)
 	@grep "^eco clock and scan:" $(@D)/clock.log
 
-$(eval $(call stamp,eco12_route,eco/route_eco.tcl eco/start_cells.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco12_route,eco/route_eco.tcl eco/start_cells.tcl eco/route_held.tcl eco/route_scratch.tcl flow/route_changes.tcl $(FLOW_COMMON)))
 $(ECO12_DIR)/route/route.def: $(ECO12_DIR)/clock/clock.odb $(STAMP_DIR)/eco12_route.sum
 	@mkdir -p $(@D)
-	ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$(<D) FLOW_OUT=$(@D) \
+	ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$(<D) FLOW_OUT=$(@D) ECO_ROUTER='$(LAYOUT)' \
 	  $(LAYOUT) eco/route_eco.tcl > $(@D)/route.log 2>&1 \
 	  || (tail -20 $(@D)/route.log && false)
 	@grep "^eco route:" $(@D)/route.log
 
 # Repair passes on extracted wires, the main mode at both corners and then hold in shift mode, each routing
 # only what it changed
-$(eval $(call stamp,eco12_repair,eco/repair_pass.tcl eco/start_cells.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco12_repair,eco/repair_pass.tcl eco/start_cells.tcl eco/route_held.tcl eco/route_scratch.tcl flow/extract.tcl flow/route_changes.tcl $(FLOW_COMMON)))
 $(ECO12_DIR)/repair/route.def: $(ECO12_DIR)/route/route.def $(STAMP_DIR)/eco12_repair.sum
 	@mkdir -p $(@D)
 	@from=$(ECO12_DIR)/route; for pass in $(ECO12_PASSES); do \
@@ -86,7 +86,7 @@ $(ECO12_DIR)/repair/route.def: $(ECO12_DIR)/route/route.def $(STAMP_DIR)/eco12_r
 	  for mode in func shift; do \
 	    db=$$(test $$mode = func && echo $$from/route.odb || echo $$out/repaired.odb); \
 	    save=$$(test $$mode = func && echo $$out/repaired.odb || echo $$out/route.odb); \
-	    ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$$from FLOW_OUT=$$out \
+	    ECO_START_CELLS=$(ECO12_DIR)/copy/start_cells.txt ECO_TOUCHED=$(ECO12_TOUCHED) FLOW_IN=$$from FLOW_OUT=$$out ECO_ROUTER='$(LAYOUT)' \
 	      FLOW_MODE=$$mode FLOW_DB=$$db FLOW_SAVE=$$save $(LAYOUT) eco/repair_pass.tcl > $$out/repair_$$mode.log 2>&1 \
 	      || { tail -20 $$out/repair_$$mode.log; exit 1; }; \
 	    grep -h -E "^eco repair:" $$out/repair_$$mode.log; \
@@ -140,7 +140,7 @@ eco-scripts: eco-layout
 	@status=0; for target in $(ECO12_SCRIPTS); do \
 	  echo "eco: make $$target"; $(MAKE) --no-print-directory $(ECO12_VIEWS) $$target || { echo "eco: FAIL make $$target"; status=1; }; \
 	done; \
-	for target in eco-fourstate eco-equiv-layout; do \
+	for target in eco-fourstate eco-equiv-layout test-rectify; do \
 	  echo "eco: make $$target"; $(MAKE) --no-print-directory $$target || { echo "eco: FAIL make $$target"; status=1; }; \
 	done; exit $$status
 
@@ -157,3 +157,18 @@ ci-eco:
 	$(MAKE) eco-reference
 	signoff run $(ECO12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_sources -j 2
 	$(MAKE) eco-equiv-synth
+
+# The rectification's own check must refuse a patch with one report bit swapped
+.PHONY: test-rectify
+test-rectify: eco-reference
+	@mkdir -p $(ECO12_DIR)/test_rectify
+	@if python3 eco/cones.py $(ECO12_REFERENCE) $(FINAL_DIR)/spurrite_cfa.v eco/changed_registers.txt \
+	  $$(echo 'source flow/settings.tcl; puts $$slow_lib' | tclsh) $$(tclsh flow/lef_list.tcl) \
+	  --tcl $(ECO12_DIR)/test_rectify/cones.tcl --report $(ECO12_DIR)/test_rectify/estimate.txt \
+	  --rectify tests/cases/rectify_swapped_bit.txt > $(ECO12_DIR)/test_rectify/cones.log 2>&1; then \
+	  echo "test-rectify: FAIL the check passed a patch with a swapped bit"; exit 1; \
+	elif grep -q "FAIL the rectified data of u_axi.read_data\[0\]" $(ECO12_DIR)/test_rectify/cones.log; then \
+	  grep FAIL $(ECO12_DIR)/test_rectify/cones.log; echo "test-rectify: PASS the check refused the swapped bit"; \
+	else \
+	  tail -3 $(ECO12_DIR)/test_rectify/cones.log; echo "test-rectify: FAIL the check stopped for another reason"; exit 1; \
+	fi

@@ -145,6 +145,24 @@ foreach inst $new_cells {
   }
 }
 
+# A patch gate of a changed register stands at that register alone, so that the start net that it takes over
+# keeps its short route and the long wire is the new report bit's, which the repair buffers
+set patch_gates 0
+foreach inst $new_cells {
+  if {![string match "eco12_patch_*" [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  foreach load [[$output getNet] getITerms] {
+    set register [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [dict exists $start_names [$register getName]]} {
+      dict set fixed [$inst getName] [list [center $register]]
+      dict set neighbours [$inst getName] {}
+      incr patch_gates
+    }
+  }
+}
+puts "eco place: $patch_gates patch gates placed at the registers that they patch"
+
 # Start every new cell at the mean of all fixed anchors, then relax towards its own anchors
 set sum_x 0.0
 set sum_y 0.0
