@@ -172,3 +172,15 @@ test-rectify: eco-reference
 	else \
 	  tail -3 $(ECO12_DIR)/test_rectify/cones.log; echo "test-rectify: FAIL the check stopped for another reason"; exit 1; \
 	fi
+
+# Layout picture of release 1.2's units for the README, with the cells that the ECO added drawn apart
+.PHONY: eco-picture
+eco-picture: $(ECO12_FINAL)/spurrite_cfa.def
+	awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && $$3 !~ /^sg13g2_fill/ {print $$2}' \
+	  $(FINAL_DIR)/spurrite_cfa.def | sort > $(ECO12_DIR)/start_components.txt
+	awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && $$3 !~ /^sg13g2_fill/ {print $$2}' \
+	  $(ECO12_FINAL)/spurrite_cfa.def | sort | comm -13 $(ECO12_DIR)/start_components.txt - | tr -d '\\' \
+	  > $(ECO12_DIR)/added_cells.txt
+	@echo "eco picture: $$(wc -l < $(ECO12_DIR)/added_cells.txt) cells added"
+	PICTURE_DEF=$(ECO12_FINAL)/spurrite_cfa.def PICTURE_PNG=doc/images/units_1.2.png PICTURE_ADDED=$(ECO12_DIR)/added_cells.txt \
+	  klayout -zz -r flow/picture_units.py
