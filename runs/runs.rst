@@ -157,7 +157,7 @@ Runs
      - 0 router
      - 1,005 added, 272 removed, 2,570 nets
      - Release 1.2: saturation report by ECO
-   * - ECO as released, whole run, commit e671527
+   * - ECO first version, whole run, commit e671527
      - whole sign-off run
      - +0.147 (sign-off, slow)
      - 0
@@ -165,4 +165,22 @@ Runs
      - none at detailed routing
      - 0 router, 0 deck (extra rules on)
      - 1,060 added, 313 removed, 0 moved, 2,678 nets
+     - Release 1.2: saturation report by ECO
+   * - ECO, held route on the first version's cones
+     - routed ECO
+     - -0.003 (flow, slow, first pass)
+     - 0
+     -
+     - none at detailed routing
+     - 0 router
+     - 2,438 nets by the DEFs
+     - Release 1.2: saturation report by ECO
+   * - ECO rectified, held route, commit 178a25e (whole run ended by memory)
+     - 16 of the whole run's checks
+     - +0.185 (sign-off, slow)
+     - 0
+     - +0.015 (fast, shift)
+     - none at detailed routing
+     - 0 router; deck not run
+     - 373 added, 0 removed, 0 moved, 606 nets
      - Release 1.2: saturation report by ECO

@@ -25,52 +25,56 @@ document, Saturation report). It is made as a functional ECO on release 1.1's
 routed database: release 1.1's RTL, model, testbench, flow and settings stay as
 they are, the changes to the RTL, model and testbench are one patch
 (`eco/saturation_report.patch`), and the ECO's stages (`eco/`) copy the new
-logic into the database with every start cell locked (run record "Release 1.2:
+registers' logic into the database, rectify the 22 changed registers with 32
+patch gates (`eco/rectify.txt`) and route only the changed nets, with every
+start cell locked and every other wire held (run record "Release 1.2:
 saturation report by ECO").
 
-The ECO's whole sign-off run (`make signoff-eco`: `signoff run
-signoff/spurrite_cfa_eco.toml --record` with the project's scripts beside it) on
-commit e671527, on the build that `make` rebuilt from release 1.1's committed
-files, gave **SIGNOFF OPEN**: 30 checks passed, among them DRC with the kit's extra rules, LVS, `frozen`, `equiv`, `rtl`, `gatesim`, bench, coverage and mutants, and one goal is open. Every project script passed on the ECO's layout: clock
-report, four-state check, scan shift through all eight chains, equivalence of
-the final netlist to the patched RTL, keep-out, clock gates, gating report,
-repair buffers, model check, hand-off views and seam check. One goal of the
-ECO's own is missed and stays in `signoff/pending`: 2,678 nets were routed
-again against the specification's estimate of at most 2,200.
+Sign-off's `frozen` check on the ECO's layout at commit 178a25e: **373 cells
+added, 0 removed, 0 resized, 0 moved, 606 nets routed again**, within the
+specification's estimate (1,100, 400, 0 and 2,200), so `signoff/pending` is
+empty. The first version of the ECO (commit e671527), which copied the changed
+registers' cones and routed in place, missed the last goal with 2,678 nets.
+
+The ECO's whole run at commit 178a25e on this machine's build (`signoff run
+signoff/spurrite_cfa_eco.toml --record`) passed its first 16 checks, `frozen`,
+`equiv`, `slack`, `electrical`, `antenna`, `placement`, `grid` and `bench`
+among them, and was then ended by the kernel when the machine ran out of memory
+beside a second sign-off run; its remaining checks (DRC with extra rules, LVS,
+`rtl`, gate simulation, coverage, mutants, power, drop) did not run there.
+Every project script passed on that layout (`make eco-scripts`,
+`runs/12/scripts.txt`): clock report, four-state check, scan shift through all
+eight chains, equivalence of the final netlist to the patched RTL, keep-out,
+clock gates (90.1%), gating report, repair buffers, model check, hand-off
+views, seam check and `make test-rectify`.
 
 | figure | release 1.1 | release 1.2 (ECO) |
 |---|---|---|
 | function | no `SAT_COUNT` (0x002C answers `SLVERR`) | `SAT_COUNT` and `STATUS[11]` |
-| cells, placed (no fill) | 175,574 | 176,321 (1,060 added, 313 swept, 0 moved) |
+| cells, placed (no fill) | 175,574 | 175,947 (373 added, 0 removed, 0 moved) |
 | registers | 17,988 | 18,027 (39 added on ungated `clk` leaves) |
-| nets routed again | | 2,678 (estimate at most 2,200, missed) |
-| setup WNS, main mode, slow / typical / fast | +0.185 / +1.985 / +2.466 ns | +0.147 / +1.975 / +2.460 ns |
-| hold WNS, main mode, slow / typical / fast | +0.221 / +0.135 / +0.067 ns | +0.214 / +0.144 / +0.085 ns |
-| hold WNS, shift mode, slow / typical / fast | +0.155 / +0.074 / +0.016 ns | +0.134 / +0.061 / +0.007 ns |
-| IR drop | 0.063% | 0.063% |
-| coverage; mutants | 97.7% / 97.5%; 26 of 30, 19 of 20 | 97.7% / 97.5%; 26 of 30, 19 of 20 (patched copy) |
-| insertion and skew, slow corner, maximum RC | 2.840 ns, 0.494 ns | 2.917 ns, 0.500 ns |
-| insertion and skew, fast corner, minimum RC | 1.225 ns, 0.223 ns | 1.258 ns, 0.225 ns |
-| power, workload run, typical corner; clock power | 83.4 mW; 27.2 mW | 83.8 mW; 27.3 mW |
-| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | 0 markers |
+| nets routed again | | 606 (estimate at most 2,200) |
+| setup WNS, main mode, slow / typical / fast | +0.185 / +1.985 / +2.466 ns | +0.185 / +1.982 / +2.464 ns |
+| hold WNS, main mode, slow / typical / fast | +0.221 / +0.135 / +0.067 ns | +0.219 / +0.135 / +0.067 ns |
+| hold WNS, shift mode, slow / typical / fast | +0.155 / +0.074 / +0.016 ns | +0.152 / +0.073 / +0.015 ns |
+| insertion and skew, slow corner, maximum RC | 2.840 ns, 0.494 ns | 2.865 ns, 0.492 ns |
+| insertion and skew, fast corner, minimum RC | 1.225 ns, 0.223 ns | 1.238 ns, 0.226 ns |
+| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | not yet run on this layout (first version: 0) |
 | gated share of the clock pins | 90.3% | 90.1% |
 | pins, outline, LEF abstract | | unchanged (`views_1.2/spurrite_cfa.lef` equals `views/`) |
 
-Release 1.2's figures come from that run (`runs/12/signoff_full.txt`),
-release 1.1's from its own whole run (run record "Release 1.1: clock gating at
-the register enables"). The extra-rules DRC on release 1.1's GDS ran once before
-the ECO (`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
+Release 1.2's slack comes from sign-off's timing in that run
+(`timing/*/sta.tsv`), its insertion and skew from `make clock-report-final` on
+the ECO's layout, its cell and net figures from `frozen`; release 1.1's figures
+from its own whole run (run record "Release 1.1: clock gating at the register
+enables"). The extra-rules DRC on release 1.1's GDS ran once before the ECO
+(`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
 
-- nets routed again, 2,678 against the estimate's 2,200; the repairs buffered
-  the long nets of the copied read multiplexer and the report with 574 cells,
-  where about 150 were estimated, and the router moved about 590 neighbouring
-  nets (run record);
-- a `make signoff` from a clean checkout with `build/` empty, which builds
-  both releases and runs both sign-off configurations one after the other, was
-  not run: the runs above used this machine's build, which `make` rebuilt from
-  release 1.1's committed files. On that build release 1.1's configuration
-  still gives **SIGNOFF PASS** (31 checks passed, record 16 of 16,
-  `runs/12/signoff_release_1.1.txt`);
+- the ECO's whole sign-off run, and so the release run and the tag v1.2, are
+  not complete: a `make signoff` from a clean checkout of commit 178a25e with
+  `build/` empty was started; its release 1.1 part gave **SIGNOFF PASS** (29
+  checks passed) with every project script passing, and its ECO part was still
+  running when this was written;
 - the testbench can't make a fault frame from the ports (no legal damping
   faults the solver), so the fault frame's zero saturated count is checked on
   the model only, and the bench accepts the old or the new value, whole, for a
