@@ -247,7 +247,20 @@ passed its 7 items with 373 cells added, 0 removed, 0 resized, 0 moved and 606
 nets routed again (``runs/12/frozen.txt``), so every goal of the ECO
 configuration is within the estimate and ``signoff/pending`` is empty.
 
-The whole run at commit 178a25e on this machine's build (``signoff run
+``make signoff`` in a fresh clone of commit 178a25e with ``build/`` empty
+built release 1.1's layout and ran its configuration (SIGNOFF PASS, 29 checks
+passed) and its scripts, then built the ECO and ran the ECO configuration with
+``--record``: **SIGNOFF PASS, 30 checks passed**, among them DRC with the
+kit's extra rules (0 markers), LVS, ``rtl``, ``equiv``, ``gatesim``, coverage,
+mutants (26 of 30, 19 of 20 in control), power (83.78 mW, clock 27.30 mW) and
+drop (0.063%), with ``lock``, ``levels``, ``faults`` and ``record`` not
+applicable (the clone has no lock folder beside it, and the run writes the
+record). Every project script passed after each run. Wall time 2 h 54 min
+38 s, largest process 16.9 GB, exit 0 (``runs/12/clean_checkout.txt``). Its
+ECO rows are those of ``runs/signoff.csv``; release 1.1's rows came out
+unchanged.
+
+Before it, a whole run at commit 178a25e on this machine's build (``signoff run
 signoff/spurrite_cfa_eco.toml --record -j 4``) was started beside a ``make
 signoff`` in a clean checkout, and the kernel's out-of-memory killer ended it
 after 23 minutes, with its first 16 checks passed (``rebuilt``, ``lock``,
@@ -255,7 +268,7 @@ after 23 minutes, with its first 16 checks passed (``rebuilt``, ``lock``,
 ``antenna``, ``frozen``, ``grid``, ``parasitics``, ``electrical``, ``slack``,
 ``corners``, ``bench``; ``runs/12/signoff_killed.txt``). DRC with the extra
 rules, LVS, ``rtl``, gate simulation, coverage, mutants, power and drop did not
-run in it. Slack from that run's ``timing/*/sta.tsv``, in ns:
+run in it. Slack, the same in both runs (``timing/*/sta.tsv``), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -367,15 +380,13 @@ Not run or not met
 - The first version missed the goal on nets routed again (2,678 against
   2,200); the released version meets it (606).
 - The released version's whole sign-off run on this machine's build was ended
-  by the out-of-memory killer after 16 checks, as above, and the release run
-  (``--release``) has not run; v1.2 is not tagged.
+  by the out-of-memory killer after 16 checks, as above; the clean checkout's
+  run stands for it. The release run (``--release``) was started on commit
+  55989bd and had not ended when this was written; v1.2 is not tagged until it
+  passes.
 - Release 1.1's configuration, run again on the same build after the ECO's
   run, gave SIGNOFF PASS with 31 checks passed and all 16 recorded figures
   found again (``runs/12/signoff_release_1.1.txt``).
-- A ``make signoff`` from a clean checkout of commit 178a25e with ``build/``
-  empty was started; its release 1.1 part gave SIGNOFF PASS (29 checks
-  passed, lock, frozen, levels, faults and record not applicable) with every
-  project script passing, and its ECO part had not finished when this was
-  written. CI passed alone on a fresh clone of commit bc58345 in 41 min 23 s;
+- CI passed alone on a fresh clone of commit bc58345 in 41 min 23 s;
   what CI runs has not changed since.
 - The fault frame is checked on the model only (no port can make one).

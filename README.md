@@ -36,17 +36,20 @@ specification's estimate (1,100, 400, 0 and 2,200), so `signoff/pending` is
 empty. The first version of the ECO (commit e671527), which copied the changed
 registers' cones and routed in place, missed the last goal with 2,678 nets.
 
-The ECO's whole run at commit 178a25e on this machine's build (`signoff run
-signoff/spurrite_cfa_eco.toml --record`) passed its first 16 checks, `frozen`,
-`equiv`, `slack`, `electrical`, `antenna`, `placement`, `grid` and `bench`
-among them, and was then ended by the kernel when the machine ran out of memory
-beside a second sign-off run; its remaining checks (DRC with extra rules, LVS,
-`rtl`, gate simulation, coverage, mutants, power, drop) did not run there.
-Every project script passed on that layout (`make eco-scripts`,
-`runs/12/scripts.txt`): clock report, four-state check, scan shift through all
-eight chains, equivalence of the final netlist to the patched RTL, keep-out,
-clock gates (90.1%), gating report, repair buffers, model check, hand-off
-views, seam check and `make test-rectify`.
+**`make signoff` from a clean checkout of commit 178a25e, with `build/`
+empty, gave SIGNOFF PASS for both releases**: release 1.1's configuration 29
+checks passed, then the ECO's configuration (`signoff run
+signoff/spurrite_cfa_eco.toml --record`) 30 checks passed, DRC with the kit's
+extra rules (0 markers), LVS, `frozen`, `equiv`, `rtl`, `gatesim`, bench,
+coverage and mutants among them (`lock`, `levels`, `faults` and `record` not
+applicable there, since the clone has no lock folder beside it and the run
+writes the record). Every project script passed after each: on the ECO's
+layout the clock report, four-state check, scan shift through all eight
+chains, equivalence of the final netlist to the patched RTL, keep-out, clock
+gates (90.1%), gating report, repair buffers, model check, hand-off views, seam
+check and `make test-rectify`. The run took 2 h 55 min on this machine, with a
+largest process of 16.9 GB (`runs/12/clean_checkout.txt`), and its rows are the
+ones in `runs/signoff.csv`.
 
 | figure | release 1.1 | release 1.2 (ECO) |
 |---|---|---|
@@ -59,22 +62,23 @@ views, seam check and `make test-rectify`.
 | hold WNS, shift mode, slow / typical / fast | +0.155 / +0.074 / +0.016 ns | +0.152 / +0.073 / +0.015 ns |
 | insertion and skew, slow corner, maximum RC | 2.840 ns, 0.494 ns | 2.865 ns, 0.492 ns |
 | insertion and skew, fast corner, minimum RC | 1.225 ns, 0.223 ns | 1.238 ns, 0.226 ns |
-| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | not yet run on this layout (first version: 0) |
+| IR drop | 0.063% | 0.063% |
+| coverage; mutants | 97.7% / 97.5%; 26 of 30, 19 of 20 | passed; 26 of 30, 19 of 20 (patched copy) |
+| power, workload run, typical corner; clock power | 83.4 mW; 27.2 mW | 83.8 mW; 27.3 mW |
+| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | 0 markers |
 | gated share of the clock pins | 90.3% | 90.1% |
 | pins, outline, LEF abstract | | unchanged (`views_1.2/spurrite_cfa.lef` equals `views/`) |
 
-Release 1.2's slack comes from sign-off's timing in that run
-(`timing/*/sta.tsv`), its insertion and skew from `make clock-report-final` on
-the ECO's layout, its cell and net figures from `frozen`; release 1.1's figures
+Release 1.2's figures come from the ECO's run in that clean checkout (slack,
+power, drop, DRC, `frozen`), its insertion and skew from `make
+clock-report-final` on the ECO's layout; release 1.1's figures
 from its own whole run (run record "Release 1.1: clock gating at the register
 enables"). The extra-rules DRC on release 1.1's GDS ran once before the ECO
 (`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
 
-- the ECO's whole sign-off run, and so the release run and the tag v1.2, are
-  not complete: a `make signoff` from a clean checkout of commit 178a25e with
-  `build/` empty was started; its release 1.1 part gave **SIGNOFF PASS** (29
-  checks passed) with every project script passing, and its ECO part was still
-  running when this was written;
+- the release run (`signoff run signoff/spurrite_cfa_eco.toml --release`)
+  was started on commit 55989bd, which commits the clean checkout's rows; until
+  it ends v1.2 is not tagged;
 - the testbench can't make a fault frame from the ports (no legal damping
   faults the solver), so the fault frame's zero saturated count is checked on
   the model only, and the bench accepts the old or the new value, whole, for a
