@@ -76,9 +76,7 @@ from its own whole run (run record "Release 1.1: clock gating at the register
 enables"). The extra-rules DRC on release 1.1's GDS ran once before the ECO
 (`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
 
-- the release run (`signoff run signoff/spurrite_cfa_eco.toml --release`)
-  was started on commit 55989bd, which commits the clean checkout's rows; until
-  it ends v1.2 is not tagged;
+- the release run (`signoff run signoff/spurrite_cfa_eco.toml --release`) on commit 55989bd gave **SIGNOFF PASS**, 32 checks passed, record 16 of 16 (`runs/12/signoff_release.txt`); v1.2 is tagged there. Left open:
 - the testbench can't make a fault frame from the ports (no legal damping
   faults the solver), so the fault frame's zero saturated count is checked on
   the model only, and the bench accepts the old or the new value, whole, for a
