@@ -609,6 +609,29 @@ package cfa_model_pkg;
     return words;
   endfunction
 
+  // SAT_COUNT once ALLOC_COUNT has counted the frame, alloc_count being the count after it
+  function automatic logic [31:0] saturation_count(current_words_t words, logic [15:0] alloc_count);
+    logic [5:0] valid;
+    logic [5:0] saturated;
+    valid = '0;
+    saturated = '0;
+    foreach (words[i]) begin
+      for (int half = 0; half < 2; half++) begin
+        valid = valid + 6'(words[i].data[32 * half + 24]);
+        saturated = saturated + 6'(words[i].data[32 * half + 25]);
+      end
+    end
+    return {8'd0, alloc_count[7:0], 2'd0, valid, 2'd0, saturated};
+  endfunction
+
+  // STATUS.SATURATED is raised by a frame with a saturated entry
+  function automatic logic frame_saturated(current_words_t words);
+    foreach (words[i]) begin
+      if (words[i].data[25] || words[i].data[57]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic current_words_t expected_words(const ref coil_table_t coils, input settings_t settings,
                                                     input sample_t sample);
     /*verilator no_inline_task*/

@@ -33,7 +33,9 @@ module cfa_axi (
   input  logic         flag_overrun,
   input  logic         flag_incomplete,
   input  logic         flag_fault,
+  input  logic         flag_saturated,
   input  logic         alloc_done,
+  input  logic [19:0]  sat_count,
 
   output logic         cfg_enable,
   output logic [1:0]   cfg_array,
@@ -70,6 +72,7 @@ module cfa_axi (
   localparam logic [4:0] INDEX_PHASE_GAIN   = 5'd8;
   localparam logic [4:0] INDEX_PHASE_OFFSET = 5'd9;
   localparam logic [4:0] INDEX_DAMPING      = 5'd10;
+  localparam logic [4:0] INDEX_SAT_COUNT    = 5'd11;
   localparam logic [4:0] INDEX_TABLE_COIL   = 5'd12;
   localparam logic [4:0] INDEX_TABLE_COMMIT = 5'd13;
   localparam logic [4:0] INDEX_TABLE_FETCH  = 5'd14;
@@ -132,6 +135,7 @@ module cfa_axi (
   logic        status_overrun;
   logic        status_incomplete;
   logic        status_fault;
+  logic        status_saturated;
   logic        table_pending;
   logic [15:0] alloc_count;
   logic [31:0] offset_x;
@@ -146,7 +150,7 @@ module cfa_axi (
 
   // Decode the listed addresses
   function automatic logic listed(input logic [4:0] index, input logic outside);
-    return !outside && (index <= INDEX_DAMPING || (index >= INDEX_TABLE_COIL && index <= INDEX_TABLE_FETCH) ||
+    return !outside && (index <= INDEX_SAT_COUNT || (index >= INDEX_TABLE_COIL && index <= INDEX_TABLE_FETCH) ||
                         (index[4] && index[3:0] < 4'(STAGE_WORDS)));
   endfunction
 
@@ -293,7 +297,7 @@ module cfa_axi (
       case (ar_index)
         INDEX_ID:           read_value = ID_VALUE;
         INDEX_CONTROL:      read_value = {22'd0, control_array, 7'd0, control_enable};
-        INDEX_STATUS:       read_value = {21'd0, status_fault, status_incomplete, status_overrun, 6'd0, table_pending, busy};
+        INDEX_STATUS:       read_value = {20'd0, status_saturated, status_fault, status_incomplete, status_overrun, 6'd0, table_pending, busy};
         INDEX_ALLOC_COUNT:  read_value = {16'd0, alloc_count};
         INDEX_OFFSET_X:     read_value = offset_x;
         INDEX_OFFSET_Y:     read_value = offset_y;
@@ -302,6 +306,7 @@ module cfa_axi (
         INDEX_PHASE_GAIN:   read_value = {8'd0, phase_gain};
         INDEX_PHASE_OFFSET: read_value = {16'd0, phase_offset};
         INDEX_DAMPING:      read_value = damping_value;
+        INDEX_SAT_COUNT:    read_value = {8'd0, sat_count[19:12], 2'd0, sat_count[11:6], 2'd0, sat_count[5:0]};
         INDEX_TABLE_COIL:   read_value = {24'd0, table_coil};
         default:            read_value = '0;
       endcase
@@ -406,6 +411,7 @@ module cfa_axi (
       status_overrun <= 1'b0;
       status_incomplete <= 1'b0;
       status_fault <= 1'b0;
+      status_saturated <= 1'b0;
       alloc_done_seen <= 1'b0;
       alloc_count <= '0;
     end else begin
@@ -413,6 +419,7 @@ module cfa_axi (
       status_overrun <= flag_overrun || (status_overrun && !(status_clear && write_data[8]));
       status_incomplete <= flag_incomplete || (status_incomplete && !(status_clear && write_data[9]));
       status_fault <= flag_fault || (status_fault && !(status_clear && write_data[10]));
+      status_saturated <= flag_saturated || (status_saturated && !(status_clear && write_data[11]));
       if (alloc_done_seen) begin
         alloc_count <= alloc_count + 16'd1;
       end

@@ -26,6 +26,8 @@ module cfa_output #(
   output logic [63:0]           cur_data,
   output logic                  alloc_done,
   output logic                  flag_fault,
+  output logic                  flag_saturated,
+  output logic [19:0]           sat_count,
   output logic [31:0]           tbl_limits_rdata
 );
 
@@ -433,6 +435,33 @@ module cfa_output #(
     end
   end
 
+  // Count the frame's valid and saturated entries as its words are formed, never from cur_ready. Each word's
+  // counts are registered before they are added, which keeps the entry multiplexers off the adders. The last
+  // word's counts are in the totals two cycles after its load, ahead of the earliest alloc_done.
+  logic [1:0] word_valid;
+  logic [1:0] word_saturated;
+  logic [5:0] frame_valid;
+  logic [5:0] frame_saturated;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      word_valid      <= '0;
+      word_saturated  <= '0;
+      frame_valid     <= '0;
+      frame_saturated <= '0;
+    end else if (alloc_start) begin
+      word_valid      <= '0;
+      word_saturated  <= '0;
+      frame_valid     <= '0;
+      frame_saturated <= '0;
+    end else begin
+      word_valid      <= 2'(consumed);
+      word_saturated  <= 2'(first[24] & (consumed != '0)) + ((consumed == COUNT_BITS'(2)) ? 2'(second[24]) : 2'd0);
+      frame_valid     <= frame_valid + 6'(word_valid);
+      frame_saturated <= frame_saturated + 6'(word_saturated);
+    end
+  end
+
   // Register the end of the allocation, one cycle after the last transfer
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -441,5 +470,33 @@ module cfa_output #(
       alloc_done <= cur_valid & cur_ready & cur_last;
     end
   end
+
+  // Load the saturation report in the cycle in which the register file counts the allocation, from
+  // alloc_done registered once more as the register file takes it. The allocation number follows
+  // ALLOC_COUNT's low byte, since both clear with the core and count the same pulse.
+  logic       count_pulse;
+  logic [5:0] report_saturated;
+  logic [5:0] report_valid;
+  logic [7:0] report_number;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      count_pulse      <= 1'b0;
+      flag_saturated   <= 1'b0;
+      report_saturated <= '0;
+      report_valid     <= '0;
+      report_number    <= '0;
+    end else begin
+      count_pulse    <= alloc_done;
+      flag_saturated <= alloc_done & (frame_saturated != '0);
+      if (count_pulse) begin
+        report_saturated <= frame_saturated;
+        report_valid     <= frame_valid;
+        report_number    <= report_number + 8'd1;
+      end
+    end
+  end
+
+  assign sat_count = {report_number, report_valid, report_saturated};
 
 endmodule

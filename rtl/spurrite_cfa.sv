@@ -83,6 +83,8 @@ module spurrite_cfa #(
   logic           flag_overrun;
   logic           flag_incomplete;
   logic           flag_fault;
+  logic           flag_saturated;
+  logic [19:0]    sat_count;
 
   logic [31:0]    work_x;
   logic [31:0]    work_y;
@@ -171,7 +173,9 @@ module spurrite_cfa #(
     .flag_overrun       (flag_overrun),
     .flag_incomplete    (flag_incomplete),
     .flag_fault         (flag_fault),
+    .flag_saturated     (flag_saturated),
     .alloc_done         (alloc_done),
+    .sat_count          (sat_count),
     .cfg_enable         (cfg_enable),
     .cfg_array          (cfg_array),
     .cfg_offset_x       (cfg_offset_x),
@@ -369,6 +373,8 @@ module spurrite_cfa #(
     .cur_data         (cur_data),
     .alloc_done       (alloc_done),
     .flag_fault       (flag_fault),
+    .flag_saturated   (flag_saturated),
+    .sat_count        (sat_count),
     .tbl_limits_rdata (tbl_limits_rdata)
   );
 

@@ -18,6 +18,7 @@ runs=(
   "+test=review"
   "+test=precision"
   "+test=races"
+  "+test=saturation"
 )
 if [ -n "${RUNS:-}" ]; then
   IFS=',' read -r -a runs <<< "$RUNS"
