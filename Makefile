@@ -33,7 +33,7 @@ endef
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc
 $(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/gating_except.txt $(FLOW_COMMON)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.cfg flow/outline.tcl flow/scan_swap.tcl flow/gate_merge.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pins_1.2.def flow/outline.tcl flow/scan_swap.tcl flow/gate_merge.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
 
 # Synthesis
@@ -85,6 +85,17 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "test-check-floorplan: FAIL the check passed a moved pin"; exit 1; \
 	else grep -E "FAIL" $(BUILD)/check_floorplan_bad.log; echo "test-check-floorplan: PASS the check caught the moved pin"; fi
+
+# The pin script must fail on a view with one port renamed: one port without a pin, one pin without a port
+.PHONY: test-pins
+test-pins: $(FLOORPLAN_DIR)/scan.odb
+	@mkdir -p $(BUILD)/pins_bad
+	@if FLOW_DEF=$(FLOORPLAN_DIR)/floorplan.def BAD_VIEW=$(BUILD)/pins_bad/view.def \
+	  $(OPENROAD) tests/cases/pins_renamed_port.tcl > $(BUILD)/pins_bad/case.log 2>&1; then \
+	  echo "test-pins: FAIL the pin script passed a view with a renamed port"; exit 1; \
+	elif grep -q "FAIL 1 ports have no pin" $(BUILD)/pins_bad/case.log && grep -q "FAIL 1 pins of .* are no port" $(BUILD)/pins_bad/case.log; then \
+	  grep "FAIL" $(BUILD)/pins_bad/case.log; echo "test-pins: PASS the pin script caught the missing and the extra pin"; \
+	else tail -5 $(BUILD)/pins_bad/case.log; echo "test-pins: FAIL the pin script stopped for another reason"; exit 1; fi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FIX_DIR) $(FINAL_DIR) $(STAMP_DIR)
@@ -147,7 +158,7 @@ ci-sources:
 	$(MAKE) fourstate test-fourstate
 ci-flow:
 	$(MAKE) place
-	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) check-floorplan test-check-floorplan test-pins
 	$(MAKE) check-slack test-check-slack
 	$(MAKE) signoff-early
 	$(MAKE) final $(FINAL_DIR)/spurrite_cfa.spef

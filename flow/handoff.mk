@@ -42,6 +42,19 @@ $(HANDOFF_DIR)/spurrite_cfa.pins: $(FINAL_DIR)/spurrite_cfa.def flow/pin_order_v
 	python3 flow/pin_order_view.py $< $@.new
 	@mv $@.new $@
 
+# Pin-placement views, the die and pins alone: release 1.3's from its final layout, release 1.2's from its abstract
+# The core is the frozen outline's, with its lower edge snapped to the 3.78 um rows as the floorplan does. The
+# view of release 1.3 fails when its rows span any other core.
+PIN_VIEW_SITE_LEF = $(shell echo 'source flow/settings.tcl; puts $$cell_lef' | tclsh)
+PIN_VIEW_CORE = $(shell echo 'source flow/settings.tcl; source flow/outline.tcl; set y0 [expr {3.78 * ceil($$core_margin / 3.78)}]; \
+  puts [format "%.2f %.2f %.2f %.2f" $$core_margin $$y0 [expr {$$core_margin + $$core_width}] [expr {$$y0 + $$core_height}]]' | tclsh)
+.PHONY: pin-view pin-view-1.2
+pin-view: views/spurrite_cfa_pins.def
+views/spurrite_cfa_pins.def: $(FINAL_DIR)/spurrite_cfa.def flow/pin_view.py flow/outline.tcl
+	python3 flow/pin_view.py $< $@ --site-lef $(PIN_VIEW_SITE_LEF) --core $(PIN_VIEW_CORE)
+pin-view-1.2:
+	python3 flow/pin_view.py views_1.2/spurrite_cfa.lef flow/pins_1.2.def --site-lef $(PIN_VIEW_SITE_LEF) --core $(PIN_VIEW_CORE)
+
 # LEF abstract, read back and held to the pins, the keep-out and the free TopMetal2
 $(HANDOFF_DIR)/spurrite_cfa.lef: $(FINAL_DIR)/spurrite_cfa.def $(HANDOFF_DIR)/spurrite_cfa.pins flow/abstract.tcl \
   flow/lef_keepout.py flow/abstract_check.tcl flow/settings.tcl
