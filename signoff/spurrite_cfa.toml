@@ -66,9 +66,15 @@ max = 30.2
 figure = "power_mw"
 max = 144.89
 
-# the release deck set, since the extra rules run on one core for over an hour at this area
+# the deck's extra rules too, since this GDS is the hand-off that chip integration merges
 [decks]
-extra_rules = false
+extra_rules = true
+
+# release 1.2's ports, pins and outline, held against its pin-placement view
+[frozen]
+start = "flow/pins_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip's floorplan abuts four instances of release 1.2, and release 1.3 must drop into it unchanged"
 
 # released views, written by make handoff and make models
 [[rebuilt]]
