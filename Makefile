@@ -151,7 +151,7 @@ define side_by_side
 endef
 .PHONY: ci ci-sources ci-flow ci-routing ci-layout ci-proofs ci-models
 ci:
-	$(call side_by_side,ci-sources ci-flow ci-eco)
+	$(call side_by_side,ci-sources ci-flow)
 	$(call side_by_side,ci-routing ci-layout ci-proofs ci-models)
 ci-sources:
 	$(MAKE) signoff-sources SIGNOFF_SOURCE_JOBS=4
@@ -339,12 +339,9 @@ SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test
   test-check-sdc-view seam-check test-seam-check
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
-# Release 1.1's run comes first, then the saturation-report ECO's, one after the other since each takes most of
-# the machine's memory.
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(BUILD)/handoff/spurrite_cfa.lef \
   $(BUILD)/models/spurrite_cfa_slow_1p08V_125C.lib $(BUILD)/models/spurrite_cfa_fast_1p32V_m40C.lib
 	$(call side_by_side,signoff-whole signoff-scripts)
-	$(MAKE) signoff-eco
 signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j 4
 signoff-scripts:

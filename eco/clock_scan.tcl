@@ -1,4 +1,4 @@
-# ECO clock and scan connections of the new registers
+# Clock and scan connections of the registers of a change
 
 source flow/settings.tcl
 set in_dir $::env(FLOW_IN)
@@ -6,7 +6,7 @@ set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 set_thread_count $thread_count
 
-# Read the placed ECO
+# Read the placed change
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $memory_lefs {
@@ -24,40 +24,58 @@ proc fail {message} {
   exit 1
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Leaf buffer of each new register, as the placement chose them
+# Registers of the change: listed flops whose clock pin is open or tied, which are new cells and spare flops
 source eco/clock_tree.tcl
 source eco/clock_leaves.tcl
+source eco/start_cells.tcl
 set leaves [ungated_leaves $block]
 puts "eco clock and scan: [dict size $leaves] leaf buffers on the ungated clk tree"
 set new_registers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop && [[$inst findITerm CLK] getNet] eq "NULL"} {
-    lappend new_registers $inst
+dict for {name flag} [read_cell_list $::env(ECO_CELLS)] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $scan_flop} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL"} {
+    set driver [driver_of $clock]
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
   }
+  lappend new_registers $inst
 }
 set new_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers]
 set names [lmap inst $new_registers {$inst getName}]
+
+# Leaf of each register, as the change or the placement named it
+foreach name $names {
+  if {![dict exists $clock_leaves [string map {\\ ""} $name]]} {
+    fail "the clock-leaf list names no leaf for $name"
+  }
+}
 if {[catch {choose_leaves $block $leaves $names {} $clock_leaves} chosen]} {
   fail $chosen
 }
-foreach name $names {
-  set name [string map {\\ ""} $name]
-  if {![dict exists $clock_leaves $name]} {
-    fail "eco/clock_leaves.tcl names no leaf for $name"
-  }
-}
 
-# Connect each new register to its leaf
+# Connect each register to its leaf
+# A spare flop's clock pin is tied low until the change takes it, so its tie is cut first.
 set added {}
 set file [open $out_dir/clock_leaves.txt w]
-puts $file "# register\tleaf buffer\tsinks before the ECO\tdistance um"
+puts $file "# register\tleaf buffer\tsinks before the change\tdistance um"
 foreach inst $new_registers {
   set leaf [$block findInst [dict get $chosen [string map {\\ ""} [$inst getName]]]]
+  [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
   dict incr added [$leaf getName]
   lassign [center $inst] x y
@@ -69,14 +87,6 @@ close $file
 
 # Scan links, walked back once from every scan input through buffers and inverters to the register output
 # or port that starts them. Each link is kept by its start as the pin that leaves it and the load on its net.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 set links {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
@@ -114,7 +124,7 @@ proc chained_output {inst} {
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create [ord::get_db_block] [string map {\\ "" [ _ ] _ . _ $ _} "eco12_[$inst getName]_$pin"]]
+    $iterm connect [odb::dbNet_create [ord::get_db_block] [string map {\\ "" [ _ ] _ . _ $ _} "eco_[$inst getName]_$pin"]]
   }
   return [$iterm getNet]
 }
@@ -166,6 +176,7 @@ foreach inst $new_registers {
   set next_net [output_net $inst Q]
   $link disconnect
   $link connect $next_net
+  [$inst findITerm SCD] disconnect
   [$inst findITerm SCD] connect $from_net
   dict unset links $key
   dict set links "[$inst getName] Q" [list $link $next]
@@ -209,7 +220,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend chains [list $length [expr {$length - $inserted}]]
 }
 set file [open $out_dir/chains.txt w]
-puts $file "# chain\tregisters after the ECO\tbefore"
+puts $file "# chain\tregisters after the change\tbefore"
 set chain 0
 foreach entry $chains {
   puts $file "$chain\t[join $entry \t]"
@@ -222,7 +233,7 @@ foreach entry $stitched {
 close $file
 puts "eco clock and scan: [llength $new_registers] registers on [dict size $added] leaf buffers, chains of [join [lmap entry $chains {lindex $entry 0}] {, }] registers"
 
-# Reset and scan enable of each new register, from the buffer trees of the register that the copy named for it
+# Reset and scan enable of each register, from the buffer trees of the start register that the change names for it
 # Each new register takes the net, of all those reached from the tree's root through buffers, whose driver lies
 # nearest to it among those that stay within the fanout limit of 8 with it, so that the new registers spread
 # over the tree's buffers rather than load one.
@@ -270,7 +281,10 @@ proc buffer_tree {net} {
   return $nets
 }
 set peers {}
-set file [open $in_dir/../copy/reset_peers.txt]
+if {[llength $new_registers] > 0 && (![info exists ::env(ECO_RESET_PEERS)] || $::env(ECO_RESET_PEERS) eq "")} {
+  fail "the change has registers but names no start register for their resets (ECO_RESET_PEERS)"
+}
+set file [open [expr {[llength $new_registers] > 0 ? $::env(ECO_RESET_PEERS) : "/dev/null"}]]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign [split $line \t] name peer
@@ -305,6 +319,7 @@ foreach pin {RESET_B SCE} {
     if {$best eq ""} {
       fail "no $pin net within the fanout limit for [$inst getName]"
     }
+    [$inst findITerm $pin] disconnect
     [$inst findITerm $pin] connect $best
     dict set tree_nets $pin,[$best getName] 1
     dict set touched [$best getName] 1

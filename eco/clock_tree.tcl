@@ -36,7 +36,7 @@ proc ungated_leaves {block} {
 }
 
 # Leaf of each new register: the one that eco/clock_leaves.tcl names, else the nearest with room, reported
-# Each leaf drives fewer than eight sinks ahead of the ECO and at most eight after it.
+# Each leaf drives fewer than eight sinks ahead of the change and at most eight after it.
 proc choose_leaves {block leaves registers positions named} {
   set added {}
   set chosen {}

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Count the nets that differ between two DEFs of one design, for the ECO's trials
-
-A net differs when its connections or its routed wires differ, or when it is only in one of the two.
-Sign-off's frozen check gives the figure that counts (nets_rerouted); this count let trials be judged from
-their DEFs alone, and gave 2,685 on the first ECO version's layout where sign-off gave 2,678.
-
-usage: net_changes.py START.def FINAL.def [LIST_OF_NETS_WHOSE_WIRES_ALONE_CHANGED]
-"""
+"""Nets that differ between two DEFs of one design"""
 
 import re
 import sys
@@ -34,7 +27,7 @@ def nets(path):
 
 def main():
     if len(sys.argv) not in (3, 4):
-        print(__doc__)
+        print("usage: net_changes.py START.def FINAL.def [LIST_OF_NETS_WHOSE_WIRES_ALONE_CHANGED]")
         sys.exit(2)
     start, final = nets(sys.argv[1]), nets(sys.argv[2])
     pins = [name for name in final if name in start and start[name][0] != final[name][0]]

@@ -1,4 +1,4 @@
-# ECO placement of the new cells
+# Placement of the cells that a change adds
 
 source flow/settings.tcl
 set in_dir $::env(FLOW_IN)
@@ -6,7 +6,7 @@ set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 set_thread_count $thread_count
 
-# Read the database with the copied cones
+# Read the changed database
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $memory_lefs {
@@ -16,25 +16,31 @@ read_liberty $slow_lib
 foreach lib $memory_slow_libs {
   read_liberty $lib
 }
-read_db $in_dir/copy.odb
+read_db $in_dir/change.odb
 set block [ord::get_db_block]
-set start_names {}
-set file [open $::env(ECO_START_CELLS)]
-foreach name [split [read $file] \n] {
-  if {$name ne ""} {
-    dict set start_names $name 1
-  }
-}
-close $file
+source eco/start_cells.tcl
+set changed [read_cell_list $::env(ECO_CELLS)]
 
-# New cells are those that the start database lacks
+# New cells are the listed ones without a place; spare cells that the change wired keep theirs
 set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_names [$inst getName]]} {
+set new_names {}
+dict for {name flag} $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco place: FAIL $name of $::env(ECO_CELLS) is not in the database"
+    exit 1
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     lappend new_cells $inst
+    dict set new_names $name 1
   }
 }
-puts "eco place: [llength $new_cells] new cells"
+puts "eco place: [dict size $changed] changed cells, [llength $new_cells] of them new"
+if {[llength $new_cells] == 0} {
+  write_db $out_dir/place.odb
+  puts "eco place: nothing to place, saved $out_dir/place.odb"
+  exit
+}
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -73,7 +79,7 @@ foreach inst $new_cells {
     }
     foreach other $others {
       set other_inst [$other getInst]
-      if {[dict exists $start_names [$other_inst getName]]} {
+      if {![dict exists $new_names [$other_inst getName]]} {
         dict lappend fixed $name [center $other_inst]
       } else {
         dict lappend neighbours $name [$other_inst getName]
@@ -85,7 +91,7 @@ foreach inst $new_cells {
 # Anchor each new register also at the middle of its unit's registers, so that it stands beside its unit
 set unit_points {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop || ![dict exists $start_names [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne $scan_flop || [dict exists $new_names [$inst getName]]} continue
   dict lappend unit_points [lindex [split [$inst getName] .] 0] [center $inst]
 }
 set unit_middle {}
@@ -112,13 +118,15 @@ foreach inst $new_cells {
     dict set units [$inst getName] [list [lindex [split [$inst getName] .] 0]]
   }
 }
-set changed_registers {}
+# A start register whose data a new cell drives counts as changed, so the cone stays by it too
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop || ![dict exists $start_names [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne $scan_flop || [dict exists $new_names [$inst getName]]} continue
   set data [[$inst findITerm D] getNet]
-  if {$data ne "NULL" && [regexp {^eco12_} [$data getName]]} {
-    dict set units [$inst getName] [list [lindex [split [$inst getName] .] 0]]
-    lappend changed_registers $inst
+  if {$data eq "NULL"} continue
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      dict set units [$inst getName] [list [lindex [split [$inst getName] .] 0]]
+    }
   }
 }
 for {set round 0} {$round < 40} {incr round} {
@@ -144,24 +152,6 @@ foreach inst $new_cells {
     dict lappend fixed [$inst getName] [dict get $unit_middle $unit]
   }
 }
-
-# A patch gate of a changed register stands at that register alone, so that the start net that it takes over
-# keeps its short route and the long wire is the new report bit's, which the repair buffers
-set patch_gates 0
-foreach inst $new_cells {
-  if {![string match "eco12_patch_*" [$inst getName]]} continue
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$output eq "" || [$output getNet] eq "NULL"} continue
-  foreach load [[$output getNet] getITerms] {
-    set register [$load getInst]
-    if {[[$load getMTerm] getName] eq "D" && [dict exists $start_names [$register getName]]} {
-      dict set fixed [$inst getName] [list [center $register]]
-      dict set neighbours [$inst getName] {}
-      incr patch_gates
-    }
-  }
-}
-puts "eco place: $patch_gates patch gates placed at the registers that they patch"
 
 # Start every new cell at the mean of all fixed anchors, then relax towards its own anchors
 set sum_x 0.0
@@ -221,15 +211,15 @@ if {[catch {choose_leaves $block [ungated_leaves $block] $registers $position $c
   puts "eco place: FAIL $chosen"
   exit 1
 }
-set file [open $out_dir/clock_leaves.tcl w]
-puts $file "set clock_leaves {"
+
+# Write the pairs in the form that the clock and scan stage reads
+set file [open $out_dir/clock_leaves.txt w]
 foreach name $registers {
   set leaf [dict get $chosen [string map {\\ ""} $name]]
-  puts $file "  {[string map {\\ ""} $name]} $leaf"
+  puts $file "{[string map {\\ ""} $name]} $leaf"
   set box [[$block findInst $leaf] getBBox]
   dict set position $name [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-puts $file "}"
 close $file
 set held {}
 foreach name $registers {
@@ -245,8 +235,7 @@ foreach inst $new_cells {
   $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
-source eco/start_cells.tcl
-set statuses [lock_start_cells $block $start_names]
+set statuses [lock_start_cells $block $new_names]
 detailed_placement -max_displacement {400 200}
 restore_start_cells $block $statuses
 check_placement -verbose

@@ -1,4 +1,4 @@
-# ECO route of the changed nets
+# Route of the nets that a change touched
 
 source flow/settings.tcl
 set in_dir $::env(FLOW_IN)
@@ -6,7 +6,7 @@ set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
 set_thread_count $thread_count
 
-# Read the stitched ECO
+# Read the stitched change
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $memory_lefs {
@@ -19,7 +19,7 @@ foreach lib $memory_slow_libs {
 read_db $in_dir/clock.odb
 set block [ord::get_db_block]
 
-# Nets that the copy, the placement and the clock and scan stage changed
+# Nets that the change and its clock and scan stage touched
 set names {}
 foreach list [split $::env(ECO_TOUCHED) :] {
   set file [open $list]
@@ -64,7 +64,7 @@ if {[llength $signal_nets] > 0} {
 }
 puts "eco route: [llength $nets] changed nets to route, [llength $signal_nets] of them signal nets"
 source eco/start_cells.tcl
-set statuses [lock_start_cells $block [read_start_cells $::env(ECO_START_CELLS)]]
+set statuses [lock_start_cells $block [read_cell_list $::env(ECO_CELLS)]]
 lassign [held_changes_route $before "eco route" $out_dir $out_dir/route_drc.rpt $out_dir/antenna.rpt $nets] \
   added changed routed drc_count antennas
 restore_start_cells $block $statuses

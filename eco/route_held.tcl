@@ -216,13 +216,13 @@ proc held_changes_route {before prefix out_dir drc_report antenna_report {extra 
       }
     }
   }
-  # The listed nets' cells that the start database lacks have not been routed to either
+  # The listed nets' changed cells have not been routed to either
   source eco/start_cells.tcl
-  set start_names [read_start_cells $::env(ECO_START_CELLS)]
+  set changed_names [read_cell_list $::env(ECO_CELLS)]
   foreach net $extra {
     dict set nets [$net getName] $net
     foreach iterm [$net getITerms] {
-      if {![dict exists $start_names [[$iterm getInst] getName]]} {
+      if {[dict exists $changed_names [[$iterm getInst] getName]]} {
         dict set cells [[$iterm getInst] getName] 1
       }
     }

@@ -1,11 +1,12 @@
-# Start cells of the ECO
+# Start cells of a change
 
-# Names of the cells of release 1.1's final database, as the copy stage listed them
-proc read_start_cells {path} {
+# Read a list of cell names, one a line
+proc read_cell_list {path} {
   set names {}
   set file [open $path]
   foreach name [split [read $file] \n] {
-    if {$name ne ""} {
+    set name [string trim $name]
+    if {$name ne "" && [string index $name 0] ne "#"} {
       dict set names $name 1
     }
   }
@@ -13,13 +14,13 @@ proc read_start_cells {path} {
   return $names
 }
 
-# Lock every start cell that is still in the database and give back the statuses that they had
-# The flow's in-place route locks only the cells that it finds placed, so a start cell in any other status
-# could move while the new cells are legalized.
-proc lock_start_cells {block names} {
+# Lock every placed cell that the change left out of its list and give back the statuses that they had
+# The in-place route locks only the cells that it finds placed, so a start cell in any other status could move
+# while the changed cells are legalized.
+proc lock_start_cells {block changed} {
   set statuses {}
   foreach inst [$block getInsts] {
-    if {[dict exists $names [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM_LOCKED NONE UNPLACED}} {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM_LOCKED NONE UNPLACED}} {
       dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }

@@ -10,9 +10,10 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/spurrite_cfa.gds $(HANDOFF_DIR)/spurrite_cfa.v 
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/spurrite_cfa.lef $(HANDOFF_DIR)/spurrite_cfa.pins \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/spurrite_cfa_$(mode).sdc)
 
-.PHONY: handoff-views check-abstract test-check-abstract test-check-sdc-view picture-units
+.PHONY: handoff handoff-views check-abstract test-check-abstract test-check-sdc-view picture-units
 
 # Every view, then their sizes
+handoff: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 	@for view in $(HANDOFF_VIEWS); do \

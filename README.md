@@ -8,6 +8,8 @@ ampere from the first, third and fifth field harmonics, solves for the
 minimum-norm currents through an FP32 LDL-transpose factorization, and sends
 the saturated coil currents on a valid/ready stream. It is one flat hard macro,
 `spurrite_cfa`, in IHP SG13G2 at 160 MHz, placed four times in an abutted row.
+Releases 1.1 and 1.2 are built from commit 41cc7f8, which still holds release
+1.2's ECO flow.
 
 ![Units of the final layout of release 1.2](doc/images/units_1.2.png)
 
