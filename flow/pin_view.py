@@ -6,6 +6,8 @@ import re
 import sys
 
 DESIGN = "spurrite_cfa"
+ANCHOR_CELL = "u_output.u_limits_ram.g_256x32.u_macro"
+ANCHOR_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 
 def fail(message):
@@ -283,6 +285,8 @@ def write_view(path, title, units, die, core, site, pins):
         handle.write(f"ROW CORE_BOTTOM {name} {core[0]} {core[1]} N DO {columns} BY 1 STEP {width} 0 ;\n")
         handle.write(f"ROW CORE_TOP {name} {core[0]} {core[3] - height} {top_orient} DO {columns} BY 1 "
                      f"STEP {width} 0 ;\n\n")
+        # One unplaced cell, since the sign-off command reads a start view only when it holds a cell
+        handle.write(f"COMPONENTS 1 ;\n    - {ANCHOR_CELL} {ANCHOR_MASTER} ;\nEND COMPONENTS\n\n")
         handle.write(f"PINS {len(pins)} ;\n")
         for pin in sorted(pins, key=lambda item: item["name"]):
             special = " + SPECIAL" if pin["special"] else ""
