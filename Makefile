@@ -79,12 +79,29 @@ $(PLACE_DIR)/place.def: $(FLOORPLAN_DIR)/scan.odb $(STAMP_DIR)/place.sum
 check-floorplan: $(PLACE_DIR)/place.def
 	CHECK_DEF=$(PLACE_DIR)/place.def $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a pin-order file with a moved pin
+# The check must fail on a pin-order file with a moved pin, and on a far input buffer and a stray block of cells
+CHECK_FLOORPLAN_DIR ?= $(BUILD)/check_floorplan
 test-check-floorplan: $(PLACE_DIR)/place.def
+	@mkdir -p $(CHECK_FLOORPLAN_DIR)
 	@if CHECK_DEF=$(PLACE_DIR)/place.def CHECK_PIN_ORDER=tests/cases/pin_order_moved_pin.cfg \
-	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN_DIR)/moved_pin.log 2>&1; then \
 	  echo "test-check-floorplan: FAIL the check passed a moved pin"; exit 1; \
-	else grep -E "FAIL" $(BUILD)/check_floorplan_bad.log; echo "test-check-floorplan: PASS the check caught the moved pin"; fi
+	elif grep -q "^check: FAIL pin_sides" $(CHECK_FLOORPLAN_DIR)/moved_pin.log; then \
+	  grep "^check: FAIL pin_sides" $(CHECK_FLOORPLAN_DIR)/moved_pin.log; echo "test-check-floorplan: PASS the check caught the moved pin"; \
+	else tail -5 $(CHECK_FLOORPLAN_DIR)/moved_pin.log; echo "test-check-floorplan: FAIL the check missed the moved pin"; exit 1; fi
+	@CHECK_DEF=$(PLACE_DIR)/place.def BAD_DEF=$(CHECK_FLOORPLAN_DIR)/bad_placement.def \
+	  $(OPENROAD) tests/cases/floorplan_bad_placement.tcl > $(CHECK_FLOORPLAN_DIR)/bad_placement_write.log 2>&1 || \
+	  (tail -5 $(CHECK_FLOORPLAN_DIR)/bad_placement_write.log && false)
+	@grep "^floorplan_bad_placement:" $(CHECK_FLOORPLAN_DIR)/bad_placement_write.log
+	@if CHECK_DEF=$(CHECK_FLOORPLAN_DIR)/bad_placement.def \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN_DIR)/bad_placement.log 2>&1; then \
+	  echo "test-check-floorplan: FAIL the check passed a far input buffer and a stray block"; exit 1; \
+	elif grep -q "^check: FAIL input_buffers" $(CHECK_FLOORPLAN_DIR)/bad_placement.log && \
+	  grep -q "^check: FAIL unit_command" $(CHECK_FLOORPLAN_DIR)/bad_placement.log; then \
+	  grep -E "^check: FAIL (input_buffers|unit_command)" $(CHECK_FLOORPLAN_DIR)/bad_placement.log; \
+	  echo "test-check-floorplan: PASS the check caught the far input buffer and the stray block"; \
+	else grep "^check: FAIL" $(CHECK_FLOORPLAN_DIR)/bad_placement.log; \
+	  echo "test-check-floorplan: FAIL the check missed the far input buffer or the stray block"; exit 1; fi
 
 # The pin script must fail on a view with one port renamed: one port without a pin, one pin without a port
 .PHONY: test-pins

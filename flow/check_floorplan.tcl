@@ -207,9 +207,11 @@ verdict macro_orientation [expr {$counts_ok && [llength $bad_macros] == 0}] \
   [expr {[llength $bad_macros] ? "bad: [lrange $bad_macros 0 2]" : "$macro_count(256x64) + $macro_count(256x48) + $macro_count(256x32) SRAMs in R0 or MX"}]
 
 # Scan chains: trace each from scan_in to scan_out, one clock per chain
+# Spare flops sit on no chain by design
 set scan_total 0
 set other_flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[[$inst getMaster] getName] eq $scan_flop} {
     incr scan_total
   }
@@ -327,6 +329,467 @@ foreach net [$block getNets] {
   }
 }
 verdict topmetal2_free [expr {$top_shapes == 0}] "$top_shapes supply shapes on TopMetal2"
+
+# Names, places and cell kinds for the data-flow rules
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  set name [$master getName]
+  return [expr {[string match {sg13g2_*df*} $name] || [string match {sg13g2_dl[hl]*} $name] || [string match {sg13g2_*lgcp*} $name]}]
+}
+proc is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $name] || [string match {sg13g2_dlygate*} $name]}]
+}
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {($count % 2) ? [lindex $values [expr {$count / 2}]] : \
+    ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
+}
+
+# SRAMs, their wrappers and the units that own them
+set memories {}
+set lanes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend memories $inst
+  if {[regexp {^u_lane\[([0-9]+)\]\.} [plain_name $inst] - lane] && $lane ni $lanes} {
+    lappend lanes $lane
+  }
+}
+set lanes [lsort -integer $lanes]
+proc wrapper_of {memory} {
+  regsub {\.[^.]+\.u_macro$} [plain_name $memory] {} wrapper
+  return $wrapper
+}
+set wrappers [lmap memory $memories { wrapper_of $memory }]
+array set unit_of_head {u_axi north u_pose north u_select select u_gram gram u_solver solver u_output output u_cmd command}
+foreach lane $lanes {
+  set unit_of_head(u_lane\[$lane\]) lane$lane
+}
+set units [list north select {*}[lmap lane $lanes { string cat lane $lane }] gram solver output command]
+
+# Top-level cells go north, so do other top-level instances such as the reset synchronizers. Cells that the
+# flow added, such as repair and port buffers, carry no unit prefix and are not judged.
+proc unit_of {name} {
+  if {[regexp {^([^.]+)\.} $name - head]} {
+    return [expr {[info exists ::unit_of_head($head)] ? $::unit_of_head($head) : "north"}]
+  }
+  if {[regexp {^_[0-9]+_$} $name] || [string first "\$" $name] >= 0} {
+    return north
+  }
+  return ""
+}
+
+# Regions as the floorplan wrote them
+array set region_boxes {}
+foreach region [$block getRegions] {
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set region_boxes([$region getName]) $boxes
+}
+puts "check:      [array size region_boxes] regions: [lsort [array names region_boxes]]"
+proc point_inside {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}]
+}
+
+# Count the connected pieces of a region, joining boxes that share some length of edge
+proc region_pieces {boxes} {
+  set count [llength $boxes]
+  for {set index 0} {$index < $count} {incr index} {
+    set label($index) $index
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set first 0} {$first < $count} {incr first} {
+      lassign [lindex $boxes $first] ax0 ay0 ax1 ay1
+      for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+        lassign [lindex $boxes $second] bx0 by0 bx1 by1
+        set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        if {!(($width >= 0 && $height > 0) || ($width > 0 && $height >= 0))} continue
+        if {$label($first) != $label($second)} {
+          set low [expr {min($label($first), $label($second))}]
+          set label($first) $low
+          set label($second) $low
+          set changed 1
+        }
+      }
+    }
+  }
+  set labels {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend labels $label($index)
+  }
+  return [llength [lsort -unique $labels]]
+}
+
+# Units: one connected region each, holding 95% of the cells that carry the unit prefix
+foreach unit $units {
+  set inside($unit) 0
+  set judged($unit) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match {sg13g2_fill*} [$master getName]] || [string match {sg13g2_decap*} [$master getName]]} continue
+  set name [plain_name $inst]
+  if {[string match spare_* $name]} continue
+  set unit [unit_of $name]
+  if {$unit eq ""} continue
+  set in_wrapper 0
+  foreach wrapper $wrappers {
+    if {[string first "$wrapper." $name] == 0} {
+      set in_wrapper 1
+      break
+    }
+  }
+  if {$in_wrapper} continue
+  incr judged($unit)
+  if {[info exists region_boxes($unit)] && [point_inside [centre [$inst getBBox]] $region_boxes($unit)]} {
+    incr inside($unit)
+  }
+}
+foreach unit $units {
+  if {![info exists region_boxes($unit)]} {
+    verdict unit_$unit 0 "no region named $unit for its $judged($unit) cells"
+    continue
+  }
+  set boxes $region_boxes($unit)
+  set pieces [region_pieces $boxes]
+  set share [expr {$judged($unit) ? double($inside($unit)) / $judged($unit) : 0.0}]
+  verdict unit_$unit [expr {$pieces == 1 && $judged($unit) > 0 && $share >= 0.95}] \
+    [format "%d boxes in %d piece%s, %.1f%% of %d cells inside" [llength $boxes] $pieces [expr {$pieces == 1 ? "" : "s"}] \
+    [expr {100 * $share}] $judged($unit)]
+}
+
+# SRAMs: no box of another unit's region, nor another SRAM's capture box, over an SRAM
+set intrusions {}
+foreach memory $memories {
+  set box [$memory getBBox]
+  set memory_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set own [list [unit_of [plain_name $memory]] [wrapper_of $memory]]
+  foreach region [array names region_boxes] {
+    if {$region in $own} continue
+    foreach region_box $region_boxes($region) {
+      if {[boxes_overlap $memory_box $region_box]} {
+        lappend intrusions "$region over [wrapper_of $memory]"
+        break
+      }
+    }
+  }
+}
+verdict sram_regions [expr {[llength $memories] > 0 && [llength $intrusions] == 0}] \
+  [expr {[llength $intrusions] ? "[llength $intrusions] overlaps, such as [join [lrange $intrusions 0 2] {, }]" : "[llength $memories] SRAMs clear of other units' regions"}]
+
+# Lanes: sine stage and product registers on one side of the lane memory
+foreach lane $lanes {
+  set prefix "u_lane\[$lane\].u_unit."
+  set memory ""
+  foreach candidate $memories {
+    if {[string first "${prefix}u_column_ram." [plain_name $candidate]] == 0} {
+      set memory $candidate
+    }
+  }
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[string first $prefix $name] != 0} continue
+    if {[string first "${prefix}u_sine." $name] != 0 && [string first "${prefix}product_" $name] != 0} continue
+    if {[is_register $inst]} {
+      lappend registers $inst
+    }
+  }
+  if {$memory eq "" || [llength $registers] == 0} {
+    verdict lane${lane}_pipeline 0 "found [llength $registers] registers and [expr {$memory eq "" ? "no" : "the"}] lane memory"
+    continue
+  }
+  set box [$memory getBBox]
+  foreach side {west east south north} {
+    set count($side) 0
+  }
+  foreach inst $registers {
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= [$box xMin]} { incr count(west) }
+    if {[$cell xMin] >= [$box xMax]} { incr count(east) }
+    if {[$cell yMax] <= [$box yMin]} { incr count(south) }
+    if {[$cell yMin] >= [$box yMax]} { incr count(north) }
+  }
+  set best west
+  foreach side {east south north} {
+    if {$count($side) > $count($best)} {
+      set best $side
+    }
+  }
+  verdict lane${lane}_pipeline [expr {$count($best) == [llength $registers]}] \
+    "$count($best) of [llength $registers] sine and product registers $best of [wrapper_of $memory]"
+}
+
+# Ports by role, with the scan and test ports exempt from the register rules
+set clock_ports {clk s_axi_aclk}
+set functional_inputs {cmd_in_* cur_ready s_axi_* rst_n}
+set functional_outputs {cmd_out_* cur_valid cur_last cur_data* s_axi_*}
+set exempt_ports {scan_in* scan_out* scan_en test_mode}
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set unclassified {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$name in $clock_ports || [matches_any $name $exempt_ports]} continue
+  set patterns [expr {[$bterm getIoType] eq "INPUT" ? $functional_inputs : $functional_outputs}]
+  if {![matches_any $name $patterns]} {
+    lappend unclassified $name
+  }
+}
+verdict port_roles [expr {[llength $unclassified] == 0}] \
+  [expr {[llength $unclassified] ? "[llength $unclassified] ports of no known role, such as [join [lrange $unclassified 0 2] {, }]" : "every port has a known role"}]
+
+# Input buffers: one buffer on every input but the clocks, within 50 um of its pin
+# An input that synthesis left without loads (the AXI byte offsets) has no buffer to hold, so it is listed, not failed.
+set buffer_distances {}
+set buffer_faults {}
+set unused_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  set loads {}
+  if {$net ne "NULL" && $net ne ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    lappend unused_inputs [$bterm getName]
+    continue
+  }
+  if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+    lappend buffer_faults [list 1e9 "[$bterm getName] drives [llength $loads] cells[expr {[llength $loads] == 1 ? ", not a buffer" : ""}]"]
+    continue
+  }
+  set length [distance [centre [$bterm getBBox]] [centre [[lindex $loads 0] getBBox]]]
+  lappend buffer_distances $length
+  if {$length > 50.0} {
+    lappend buffer_faults [list $length [format "%s %.0f um" [$bterm getName] $length]]
+  }
+}
+set buffer_faults [lmap fault [lsort -real -decreasing -index 0 $buffer_faults] { lindex $fault 1 }]
+verdict input_buffers [expr {[llength $buffer_distances] > 0 && [llength $buffer_faults] == 0}] \
+  [format "%d buffers, median %.0f um, largest %.0f um%s%s" [llength $buffer_distances] [median $buffer_distances] \
+  [tcl::mathfunc::max 0 {*}$buffer_distances] [expr {[llength $unused_inputs] ? ", unused: [join $unused_inputs {, }]" : ""}] \
+  [expr {[llength $buffer_faults] ? ", [llength $buffer_faults] faults such as [join [lrange $buffer_faults 0 2] {, }]" : ""}]]
+
+# First registers behind each functional input, through buffers and logic
+proc first_registers {net buffers_only} {
+  set found {}
+  set pending [list $net]
+  set seen($net) 1
+  set visited 0
+  while {[llength $pending]} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match spare_* [$inst getName]]} continue
+      if {[is_register $inst]} {
+        if {$inst ni $found} {
+          lappend found $inst
+        }
+        continue
+      }
+      if {$buffers_only && ![is_buffer $inst] && ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} continue
+      if {[incr visited] > 50000} {
+        return ""
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && $next ne "" && ![info exists seen($next)]} {
+          set seen($next) 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+set worst_input {0.0 none}
+set input_faults {}
+set input_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $name in $unused_inputs || ![matches_any $name $functional_inputs]} continue
+  incr input_count
+  set net [$bterm getNet]
+  # A reset reaches logic only through its synchronizer's test-mode bypass, so its trace takes buffers alone
+  set buffers_only [expr {$name in {rst_n s_axi_aresetn}}]
+  set registers [expr {$net eq "NULL" || $net eq "" ? "" : [first_registers $net $buffers_only]}]
+  if {[llength $registers] == 0} {
+    lappend input_faults [list 1e9 "$name reaches no register within 50000 cells"]
+    continue
+  }
+  set pin [centre [$bterm getBBox]]
+  set farthest 0.0
+  foreach inst $registers {
+    set length [distance $pin [centre [$inst getBBox]]]
+    set farthest [expr {max($farthest, $length)}]
+    if {$length > [lindex $worst_input 0]} {
+      set worst_input [list $length "$name to [plain_name $inst]"]
+    }
+  }
+  if {$farthest > 100.0} {
+    lappend input_faults [list $farthest [format "%s %.0f um" $name $farthest]]
+  }
+}
+set input_faults [lmap fault [lsort -real -decreasing -index 0 $input_faults] { lindex $fault 1 }]
+verdict input_registers [expr {$input_count > 0 && [llength $input_faults] == 0}] \
+  [format "%d ports, worst %.0f um (%s)%s" $input_count {*}$worst_input \
+  [expr {[llength $input_faults] ? ", [llength $input_faults] ports over 100 um such as [join [lrange $input_faults 0 2] {, }]" : ""}]]
+
+# Last register or buffer in front of each functional output, back through logic
+proc last_cells {net} {
+  set found {}
+  set pending [list $net]
+  set seen($net) 1
+  set visited 0
+  while {[llength $pending]} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst] || [is_buffer $inst]} {
+        lappend found $inst
+        continue
+      }
+      if {[incr visited] > 50000} {
+        return ""
+      }
+      foreach input [$inst getITerms] {
+        set next [$input getNet]
+        if {[$input isInputSignal] && $next ne "NULL" && $next ne "" && ![info exists seen($next)]} {
+          set seen($next) 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+set worst_output {0.0 none}
+set output_faults {}
+set output_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "OUTPUT" || ![matches_any $name $functional_outputs]} continue
+  incr output_count
+  set net [$bterm getNet]
+  set cells [expr {$net eq "NULL" || $net eq "" ? "" : [last_cells $net]}]
+  if {[llength $cells] == 0} {
+    lappend output_faults [list 1e9 "$name has no register or buffer in front"]
+    continue
+  }
+  set pin [centre [$bterm getBBox]]
+  set farthest 0.0
+  foreach inst $cells {
+    set length [distance $pin [centre [$inst getBBox]]]
+    set farthest [expr {max($farthest, $length)}]
+    if {$length > [lindex $worst_output 0]} {
+      set worst_output [list $length "$name from [plain_name $inst]"]
+    }
+  }
+  if {$farthest > 100.0} {
+    lappend output_faults [list $farthest [format "%s %.0f um" $name $farthest]]
+  }
+}
+set output_faults [lmap fault [lsort -real -decreasing -index 0 $output_faults] { lindex $fault 1 }]
+verdict output_cells [expr {$output_count > 0 && [llength $output_faults] == 0}] \
+  [format "%d ports, worst %.0f um (%s)%s" $output_count {*}$worst_output \
+  [expr {[llength $output_faults] ? ", [llength $output_faults] ports over 100 um such as [join [lrange $output_faults 0 2] {, }]" : ""}]]
+
+# Pins as release 1.2 left them: same names, layers and shapes
+set pin_view [expr {[info exists ::env(CHECK_PIN_VIEW)] ? $::env(CHECK_PIN_VIEW) : "flow/pins_1.2.def"}]
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+if {![file exists $pin_view]} {
+  verdict pin_view 0 "$pin_view is missing"
+} else {
+  set view_db [odb::dbDatabase_create]
+  odb::read_lef $view_db $tech_lef
+  odb::read_def [$view_db getTech] $pin_view
+  set view_block [[$view_db getChip] getBlock]
+  set view_scale [expr {double($dbu) / [$view_block getDbUnitsPerMicron]}]
+  set pin_changes {}
+  set view_names {}
+  foreach view_bterm [$view_block getBTerms] {
+    set name [$view_bterm getName]
+    lappend view_names $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      lappend pin_changes "$name missing"
+      continue
+    }
+    set expected [lsort [lmap shape [pin_shapes $view_bterm] {
+      list [lindex $shape 0] {*}[lmap value [lrange $shape 1 end] { expr {round($value * $view_scale)} }]
+    }]]
+    if {$expected ne [pin_shapes $bterm]} {
+      lappend pin_changes "$name moved"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $view_names} {
+      lappend pin_changes "[$bterm getName] not in the view"
+    }
+  }
+  verdict pin_view [expr {[llength $view_names] > 0 && [llength $pin_changes] == 0}] \
+    [expr {[llength $pin_changes] ? "[llength $pin_changes] pins differ from $pin_view, such as [join [lrange $pin_changes 0 2] {, }]" : \
+    "[llength $view_names] pins as in $pin_view"}]
+}
 
 if {$failures} {
   puts "check: FAIL $failures items"
