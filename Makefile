@@ -34,7 +34,7 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc
 $(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/gating_except.txt $(FLOW_COMMON)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pins_1.2.def flow/outline.tcl flow/scan_swap.tcl flow/gate_merge.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
 
 # Synthesis
 synth: $(SYNTH_DIR)/spurrite_cfa.v
@@ -203,7 +203,7 @@ picture-final: $(FINAL_DIR)/spurrite_cfa.def
 
 # Clock trees, then setup and hold repaired with propagated clocks
 .PHONY: cts clock-report
-$(eval $(call stamp,cts,flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl tools/layout_options.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/regions.tcl flow/spare_leaves.tcl flow/clock_trunk.tcl flow/clock_balance.tcl tools/layout_options.tcl $(FLOW_COMMON)))
 cts: $(CTS_DIR)/cts.def
 $(CTS_DIR)/cts.def: $(PLACE_DIR)/place.def $(STAMP_DIR)/cts.sum
 	@mkdir -p $(CTS_DIR)
@@ -230,7 +230,7 @@ clock-report-final: $(FINAL_DIR)/spurrite_cfa.spef
 
 # Antenna guards, global route, timing repair, fill and detailed route
 .PHONY: route final gds picture-final
-$(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,route,flow/route.tcl flow/regions.tcl $(FLOW_COMMON)))
 route: $(ROUTE_DIR)/route.def
 $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 	@mkdir -p $(ROUTE_DIR)
@@ -242,7 +242,7 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 # pass repairs what the last one's routes cost.
 ECO_PASSES := 1 2 3 4
 .PHONY: eco
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/regions.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
 eco: $(ECO_DIR)/route.def
 $(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/route.sum
 	@mkdir -p $(ECO_DIR)
@@ -260,7 +260,7 @@ $(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/r
 
 # Last fixes on the routed design: size and buffer on the failing paths, then route only the changed nets
 .PHONY: fix
-$(eval $(call stamp,fix,flow/eco_fix.tcl flow/extract.tcl flow/route_rounds.tcl flow/route_changes.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,fix,flow/eco_fix.tcl flow/regions.tcl flow/extract.tcl flow/route_rounds.tcl flow/route_changes.tcl $(FLOW_COMMON)))
 fix: $(FIX_DIR)/route.def
 $(FIX_DIR)/route.def: $(ECO_DIR)/route.def $(STAMP_DIR)/fix.sum
 	@mkdir -p $(FIX_DIR)

@@ -174,3 +174,98 @@ proc tree_buffers {net} {
   }
   return $buffers
 }
+
+# Delay the leaves of ungated flops up to the gated flops of their branch
+# A gated flop is clocked through its gate and the gate's own tree, so it arrives later than an ungated
+# neighbour, and every path from an ungated register into a gated one needs hold cells. Each leaf buffer that
+# clocks only ungated flops gets delay buffers at its input until its flops reach the mean of the branch's
+# gated flops, rounded down so that no leaf passes it. The SRAMs keep their own lead and are left out.
+proc balance_gated_leaves {branches delay_cell step rounds} {
+  global clock_cells clock_gate_cell
+  set block [ord::get_db_block]
+  set gated {}
+  foreach gate [get_cells -filter "ref_name == $clock_gate_cell" *] {
+    foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -endpoints_only] {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+
+  # Leaves of each branch: buffers that drive flop clock pins alone, with no gate among them
+  set leaves {}
+  foreach branch $branches {
+    set gated_pins {}
+    set stack [list [[branch_output $branch] getNet]]
+    set branch_leaves {}
+    while {[llength $stack] > 0} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      set flops {}
+      set other 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || $master eq $clock_gate_cell} {
+          set other 1
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend stack [$output getNet]
+            }
+          }
+        } elseif {[[$inst getMaster] isBlock]} {
+          set other 1
+        } else {
+          set name [$iterm getName]
+          if {[dict exists $gated $name]} {
+            lappend gated_pins [get_pins $name]
+          } else {
+            lappend flops [get_pins $name]
+          }
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {!$other && [llength $flops] > 0 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend branch_leaves [list [$driver getInst] $flops]
+      }
+    }
+    if {[llength $gated_pins] > 0 && [llength $branch_leaves] > 0} {
+      lappend leaves [list [get_full_name $branch] $gated_pins $branch_leaves]
+    }
+  }
+
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    set early 0
+    foreach entry $leaves {
+      lassign $entry name gated_pins branch_leaves
+      set target [mean_of [lmap pin $gated_pins { get_property $pin arrival_max_rise }]]
+      foreach leaf $branch_leaves {
+        lassign $leaf inst flops
+        set mean [mean_of [lmap pin $flops { get_property $pin arrival_max_rise }]]
+        set count [expr {min(4, int(floor(($target - $mean) / $step)))}]
+        if {$count <= 0} continue
+        incr early
+        set box [$inst getBBox]
+        set place [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $input -location $place \
+            -buffer_name clock_leaf_delay -net_name clock_leaf_delay_net]
+          lappend clock_cells $buffer
+          set input [get_pins -of_objects $buffer -filter "direction==input"]
+          incr inserted
+        }
+      }
+      if {$round == 1} {
+        puts [format "clock leaves: branch %-34s gated flops at %.3f ns, %d leaves of ungated flops" $name $target \
+          [llength $branch_leaves]]
+      }
+    }
+    puts "clock leaves: round $round, $early leaves early, $inserted delay buffers added"
+    incr added $inserted
+    if {$inserted == 0} break
+  }
+  return $added
+}

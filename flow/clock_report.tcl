@@ -101,6 +101,40 @@ foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     [expr {$capture_mean - $clock_arrival}]]
 }
 
+# Skew over the flop pins alone, and the gated flops against the ungated ones
+# The SRAMs run ahead of their capture registers by design, so the aim of 0.35 ns counts flops only.
+set gated {}
+foreach gate [get_cells -filter "ref_name == $clock_gate_cell" *] {
+  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -endpoints_only] {
+    dict set gated [get_full_name $pin] 1
+  }
+}
+set flop_arrivals {}
+set gated_arrivals {}
+set ungated_arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  lappend flop_arrivals $arrival
+  if {[dict exists $gated [get_full_name $pin]]} {
+    lappend gated_arrivals $arrival
+  } else {
+    lappend ungated_arrivals $arrival
+  }
+}
+proc mean_arrival {values} {
+  expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}
+}
+if {[llength $flop_arrivals] > 0} {
+  set flop_skew [expr {[tcl::mathfunc::max {*}$flop_arrivals] - [tcl::mathfunc::min {*}$flop_arrivals]}]
+  puts [format "clock report: %-5s skew over flop pins %.3f ns over %d pins (aim 0.35)" $corner $flop_skew \
+    [llength $flop_arrivals]]
+  puts [format "clock report: %-5s gated flops %d at a mean of %.3f ns, ungated flops %d at a mean of %.3f ns" \
+    $corner [llength $gated_arrivals] [mean_arrival $gated_arrivals] [llength $ungated_arrivals] \
+    [mean_arrival $ungated_arrivals]]
+}
+
 # Skew across both clocks
 if {[llength $all_arrivals] == 0} {
   puts "clock report: $corner FAIL no clock sink was measured"
@@ -111,7 +145,7 @@ set verdict [expr {$skew <= $max_skew ? "ok" : "FAIL"}]
 if {$verdict ne "ok"} {
   incr misses
 }
-puts [format "clock report: %-5s skew across both clocks %.3f ns over %d sinks (limit %.1f) %s" \
+puts [format "clock report: %-5s skew over all pins of both clocks %.3f ns over %d sinks (limit %.1f) %s" \
   $corner $skew [llength $all_arrivals] $max_skew $verdict]
 
 if {$misses > 0} {

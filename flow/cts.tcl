@@ -1,6 +1,7 @@
 # Clock tree of spurrite_cfa
 
 source flow/settings.tcl
+source flow/regions.tcl
 set in_dir $::env(FLOW_IN)
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
@@ -39,6 +40,7 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 # die centre and spread to sixteen taps on buffers placed here.
 estimate_parasitics -placement
 source flow/clock_trunk.tcl
+puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 detailed_placement
 write_db $out_dir/trunk.odb
 puts "cts: trunks saved in $out_dir/trunk.odb"
@@ -137,6 +139,12 @@ set sram_lead 0.22
 set sram_longest_lead 0.28
 lead_sram_clocks $sram_lead $sram_longest_lead sg13g2_buf_4
 
+# Bring the ungated flops up to the gated flops of their branch
+set leaf_delay_count [balance_gated_leaves [concat $clock_taps [list $axi_tap]] sg13g2_buf_2 0.08 2]
+
+# Keep room on one clock leaf beside each spare group
+source flow/spare_leaves.tcl
+
 # Drop tree buffers that drive nothing
 # Moving an SRAM's clock pin up its tree leaves the leaf buffer that fed it with no load, clocked at the full
 # rate for nothing.
@@ -163,6 +171,7 @@ for {set round 0} {$round < 4} {incr round} {
 puts "cts: $dropped tree buffers that drove nothing removed"
 
 # Legalize and freeze the tree
+puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 detailed_placement
 set tree_cells {}
 foreach clock {clk s_axi_aclk} {
@@ -187,10 +196,10 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at both corners
-# The SRAM inputs need a hold margin of 0.1 ns. It is raised to 0.15 ns for every end because this session
-# prices the tree builder's wires by the layers they will take, while a session that reads the saved DEF
-# prices every clock wire alike. Such a fast-corner session found clk hold 0.126 ns below the margin here.
-set hold_margin 0.15
+# The SRAM inputs need a hold margin of 0.1 ns, and every end takes it. Release 1.1 added 0.05 ns more for
+# the difference between this session's wire estimate and a session that reads the saved DEF; the repair
+# passes on the extracted route take that up instead, since the extra margin doubled the hold cells.
+set hold_margin 0.10
 estimate_parasitics -placement
 repair_design
 puts "cts: worst setup slack before repair [format %.3f [sta::worst_slack -max]] ns"
@@ -202,6 +211,7 @@ puts "cts: worst setup slack after hold repair [format %.3f [sta::worst_slack -m
 # Repair setup once more where hold repair took it, and hold behind that
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
+puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 detailed_placement
 check_placement -verbose
 puts "cts: legal"

@@ -1,6 +1,7 @@
 # Timing repair on the routed design
 
 source flow/settings.tcl
+source flow/regions.tcl
 set in_dir $::env(FLOW_IN)
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir

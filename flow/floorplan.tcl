@@ -107,25 +107,42 @@ set owners {}
 foreach memory $memories {
   lappend owners [list "[wrapper_of $memory]." [wrapper_of $memory]]
 }
-foreach unit {u_axi u_pose} {
+foreach unit {u_axi u_pose u_core_reset_sync u_axi_reset_sync} {
   lappend owners [list "$unit." north]
 }
-lappend owners {u_select. select} {u_cmd. command} {u_gram. centre} {u_solver. centre} {u_output. south}
+lappend owners {u_select. select} {u_cmd. command} {u_gram. gram} {u_solver. solver} {u_output. output}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend owners [list "u_lane\[$lane\]." lane$lane]
+}
+if {$lanes != 2} {
+  puts "floorplan: FAIL the bands are planned for two lanes, the netlist has $lanes"
+  exit 1
 }
 set logic_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [plain_name $inst]
-  set region north
+  set region top
   foreach owner $owners {
     if {[string first [lindex $owner 0] $name] == 0} {
       set region [lindex $owner 1]
       break
     }
   }
+  # Only an SRAM wrapper's registers go to its capture box. Its gates also serve the unit's logic: fenced
+  # at the SRAM, a column register's inverter sent lane 0's multiplier path to the lane memory and back.
+  if {[string match u_* $region] && ![[$inst getMaster] isSequential]} {
+    foreach owner $owners {
+      if {![string match u_* [lindex $owner 1]] && [string first [lindex $owner 0] $name] == 0} {
+        set region [lindex $owner 1]
+        break
+      }
+    }
+  }
+  # The top's own cells join the units that they connect, below
   lappend members($region) $inst
+  set region_of($inst) $region
+  if {$region eq "top"} continue
   set area [cell_area $inst]
   set logic_area [expr {$logic_area + $area}]
   if {![info exists need($region)]} {
@@ -133,75 +150,101 @@ foreach inst [$block getInsts] {
   }
   set need($region) [expr {$need($region) + $area}]
 }
+set units {north select lane0 lane1 gram solver output command}
 
-# Derive the mean density from the room left by keep-out, SRAMs and their halos
+# Give each of the top's own cells to the unit that most of its neighbours belong to
+# Global placement closes every region to cells of no region, which then stand in the column between the
+# tables. Only the two tie cells stay there, since placement gives every tied pin a tie of its own.
+foreach inst $members(top) {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} continue
+      set group [expr {[info exists region_of($other_inst)] ? $region_of($other_inst) : ""}]
+      if {$group ne "" && $group ne "top"} {
+        dict incr votes $group
+      }
+    }
+  }
+  set region north
+  if {[dict size $votes] > 0} {
+    set region [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+  }
+  lappend members($region) $inst
+  set need($region) [expr {$need($region) + [cell_area $inst]}]
+  set logic_area [expr {$logic_area + [cell_area $inst]}]
+}
+set unit_need 0.0
+foreach unit $units {
+  set unit_need [expr {$unit_need + $need($unit)}]
+}
+
+# Fixed sizes of the SRAM rows
 set memory_height [expr {[[$geometry getMaster] getHeight] / double($dbu)}]
 proc memory_width {inst} {
   return [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
 }
-set blocked_total [expr {($keepout_size - $core_margin) * ($keepout_size - $core_margin)}]
-foreach memory $memories {
-  set blocked_total [expr {$blocked_total + ([memory_width $memory] + $macro_halo) * ($memory_height + 2 * $macro_halo)}]
-}
-set usable_total [expr {$core_width * $core_height - $blocked_total}]
-set mean_density [expr {$logic_area / $usable_total}]
-puts [format "floorplan: %.3f mm2 of cells in %.3f mm2 of free core, mean density %.1f%%" \
-  [expr {$logic_area / 1e6}] [expr {$usable_total / 1e6}] [expr {100 * $mean_density}]]
-
-# Band heights, north to south
+set table_width [memory_width $geometry]
+set lane_memory_width [memory_width $column(0)]
+set limits_width [memory_width $limits]
+# Two facing tables share a row, back to back with the other row, with a gap of two cell rows between them
+set table_gap 7.56
+set table_band [expr {2 * $macro_halo + 2 * $memory_height + $table_gap}]
+set column_left [expr {$x0 + $table_width + $macro_halo}]
+set column_right [expr {$x1 - $table_width - $macro_halo}]
 set keepout_x [expr {$die_width - $keepout_size}]
 set keepout_y [expr {$die_height - $keepout_size}]
-set north_need [expr {$need(north) / $mean_density / ($keepout_x - $x0)}]
-set north_height [expr {max($y1 - $keepout_y, $north_need)}]
 
-set front_rows [list [list $geometry west] [list [lindex $harmonic 0] east] [list [lindex $harmonic 1] west] \
-  [list [lindex $harmonic 2] east] [list [lindex $harmonic 3] west]]
-set upper_stack [expr {2 * $macro_halo + 7 * $memory_height + 6 * $macro_channel}]
-set upper_blocked 0.0
-# Lanes 0 and 1 sit in the upper band, the others in the lower band
-set lower_lanes {}
-for {set lane 2} {$lane < $lanes} {incr lane} {
-  lappend lower_lanes $lane
-}
-set lower_memories [lmap lane $lower_lanes { set column($lane) }]
-foreach memory $memories {
-  if {$memory ne $limits && $memory ni $lower_memories} {
-    set upper_blocked [expr {$upper_blocked + ([memory_width $memory] + $macro_halo) * ($memory_height + $macro_halo)}]
-  }
-}
-set upper_cells [expr {$need(select) + $need(lane0) + $need(lane1)}]
-set upper_need [expr {($upper_cells / $mean_density + $upper_blocked) / $core_width}]
-set centre_need [expr {($need(centre) + $need(command)) / $mean_density / $core_width}]
-set lower_blocked 0.0
-set lower_cells 0.0
-foreach lane $lower_lanes {
-  set lower_blocked [expr {$lower_blocked + ([memory_width $column($lane)] + $macro_halo) * ($memory_height + 2 * $macro_halo)}]
-  set lower_cells [expr {$lower_cells + $need(lane$lane)}]
-}
-set lower_need [expr {($lower_cells / $mean_density + $lower_blocked) / $core_width}]
-set south_blocked [expr {([memory_width $limits] + 2 * $macro_halo) * ($memory_height + $macro_halo)}]
-set south_need [expr {max($memory_height + 2 * $macro_halo, ($need(south) / $mean_density + $south_blocked) / $core_width)}]
+# Room for unit cells: the core less the keep-out, the table band and each other SRAM with its halos and capture box
+# The column between the tables is left to the clock trunk and the north-south wires.
+set keepout_area [expr {($x1 - $keepout_x) * ($y1 - $keepout_y)}]
+set memory_box [expr {2 * $macro_halo + $memory_height}]
+set fifth_blocked [expr {($table_width + 2 * $macro_halo) * $memory_box}]
+set lane_blocked [expr {($lane_memory_width + $macro_halo) * $memory_box}]
+set limits_blocked [expr {($limits_width + 2 * $macro_halo) * $memory_box}]
+set unit_room [expr {$core_width * ($core_height - $table_band) - $keepout_area - $fifth_blocked \
+  - 2 * $lane_blocked - $limits_blocked}]
+set mean_density [expr {$unit_need / $unit_room}]
+puts [format "floorplan: %.3f mm2 of cells, %.3f mm2 of it in units, in %.3f mm2 of room for units, mean density %.1f%%" \
+  [expr {$logic_area / 1e6}] [expr {$unit_need / 1e6}] [expr {$unit_room / 1e6}] [expr {100 * $mean_density}]]
 
-# North and upper bands are set by the keep-out and the SRAM rows; the rest share what is left by need
-set upper_height [expr {max($upper_stack, $upper_need)}]
-set south_least [expr {$memory_height + $macro_halo}]
-set left [expr {$core_height - $north_height - $upper_height}]
-set scale [expr {$left / ($centre_need + $lower_need + $south_need)}]
-set south_height [expr {max($south_least, $south_need * $scale)}]
-set scale [expr {($left - $south_height) / ($centre_need + $lower_need)}]
-set centre_height [expr {$centre_need * $scale}]
-set lower_height [expr {$lower_need * $scale}]
-puts [format "floorplan: bands north %.0f, upper %.0f, centre %.0f, lower %.0f, south %.0f um (flexible bands at %.2f of their need)" \
-  $north_height $upper_height $centre_height $lower_height $south_height $scale]
-if {$scale <= 0} {
-  puts "floorplan: FAIL no height is left for the centre and lower bands"
-  exit 1
+# Band heights at the mean density, north to south
+# The north band is at least as tall as the keep-out, so that the upper tables clear it; the rest share what
+# is left in proportion to their need.
+set north_west [expr {$keepout_x - $x0}]
+set north_height [expr {$y1 - $keepout_y}]
+set north_extra [expr {$need(north) / $mean_density - $north_west * $north_height}]
+if {$north_extra > 0} {
+  set north_height [expr {$north_height + $north_extra / $core_width}]
 }
+set output_height [expr {($need(output) / $mean_density + $limits_width * $macro_halo) / $core_width}]
+set output_height [expr {min(100.0, max(2 * $macro_halo + 10.0, $output_height))}]
+set wanted(select) [expr {($need(select) / $mean_density + $fifth_blocked) / $core_width}]
+set wanted(lane) [expr {(($need(lane0) + $need(lane1) + $need(gram)) / $mean_density + 2 * $lane_blocked) / $core_width}]
+set wanted(south) [expr {(($need(solver) + $need(command)) / $mean_density \
+  + ($limits_width + 2 * $macro_halo) * ($memory_height + $macro_halo)) / $core_width}]
+set left [expr {$core_height - $north_height - $table_band - $output_height}]
+set scale [expr {$left / ($wanted(select) + $wanted(lane) + $wanted(south))}]
+foreach band {select lane south} {
+  set height($band) [expr {3.78 * round($wanted($band) * $scale / 3.78)}]
+}
+set height(lane) [expr {$left - $height(select) - $height(south)}]
 
 set north_bottom [expr {$y1 - $north_height}]
-set upper_bottom [expr {$north_bottom - $upper_height}]
-set centre_bottom [expr {$upper_bottom - $centre_height}]
-set lower_bottom [expr {$centre_bottom - $lower_height}]
+set table_bottom [expr {$north_bottom - $table_band}]
+set select_bottom [expr {$table_bottom - $height(select)}]
+set lane_bottom [expr {$select_bottom - $height(lane)}]
+set output_top [expr {$y0 + $output_height}]
+puts [format "floorplan: bands north %.1f, tables %.1f, selection %.1f, lanes %.1f, solver %.1f, output %.1f um (flexible bands at %.3f of their need)" \
+  $north_height $table_band $height(select) $height(lane) $height(south) $output_height $scale]
+if {$north_bottom > $keepout_y + 0.01 || $scale <= 0} {
+  puts "floorplan: FAIL the bands do not fit the core"
+  exit 1
+}
 
 # Snap a length to the site grid and a height to the rows
 proc snap_x {x} {
@@ -211,7 +254,7 @@ proc snap_y {y} {
   return [expr {$::y0 + 3.78 * round(($y - $::y0) / 3.78)}]
 }
 
-# Place an SRAM flush with an edge, and record its blocked box and pin side
+# Place an SRAM, and record its box, the side it is flush with and where its pins face
 proc place_memory {inst edge y orientation} {
   set width [memory_width $inst]
   switch $edge {
@@ -219,35 +262,33 @@ proc place_memory {inst edge y orientation} {
     east { set x [expr {$::x1 - $width}] }
     centre { set x [snap_x [expr {($::x0 + $::x1 - $width) / 2}]] }
   }
-  set y [snap_y $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   lappend ::placed_memories [list $inst $edge $x $y [expr {$x + $width}] [expr {$y + $::memory_height}] $orientation]
 }
-
-# Front-end memories alternate sides down the upper band, pins to the south
 set placed_memories {}
-set top [expr {$north_bottom - $macro_halo}]
-foreach row $front_rows {
-  lassign $row inst edge
-  place_memory $inst $edge [expr {$top - $memory_height}] R0
-  set top [expr {$top - $memory_height - $macro_channel}]
-}
 
-# Lanes 0 and 1 keep their memories below the harmonic rows, pins to the south
-# Lane 0's drops one row more. Right under the fourth harmonic memory it left that memory's pins an
-# 80 um channel closed at the die edge, and the routes along it broke the SRAM pins' slew limits.
-place_memory $column(1) east [expr {$top - $memory_height}] R0
-place_memory $column(0) west [expr {$top - 2 * $memory_height - $macro_channel}] R0
+# Table rows back to back: the upper row mirrored to face the north band, the lower row facing selection
+# The upper row's top is snapped down and the lower row's bottom up, so that both capture boxes stay whole.
+set upper_bottom [expr {$north_bottom - $macro_halo - $memory_height}]
+set upper_bottom [expr {$y0 + 3.78 * floor(($upper_bottom - $y0) / 3.78)}]
+set lower_bottom [expr {$upper_bottom - $table_gap - $memory_height}]
+set lower_bottom [expr {$y0 + 3.78 * floor(($lower_bottom - $y0) / 3.78)}]
+place_memory $geometry west $upper_bottom MX
+place_memory [lindex $harmonic 0] east $upper_bottom MX
+place_memory [lindex $harmonic 1] west $lower_bottom R0
+place_memory [lindex $harmonic 2] east $lower_bottom R0
 
-# Lower lanes keep theirs at the top of the lower band, pins to the south
-foreach lane $lower_lanes {
-  set edge [expr {$lane == 2 ? "west" : "east"}]
-  place_memory $column($lane) $edge [expr {$centre_bottom - $macro_halo - $memory_height}] R0
-}
+# Fifth table at the foot of the selection band, facing it
+place_memory [lindex $harmonic 3] centre [snap_y [expr {$select_bottom + $macro_halo}]] MX
 
-# Limits memory flush with the south edge, pins to the north
-place_memory $limits centre $y0 MX
+# Lane memories flush with their outer edges at the foot of the lane band, facing their lanes
+place_memory $column(0) west [snap_y [expr {$lane_bottom + $macro_halo}]] MX
+place_memory $column(1) east [snap_y [expr {$lane_bottom + $macro_halo}]] MX
+
+# Limits memory over the output strip, facing the current stream pins
+# Flush with the south edge it would stand between the output registers and 20 of the current pins.
+place_memory $limits centre [expr {$y0 + 3.78 * ceil(($output_top - $y0) / 3.78)}] R0
 
 # Halos toward logic and capture boxes at the pins
 set blocked [list [list $keepout_x $keepout_y $die_width $die_height]]
@@ -256,8 +297,15 @@ foreach entry $placed_memories {
   set pins_north [expr {$orientation eq "MX"}]
   set halo_left [expr {$edge eq "west" ? $left : $left - $macro_halo}]
   set halo_right [expr {$edge eq "east" ? $right : $right + $macro_halo}]
-  set halo_bottom [expr {$bottom <= $y0 + 0.01 ? $bottom : $bottom - $macro_halo}]
+  set halo_bottom [expr {$bottom - $macro_halo}]
   set halo_top [expr {$top + $macro_halo}]
+  # Back to back tables share the gap between them, which holds no rows
+  if {$inst eq $geometry || $inst eq [lindex $harmonic 0]} {
+    set halo_bottom [expr {$lower_bottom + $memory_height}]
+  }
+  if {$inst eq [lindex $harmonic 1] || $inst eq [lindex $harmonic 2]} {
+    set halo_top $upper_bottom
+  }
   # Keep the side halos beside the capture band as well. Cells at an SRAM's lower corner broke the
   # 1.8 um well spacing rule (NW.b1) against the SRAM's own wells.
   set side_bottom $halo_bottom
@@ -287,49 +335,30 @@ foreach entry $placed_memories {
 # Leave a micron of rows clear, since SRAM heights miss the row grid and a rail would touch their edge
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
-# Split the upper band into lane 0, selection and lane 1 at equal density, the select column as wide as its cells need
-set middle [expr {($x0 + $x1) / 2}]
-set select_width [expr {max($dispatch_channel, $need(select) / $mean_density / $upper_height)}]
-set west_blocked 0.0
-set east_blocked 0.0
-foreach entry $placed_memories {
-  lassign $entry inst edge left bottom right top
-  if {$bottom < $upper_bottom} continue
-  set area [expr {($right - $left + $macro_halo) * ($top - $bottom + $macro_halo)}]
-  if {$edge eq "west"} {
-    set west_blocked [expr {$west_blocked + $area}]
-  } else {
-    set east_blocked [expr {$east_blocked + $area}]
-  }
-}
-set side_density [expr {($need(lane0) + $need(lane1)) / (($core_width - $select_width) * $upper_height - $west_blocked - $east_blocked)}]
-set west_width [expr {($need(lane0) / $side_density + $west_blocked) / $upper_height}]
-set select_left [snap_x [expr {$x0 + $west_width}]]
-set select_right [snap_x [expr {$select_left + $select_width}]]
+# Unit regions
+set middle [snap_x [expr {($x0 + $x1) / 2}]]
 set boxes(north) [list [list $x0 $north_bottom $keepout_x $y1]]
-if {$north_bottom < $keepout_y} {
+if {$north_bottom < $keepout_y - 0.01} {
   lappend boxes(north) [list $keepout_x $north_bottom $x1 $keepout_y]
 }
-set boxes(lane0) [list [list $x0 $upper_bottom $select_left $north_bottom]]
-set boxes(select) [list [list $select_left $upper_bottom $select_right $north_bottom]]
-set boxes(lane1) [list [list $select_right $upper_bottom $x1 $north_bottom]]
+set boxes(select) [list [list $x0 $select_bottom $x1 [expr {$lower_bottom - $macro_halo}]]]
 
-# Centre band holds the command decode at the west edge, then the Gram reduction and the solver
-set command_width [snap_x [expr {$x0 + max(60.0, $need(command) / $mean_density / $centre_height)}]]
-set boxes(command) [list [list $x0 $centre_bottom $command_width $upper_bottom]]
-set boxes(centre) [list [list $command_width $centre_bottom $x1 $upper_bottom]]
+# Gram reduction in the middle of the lane band's foot, between the lanes and over the solver
+set gram_width [snap_x [expr {$x0 + $column_right - $column_left}]]
+set gram_width [expr {$gram_width - $x0}]
+set gram_height [expr {3.78 * ceil($need(gram) / $mean_density / $gram_width / 3.78)}]
+set gram_left [snap_x [expr {$middle - $gram_width / 2}]]
+set gram_right [expr {$gram_left + $gram_width}]
+set gram_top [expr {$lane_bottom + $gram_height}]
+set boxes(gram) [list [list $gram_left $lane_bottom $gram_right $gram_top]]
+set boxes(lane0) [list [list $x0 $gram_top $middle $select_bottom] [list $x0 $lane_bottom $gram_left $gram_top]]
+set boxes(lane1) [list [list $middle $gram_top $x1 $select_bottom] [list $gram_right $lane_bottom $x1 $gram_top]]
 
-# Lower band splits west and east, and the south band holds the output unit
-switch [llength $lower_lanes] {
-  1 {
-    set boxes(lane2) [list [list $x0 $lower_bottom $x1 $centre_bottom]]
-  }
-  2 {
-    set boxes(lane2) [list [list $x0 $lower_bottom $middle $centre_bottom]]
-    set boxes(lane3) [list [list $middle $lower_bottom $x1 $centre_bottom]]
-  }
-}
-set boxes(south) [list [list $x0 $y0 $x1 $lower_bottom]]
+# Solver band: the command decode at the west edge beside the command pins, the solver beside it
+set command_width [snap_x [expr {$x0 + $need(command) / $mean_density / ($lane_bottom - $output_top)}]]
+set boxes(command) [list [list $x0 $output_top $command_width $lane_bottom]]
+set boxes(solver) [list [list $command_width $output_top $x1 $lane_bottom]]
+set boxes(output) [list [list $x0 $y0 $x1 $output_top]]
 
 # Keep the unit regions off the capture boxes, so that no two fences share a site
 proc subtract_box {box cut} {
@@ -361,8 +390,7 @@ foreach region [array names boxes] {
     lappend capture_boxes [lindex $boxes($region) 0]
   }
 }
-foreach region [array names boxes] {
-  if {[string match u_* $region]} continue
+foreach region $units {
   foreach cut $capture_boxes {
     set pieces {}
     foreach box $boxes($region) {
@@ -386,7 +414,7 @@ foreach region [lsort [array names boxes]] {
   foreach box $boxes($region) {
     lassign $box left bottom right top
     set room [expr {$room + ($right - $left) * ($top - $bottom)}]
-    if {![string match u_* $region]} {
+    if {$region in $units} {
       foreach other $blocked {
         set room [expr {$room - [overlap $box $other]}]
       }
@@ -399,6 +427,9 @@ foreach region [lsort [array names boxes]] {
     set verdict FAIL
     set failed 1
   }
+  if {$region in $units && abs($density - $mean_density) > 0.05} {
+    set verdict "more than five points from the mean"
+  }
   puts [format "floorplan: region %-36s %9.0f um2 of cells in %9.0f um2, density %5.1f%% %s" \
     $region $area $room [expr {100 * $density}] $verdict]
 }
@@ -407,13 +438,11 @@ if {$failed} {
   exit 1
 }
 
-# Fence the capture flops at their SRAM pins
-# The unit regions stay a sizing plan only. Fenced, they cut the lanes into strips between the SRAM rows,
-# and global route found a fifth of the die over capacity. Unfenced, the placer packs the units by their
-# connections instead.
+# Fence every unit and every capture box
+# Regions hold their own cells only. Clock, repair and spare cells join the region where they stand
+# before each legalization.
 foreach region [array names boxes] {
   if {![info exists members($region)]} continue
-  if {![string match u_* $region]} continue
   set fence [odb::dbRegion_create $block $region]
   foreach box $boxes($region) {
     lassign [lmap value $box { expr {round($value * $dbu)} }] left bottom right top
@@ -425,26 +454,48 @@ foreach region [array names boxes] {
   }
 }
 
-# Dispatch channel: the straight run between the upper band's SRAMs and halos
-set free_left $x0
-set free_right $x1
-foreach entry $placed_memories {
-  lassign $entry inst edge left bottom right top
-  if {$bottom < $upper_bottom} continue
-  if {$edge eq "west"} {
-    set free_left [expr {max($free_left, $right + $macro_halo)}]
-  } else {
-    set free_right [expr {min($free_right, $left - $macro_halo)}]
-  }
-}
-set channel [expr {max(0.0, $free_right - $free_left)}]
-set row_free [expr {$core_width - [memory_width $geometry] - $macro_halo}]
-puts [format "floorplan: dispatch channel %.0f um straight (%d tracks each on Metal2 and Metal4), %.0f um beside each SRAM row (%d tracks)" \
-  $channel [expr {int($channel / 0.48)}] $row_free [expr {int($row_free / 0.48)}]]
-if {$row_free < $dispatch_channel} {
-  puts "floorplan: FAIL less than $dispatch_channel um beside a front-end SRAM row"
+# Column between the tables for the clock trunk and the north-south wires
+# The column gets its region only once placement's repairs are done, since the repairs put the tie cells
+# that they add outside every region. Its box is kept on the block until then.
+odb::dbStringProperty_create $block column_box [lmap value [list $column_left $table_bottom $column_right $north_bottom] \
+  { expr {round($value * $dbu)} }]
+set column_span [expr {$column_right - $column_left}]
+puts [format "floorplan: column between the tables %.0f um wide (%d tracks each on Metal2 and Metal4)" \
+  $column_span [expr {int($column_span / 0.48)}]]
+
+# No SRAM may touch the west or east edge at the height of the command pins
+set command_low 1e9
+set command_high -1e9
+set pin_view [expr {[info exists ::env(FLOW_PIN_VIEW)] ? $::env(FLOW_PIN_VIEW) : "flow/pins_1.2.def"}]
+if {![file readable $pin_view]} {
+  puts "floorplan: FAIL the pin-placement view $pin_view is missing"
   exit 1
 }
+set handle [open $pin_view]
+set view_text [read $handle]
+close $handle
+set command_pin 0
+foreach line [split $view_text "\n"] {
+  if {[regexp {^\s*-\s+(\S+)} $line - pin_name]} {
+    set command_pin [string match cmd_* $pin_name]
+  }
+  if {$command_pin && [regexp {(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line - - pin_x pin_y]} {
+    set command_low [expr {min($command_low, $pin_y / double($dbu))}]
+    set command_high [expr {max($command_high, $pin_y / double($dbu))}]
+  }
+}
+if {$command_low > $command_high} {
+  puts "floorplan: FAIL no command pin found in $pin_view"
+  exit 1
+}
+foreach entry $placed_memories {
+  lassign $entry inst edge left bottom right top
+  if {$edge ne "centre" && $bottom - $macro_halo < $command_high && $top + $macro_halo > $command_low} {
+    puts "floorplan: FAIL [plain_name $inst] stands at the edge beside the command pins"
+    exit 1
+  }
+}
+puts [format "floorplan: command pins from %.1f to %.1f um, no SRAM at either edge there" $command_low $command_high]
 
 # Keep-out: no cell, wire or power on any layer
 create_blockage -region [list $keepout_x $keepout_y $die_width $die_height]
@@ -473,12 +524,8 @@ foreach row [$block getRows] {
   }
 }
 
-# Centre band limits for the command pins
-set command_bottom $centre_bottom
-set command_top $upper_bottom
-
 # Pins and power grid
-source flow/pins.tcl
+if {[info exists ::env(FLOW_OLD_PINS)]} { set command_bottom 253.26; set command_top 734.58; source $::env(FLOW_OLD_PINS) } else { source flow/pins.tcl }
 source flow/pdn.tcl
 
 # Save

@@ -1,6 +1,7 @@
 # Placement of spurrite_cfa
 
 source flow/settings.tcl
+source flow/regions.tcl
 set in_dir $::env(FLOW_IN)
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
@@ -60,6 +61,9 @@ foreach entry $detached {
   }
 }
 puts "place: global placement done, [llength $detached] clock gates put at the centre of their registers"
+
+# Spare cell groups for later metal-only changes, among the placed logic
+source flow/spares.tcl
 
 # Line each capture flop up under its SRAM read pin
 # The placer spread them along the fence in any order, and the read nets then crossed up to 500 um
@@ -148,6 +152,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $inserted_ports input buffers added where the port repair left none, $moved_ports stood at their pins"
 
+# Put each output port's buffer at its pin as well, so that the last cell in front of every output is at its pin
+set moved_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set master [$driver getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  incr moved_outputs
+}
+puts "place: $moved_outputs output buffers stood at their pins"
+
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement
 repair_design
@@ -188,8 +215,27 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved_ties SRAM tie cells moved beside their pins"
 
+puts "regions: [join_regions] added cells moved to the group of the region where they stand"
+foreach inst [$block getInsts] {
+  set start($inst) [$inst getLocation]
+}
 detailed_placement
 improve_placement
+
+# Log how far legalization moved the cells
+set moves {}
+foreach inst [$block getInsts] {
+  lassign $start($inst) x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 0} {
+    lappend moves [list $distance [$inst getName]]
+  }
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set far [llength [lsearch -all -inline -regexp $moves {^([2-9][0-9]|[0-9]{3,})\.}]]
+puts [format "place: legalization moved %d cells, %d of them 20 um or more, the farthest %s" [llength $moves] $far \
+  [expr {[llength $moves] ? [format "%.1f um (%s)" {*}[lindex $moves 0]] : "none"}]]
 check_placement -verbose
 puts "place: legal"
 

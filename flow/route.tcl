@@ -1,6 +1,7 @@
 # Routing of spurrite_cfa
 
 source flow/settings.tcl
+source flow/regions.tcl
 set in_dir $::env(FLOW_IN)
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
@@ -78,6 +79,7 @@ if {$diode_count == 0} {
 }
 puts "route: $diode_count antenna diodes at the SRAM edges"
 global_connect
+puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 detailed_placement
 check_placement -verbose
 

@@ -31,6 +31,7 @@ proc changes_route {before prefix drc_report antenna_report} {
       lappend locked $inst
     }
   }
+  puts "regions: [join_regions] added cells moved to the group of the region where they stand"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -14,8 +14,9 @@ proc serpentine {flops} {
 # Sort the scan flops by domain, with their places
 set core_flops {}
 set axi_flops {}
+# Spare flops sit on no chain
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  if {[[$inst getMaster] getName] ne $scan_flop || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set entry [list $inst $x $y]
   switch [clock_port [$inst findITerm CLK]] {
