@@ -756,24 +756,156 @@ the synthesized cell area, scan flops included, plus the SRAM area fills 63% of
 the core less the 250 x 250 um keep-out at the north-east corner. The keep-out
 holds no cell, wire or power stripe on any layer, and the floorplan ends the
 rows beside it 0.24 um short of it, since a cell's NWell reaches that far past
-its outline (run record "Closure to sign-off"). Every input port but the two
-clocks drives one buffer placed at its pin; each clock drives the first buffer of
-its trunk, 15 um inside the north edge. The floorplan follows the
-data flow from north to south: the AXI slave, registers and pose in the north
-band west of the keep-out; the geometry and harmonic memories on the west and
-east edges of the upper half, one to a row; selection, the Gram reduction and
-the solver in the central column; lanes 0 and 1 in the upper half and lanes 2
-and 3 in the lower half, each with its lane memory flush with its outer edge;
-and the output unit with the limits memory along the south edge. The command
-pins sit at the same height on the west and east edges on Metal3.
+its outline (run record "Closure to sign-off"). Every pin stands where release
+1.2 put it. The floorplan reads each pin's layer, shape and place from release
+1.2's pin-placement view (``flow/pins_1.2.def``), which ``flow/pin_view.py``
+wrote from release 1.2's LEF abstract, itself written from release 1.2's final
+layout. The command pins sit on Metal3 at the same height on the west and east
+edges, from 413.3 to 574.6 um.
 
-Every SRAM faces its pins into an open logic area. The lane memories face
-south, and lane 0's memory sits one row below the fourth harmonic memory, so
-that no SRAM's pins face a narrow channel that the die edge closes. The unit
-regions set the band heights and their densities are reported, but only the
-capture flops are fenced, at their SRAM's pins. Fenced units cut the lanes into
-strips between the SRAM rows, and global routing then found a fifth of the die
-over capacity (run record "First full pass").
+Release 1.3 lays the macro out again on bands that follow the data flow at two
+lanes, from north to south. Releases 1.0 to 1.2 used a floorplan planned for
+four lanes, which put both lanes among seven rows of SRAMs and split each lane
+into four or five clumps. Every unit now has one fenced region, sized from the
+unit's synthesized cell area with scan flops at the mean density. Cells that
+placement adds (clock, repair, port and spare cells) join the region in which
+they stand before each legalization, since the legalizer keeps a cell of no
+region out of every region. The top's own cells join the region of most of
+their neighbours, except the two tie cells, which placement splits per pin.
+
+.. list-table:: Bands, north to south (measured by the floorplan script)
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+     - density
+   * - north, west of the keep-out
+     - 241.2
+     - AXI slave, register file, staging register, reset synchronizers, pose,
+       clock entry
+     - 54.7%
+   * - tables
+     - 325.1
+     - geometry and harmonic 0 mirrored to face north, harmonic 1 and 2
+       facing south, back to back; the capture boxes of all four; the column
+       between them
+     - capture boxes 15%
+   * - selection
+     - 351.5
+     - selection; harmonic 3 at the band's foot, facing it
+     - 61.3%
+   * - lanes
+     - 1,326.1
+     - lane 0 west and lane 1 east, each with its lane memory flush with its
+       outer edge at the band's foot, facing north; Gram reduction between them
+       over the solver
+     - 60.8%, 60.2%, Gram 60.0%
+   * - solver
+     - 491.4
+     - command decode at the west edge beside the command pins, solver
+     - 60.2%, 60.7%
+   * - output
+     - 99.7
+     - output unit along the current stream and scan pins; the limits memory
+       stands on it, facing south
+     - 59.7%
+   * - total
+     - 2,835.0
+     -
+     - mean 60.1%
+
+Density is the synthesized cell area with scan flops over the region's room,
+the room being the region less SRAMs, halos and the keep-out. The mean is the
+2.500 mm2 of unit cells over 4.160 mm2 of room for units. The clock tree,
+repair and the spare cells add about 13% to the cell area, which puts the
+placed mean near 68%. The north band is 5.4 points under the mean, outside the
+five points that the other bands keep. Its height is set by the keep-out, since
+the upper tables must clear the keep-out with their capture boxes, and the
+units of the north band need less than its room.
+
+.. list-table:: SRAM places (lower-left corner, um)
+   :header-rows: 1
+
+   * - memory
+     - place
+     - orientation
+     - pins face
+   * - geometry
+     - 10.08, 2445.66
+     - MX
+     - north band
+   * - harmonic 0
+     - 1114.88, 2445.66
+     - MX
+     - north band
+   * - harmonic 1
+     - 10.08, 2317.14
+     - R0
+     - selection
+   * - harmonic 2
+     - 1114.88, 2317.14
+     - R0
+     - selection
+   * - harmonic 3
+     - 562.56, 1969.38
+     - MX
+     - selection
+   * - lane 0 column
+     - 10.08, 642.60
+     - MX
+     - lane 0
+   * - lane 1 column
+     - 1302.88, 642.60
+     - MX
+     - lane 1
+   * - limits
+     - 746.40, 113.40
+     - R0
+     - output unit
+
+Every SRAM keeps a 40 um halo on each side that faces logic and none toward the
+die edge that it is flush with. Its pin side opens onto a capture box, 40 um
+deep, that holds only the wrapper's registers, so that every capture channel
+opens onto logic along its whole length. The wrapper's gates belong to the
+unit, because they also feed the unit's logic. The back-to-back tables leave a
+gap of two rows (7.56 um) with no rows between them. The column between the
+tables is 240 um wide between halos, 500 tracks each on Metal2 and Metal4, and
+carries the clock trunk and the north-south wires. No SRAM touches the west or
+east edge at the height of the command pins.
+
+The limits memory is not flush with the south edge, as the plan placed it. The
+current stream pins span the south edge from 281 to 1,670 um, and a centred memory
+flush with that edge would stand between 15 of them and every site within
+100 um. It stands on the output strip instead and faces it.
+
+Placement puts each input port's buffer and each output port's buffer at its
+pin. The floorplan check measures on the placed design that every unit's
+region is one connected piece holding at least 95% of the unit's cells, that no
+region holds another unit's SRAM, that each lane's pipeline from the sine stage
+to the product lies on one side of its lane memory, that every input but the
+clocks drives one buffer within 50 um of its pin, and that the first register
+behind every functional data input and reset, and the last register or buffer
+in front of every functional output, stands within 100 um of its pin.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of 15 kit cells are placed after global placement for later metal-only
+changes: two ``sg13g2_sdfrbp_1``, two each of ``sg13g2_inv_2``,
+``sg13g2_nand2_2`` and ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_and2_1`` and
+``sg13g2_buf_4``, and an ``sg13g2_antennanp``, since a metal-only change cannot
+add a diode. Each group has its own ``sg13g2_tielo`` and ``sg13g2_tiehi``. Every
+input is tied and every output is left open. A spare flop's clock is tied low
+and its reset held inactive, so it is no sink of the clock tree, and it sits on
+no scan chain. One group stands in each 150 x 150 um tile that is mostly logic,
+and four more among the registers of each of the register file, the current
+output unit, the command decode and selection's control: 205 groups, 3,485
+cells and 0.060 mm2. The gates and ties are kept from every repair. Near each
+group, one clock leaf buffer keeps at most six sinks, so that a later change
+can clock a spare flop from it. The spare map (``views/spurrite_cfa_spares.txt``)
+names every group with its place, its cells and its clock leaf.
 
 .. list-table:: Outline at two lanes
    :header-rows: 1
@@ -795,6 +927,97 @@ above, derived from that RTL's synthesis, is frozen with it and never grows.
 The core area is the cell and SRAM area over 0.63, plus the keep-out, and the
 core is 1.5 times taller than wide. The run records give the measured figures
 of each placement.
+
+Release 1.3 estimate
+~~~~~~~~~~~~~~~~~~~~
+
+This estimate was written from release 1.2's whole run and the new floorplan's
+figures above, before release 1.3's first routed layout. The configuration's
+goals are derived from it. The run record "Release 1.3: a floorplan that follows
+the data flow" sets the measured figures beside it.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - estimate
+     - goal
+   * - routed wire
+     - 9.01 m
+     - 8.3 m
+     - 8.8 m at most
+   * - setup buffers
+     - 9,696
+     - 6,800
+     -
+   * - hold cells
+     - 7,310
+     - 3,700
+     -
+   * - buffers with a placement cause
+     - 1,805
+     - 1,000
+     -
+   * - input buffers' distance to their pins
+     - median 78 um, up to 299 um
+     - within 50 um
+     - 50 um (floorplan check)
+   * - spare cells
+     - none
+     - 3,485 cells, 0.060 mm2
+     -
+   * - cell area
+     - 2.833 mm2
+     - 2.83 mm2
+     - 2.893 mm2 at most
+   * - clock power
+     - 27.30 mW
+     - 30.0 mW
+     - 30.0 mW at most
+   * - total power
+     - 83.78 mW
+     - 82 mW
+     - 83.8 mW at most
+   * - setup WNS, slow corner
+     - +0.185 ns
+     - +0.10 ns or more
+     - +0.10 ns at least
+
+Wire. Each lane is now one region instead of four or five clumps between SRAM
+rows, and selection, the lanes, the Gram reduction and the solver follow one
+another down the die. The dispatch links (about 400 wires), the Gram beats
+(21 sums from each lane) and the lane-ready path to the selection head run
+between neighbouring bands, about half as far as before. The AXI write paths to
+the tables and the limits memory and the command word from the west pins still
+cross the die. About 8% less wire is expected.
+
+Setup buffers and placement causes. Three of release 1.2's four worst path
+classes were set by distance (the selection rotation across 878 um, the lane's
+sine-to-product path across the lane memory, lane ready to the selection head
+across 1,556 um). With each unit in one piece, these repairs fall away, while
+the long AXI and command paths keep theirs, so about 30% fewer setup buffers
+and about half the buffers with a placement cause are expected.
+
+Hold cells and the clock. Most of release 1.2's hold cells sit on paths from
+ungated registers into gated ones, whose clocks arrive later by the gate and
+its tree. The tree now delays each leaf buffer that clocks only ungated flops
+up to the mean arrival of its branch's gated flops. With about 15% of the
+18,027 flops ungated, that is about 350 leaves and, at 0.08 ns for each
+``sg13g2_buf_2``, about 900 delay buffers. At about 3 uW each for a buffer and
+its short wire switching at 160 MHz, the balancing costs about 2.7 mW of clock
+power, so the clock power goal is release 1.2's 27.3 mW plus 2.7 mW. The tree
+stage also repairs hold to 0.10 ns, the SRAM inputs' own margin, instead of
+0.15 ns, and the repair passes on the extracted route take up the difference.
+About half the hold cells are expected.
+
+Area and power. The spare groups add 0.060 mm2 (205 groups of 290.3 um2). The
+fewer setup and hold cells take back about 0.06 mm2 and the balancing adds
+0.008 mm2, so the cell area stays near release 1.2's. The area goal is release
+1.2's 2.833 mm2 plus the spare cells. Less wire and fewer hold cells lower the
+data power by a little more than the balancing adds to the clock, so the total
+is expected slightly under release 1.2's 83.8 mW, which stays the goal. The
+setup goal is the repair margin of +0.10 ns, not release 1.2's result.
 
 Saturation report (added in release 1.2)
 ----------------------------------------

@@ -57,14 +57,27 @@ reason = "the chains are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
-# release 1.1: clock network a third below release 1.0's 45.4 mW, and the total below its 144.9 mW
+# release 1.3, from the specification's estimate (Floorplan, Release 1.3 estimate): release 1.2's area plus
+# the spare cells, its power, its clock power plus the balancing, less wire, and the repair margin
 [[goal]]
-figure = "clock_power_mw"
-max = 30.2
+figure = "cell_area_um2"
+max = 2893000
 
 [[goal]]
 figure = "power_mw"
-max = 144.89
+max = 83.8
+
+[[goal]]
+figure = "clock_power_mw"
+max = 30.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 8800000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
 
 # the deck's extra rules too, since this GDS is the hand-off that chip integration merges
 [decks]
