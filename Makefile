@@ -96,7 +96,7 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 	@if CHECK_DEF=$(CHECK_FLOORPLAN_DIR)/bad_placement.def \
 	  $(OPENROAD) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN_DIR)/bad_placement.log 2>&1; then \
 	  echo "test-check-floorplan: FAIL the check passed a far input buffer and a stray block"; exit 1; \
-	elif grep -q "^check: FAIL input_buffers" $(CHECK_FLOORPLAN_DIR)/bad_placement.log && \
+	elif grep -q "^check: FAIL input_buffers .*cmd_in_data\[0\] 200 um" $(CHECK_FLOORPLAN_DIR)/bad_placement.log && \
 	  grep -q "^check: FAIL unit_command" $(CHECK_FLOORPLAN_DIR)/bad_placement.log; then \
 	  grep -E "^check: FAIL (input_buffers|unit_command)" $(CHECK_FLOORPLAN_DIR)/bad_placement.log; \
 	  echo "test-check-floorplan: PASS the check caught the far input buffer and the stray block"; \

@@ -488,7 +488,8 @@ foreach unit $units {
   set pieces [region_pieces $boxes]
   set share [expr {$judged($unit) ? double($inside($unit)) / $judged($unit) : 0.0}]
   verdict unit_$unit [expr {$pieces == 1 && $judged($unit) > 0 && $share >= 0.95}] \
-    [format "%d boxes in %d piece%s, %.1f%% of %d cells inside" [llength $boxes] $pieces [expr {$pieces == 1 ? "" : "s"}] \
+    [format "%d box%s in %d piece%s, %.1f%% of %d cells inside" [llength $boxes] [expr {[llength $boxes] == 1 ? "" : "es"}] \
+    $pieces [expr {$pieces == 1 ? "" : "s"}] \
     [expr {100 * $share}] $judged($unit)]
 }
 
@@ -614,7 +615,7 @@ set buffer_faults [lmap fault [lsort -real -decreasing -index 0 $buffer_faults] 
 verdict input_buffers [expr {[llength $buffer_distances] > 0 && [llength $buffer_faults] == 0}] \
   [format "%d buffers, median %.0f um, largest %.0f um%s%s" [llength $buffer_distances] [median $buffer_distances] \
   [tcl::mathfunc::max 0 {*}$buffer_distances] [expr {[llength $unused_inputs] ? ", unused: [join $unused_inputs {, }]" : ""}] \
-  [expr {[llength $buffer_faults] ? ", [llength $buffer_faults] faults such as [join [lrange $buffer_faults 0 2] {, }]" : ""}]]
+  [expr {[llength $buffer_faults] ? ", faults at [llength $buffer_faults] ports such as [join [lrange $buffer_faults 0 2] {, }]" : ""}]]
 
 # First registers behind each functional input, through buffers and logic
 proc first_registers {net buffers_only} {
@@ -755,13 +756,21 @@ proc pin_shapes {bterm} {
   }
   return [lsort $shapes]
 }
+set view_block ""
 if {![file exists $pin_view]} {
   verdict pin_view 0 "$pin_view is missing"
 } else {
   set view_db [odb::dbDatabase_create]
-  odb::read_lef $view_db $tech_lef
-  odb::read_def [$view_db getTech] $pin_view
-  set view_block [[$view_db getChip] getBlock]
+  foreach lef [list $tech_lef $cell_lef {*}$memory_lefs] {
+    odb::read_lef $view_db $lef
+  }
+  if {[catch {odb::read_def [$view_db getTech] $pin_view} message]} {
+    verdict pin_view 0 "$pin_view does not read: $message"
+  } else {
+    set view_block [[$view_db getChip] getBlock]
+  }
+}
+if {$view_block ne ""} {
   set view_scale [expr {double($dbu) / [$view_block getDbUnitsPerMicron]}]
   set pin_changes {}
   set view_names {}
@@ -776,8 +785,15 @@ if {![file exists $pin_view]} {
     set expected [lsort [lmap shape [pin_shapes $view_bterm] {
       list [lindex $shape 0] {*}[lmap value [lrange $shape 1 end] { expr {round($value * $view_scale)} }]
     }]]
-    if {$expected ne [pin_shapes $bterm]} {
-      lappend pin_changes "$name moved"
+    set actual [pin_shapes $bterm]
+    if {$expected ne $actual} {
+      set changed 0
+      foreach shape $expected {
+        if {$shape ni $actual} {
+          incr changed
+        }
+      }
+      lappend pin_changes "$name moved ($changed of [llength $expected] shapes)"
     }
   }
   foreach bterm [$block getBTerms] {

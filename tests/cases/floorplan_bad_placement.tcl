@@ -12,6 +12,25 @@ read_def $good_def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Stand every input buffer at its pin, so that the one moved below is the only far one
+set standing 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk s_axi_aclk} || [$bterm getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set pin [$bterm getBBox]
+  set master [[lindex $loads 0] getMaster]
+  [lindex $loads 0] setLocation [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}] \
+    [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  incr standing
+}
+puts "floorplan_bad_placement: stood $standing input buffers at their pins"
+
 # Move the buffer of cmd_in_data[0] 200 um east of its pin
 set port [$block findBTerm "cmd_in_data\[0\]"]
 set buffer ""
