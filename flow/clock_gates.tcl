@@ -22,10 +22,19 @@ foreach gate $gates {
     }
   }
 }
-set flops [llength [all_registers -edge_triggered -clock_pins]]
+# Leave the spare flops out, as their clock pins are tied low by design
+set flops 0
+set spare_flops 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_flops
+  } else {
+    incr flops
+  }
+}
 set memories [llength [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]]
-puts [format "clock gates: %d gates, %d of %d flop and SRAM clock pins behind a gate (%.1f%%), %d SRAMs" \
-  [llength $gates] [dict size $gated] $flops [expr {100.0 * [dict size $gated] / $flops}] $memories]
+puts [format "clock gates: %d gates, %d of %d flop and SRAM clock pins behind a gate (%.1f%%), %d SRAMs, %d spare flops left out" \
+  [llength $gates] [dict size $gated] $flops [expr {100.0 * [dict size $gated] / $flops}] $memories $spare_flops]
 
 # No clock may pass two gates
 # Walk up from each gate's clock pin through the tree's buffers and inverters to the first other driver.

@@ -114,6 +114,7 @@ set gated_arrivals {}
 set ungated_arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[string match spare_* [get_full_name $pin]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} continue
   lappend flop_arrivals $arrival

@@ -126,6 +126,9 @@ proc is_repeater {kind} {
 # Give the reason of a cell by the name that the adding command uses
 proc reason_by_name {name master} {
   set leaf [lindex [split $name .] end]
+  if {[regexp {^spare_\d+_} $leaf]} {
+    return spare
+  }
   if {[string match sg13g2_tie* $master]} {
     return tie
   }
@@ -519,11 +522,12 @@ foreach entry $stages {
   puts "repair buffers: $stage, [dict size $current] cells, [dict size $added] added, $removed removed since $previous_name"
 
   # Note every repeater added since synthesis, so that trees are followed through earlier stages' buffers too
+  # The spare buffers and inverters drive nothing and are no repeaters.
   set added_repeaters [dict create]
   set reasons [dict create]
   dict for {name value} $current {
     lassign $value inst master
-    if {[dict exists $synth_cells $name]} continue
+    if {[dict exists $synth_cells $name] || [reason_by_name $name $master] eq "spare"} continue
     if {[is_repeater [kind_of $master]]} {
       dict set added_repeaters [$inst getName] 1
     }
@@ -536,7 +540,7 @@ foreach entry $stages {
     lassign $value inst master
     set kind [kind_of $master]
     set reason [reason_by_name $name $master]
-    if {[is_repeater $kind] && $reason ni {tree port}} {
+    if {[is_repeater $kind] && $reason ni {tree port spare}} {
       set output [output_iterm $inst]
       if {$output ne "NULL" && [$output getNet] ne "NULL" && [is_clock_net [$output getNet]]} {
         dict incr decided "$stage $reason -> tree"
@@ -573,7 +577,7 @@ foreach entry $stages {
     dict incr rows "$kind $reason"
     dict set cell_reason $name $reason
     set output [output_iterm $inst]
-    if {$kind ni {filler diode} && ($output eq "NULL" || [$output getNet] eq "NULL" || \
+    if {$kind ni {filler diode} && $reason ne "spare" && ($output eq "NULL" || [$output getNet] eq "NULL" || \
         [[$output getNet] getITermCount] + [[$output getNet] getBTermCount] < 2)} {
       dict incr unloaded "$stage $kind $reason"
       if {[dict get $unloaded "$stage $kind $reason"] <= 3} {
@@ -607,7 +611,7 @@ foreach entry $stages {
       lassign $value inst master
       if {[dict exists $synth_cells $name] || ![is_repeater [kind_of $master]]} continue
       set reason [reason_by_name $name $master]
-      if {$reason eq "tree"} continue
+      if {$reason in {tree spare}} continue
       set output [output_iterm $inst]
       if {$output ne "NULL" && [$output getNet] ne "NULL" && [is_clock_net [$output getNet]]} continue
       dict set all_repair [$inst getName] $reason
