@@ -23,10 +23,17 @@ for file in "$netlist" "${models[@]}" tb/scan_shift_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
+# Copy the netlist without the spare cells, whose flops sit on no chain by design
+chain_netlist=$out/chain_netlist.v
+spare_start='^ *[A-Za-z0-9_]+ +spare_[0-9]+_[A-Za-z0-9_]+ *\('
+awk -v start="$spare_start" '$0 ~ start { skip = 1 } !skip { print } skip && /\); *$/ { skip = 0 }' "$netlist" > "$chain_netlist" \
+  || fail "the spare cells could not be taken out of $netlist"
+echo "scan shift: $(grep -c -E "$spare_start" "$netlist") spare cells left out of the chain trace"
+
 # Trace the chains and write the testbench parameters
 echo "scan shift: tracing the chains of $netlist"
 rm -f "$out/scan_chains.svh"
-tclsh tb/scan_chains.tcl "$netlist" "$out/scan_chains.svh" "$out/scan_chains.txt" | tee "$out/scan_chains.log"
+tclsh tb/scan_chains.tcl "$chain_netlist" "$out/scan_chains.svh" "$out/scan_chains.txt" | tee "$out/scan_chains.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains of $netlist could not be traced"
 
 # Shift every chain from an unknown start, with zero-delay cell models
