@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 and again later from the plan and requirements alone. Rows T1 to T4 come from
 the review of the plan for release 1.1, clock gating at the register enables,
 and rows U1 to U6 from the review of the plan for release 1.2, the saturation
-report made as a functional ECO on release 1.1's routed database.
+report made as a functional ECO on release 1.1's routed database. The rows of
+release 1.3 stand in a part of their own below.
 Each row gives the failing case that was shown, its severity, the change that
 answers it, and the test or run that covers it. A row whose test has not landed
 says so.
@@ -276,3 +277,95 @@ says so.
      - The patch changes that check to the new register; the released
        testbench keeps release 1.1's check.
      - patched register test in every bench run of the ECO configuration
+
+Release 1.3
+-----------
+
+Release 1.3 lays the macro out again on bands that follow the data flow, with
+spare cells for later metal-only changes. Its plan was reviewed from the plan
+and the requirements alone, and rows V1 to V5 give what that review showed.
+Where a figure can only come from the finished layout, the release run covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With pose moved south, the north band beside the keep-out held only the
+       AXI slave at about 20%, and the south band held the output unit and the
+       limits memory at about 34%. The other bands were left 2.65 mm2 of cells
+       in 3.45 mm2 (77%), and bands sized at the mean came to about 3,058 um
+       against the 2,835 um core.
+     - high
+     - Pose stays in the north band, and the solver band stands right over the
+       output strip. The mean density is stated, and every band's height and
+       density are given and must add up to the core. The north band stays at
+       54.7% against the mean of 60.1%, 5.4 points under it, because its height
+       is set by the keep-out, which the upper tables and their capture boxes
+       must clear.
+     - the band report of ``make floorplan`` (heights and densities, adding up
+       to 2,835 um); the specification's Floorplan section
+   * - V2
+     - With the pins of both table rows facing south, the channel under the
+       upper row was closed at both edges by the row below and opened only into
+       the 320 um gap between the memories, up to 780 um from the farthest
+       pins. That gap was also the only Metal2 and Metal4 passage for the clock
+       trunk and every north-south wire.
+     - high
+     - ``flow/floorplan.tcl`` places the upper tables mirrored (MX) to face the
+       north band and the lower tables facing selection, back to back, and the
+       fifth table below selection, facing it. The limits memory stands on the
+       output strip facing south instead of flush with the south edge, because
+       15 current pins would otherwise have no site within 100 um.
+     - ``make check-floorplan``, items ``sram_regions`` and ``unit_*``
+   * - V3
+     - Each SRAM is clocked 0.22 to 0.28 ns ahead of its capture registers,
+       because its read path was at -0.045 ns with ideal clocks. The flops alone
+       span 0.385 ns. A 0.35 ns skew over all pins, or SRAMs balanced as
+       ordinary sinks, would take the lead away and fail setup on the read
+       paths.
+     - high
+     - ``flow/cts.tcl`` sets the SRAM lead (``lead_sram_clocks``, 0.22 to
+       0.28 ns) outside the balancing. The 0.35 ns aim counts flop pins only,
+       the 0.6 ns limit still holds over all pins, and the specification
+       estimates the clock power of the balancing before the first layout.
+     - ``make clock-report`` and ``make clock-report-final`` (each SRAM's lead,
+       skew over flop pins against the 0.35 ns aim and over all pins against the
+       0.6 ns limit); release run
+   * - V4
+     - ``scan_in[7]`` feeds the 94 flops of the ``s_axi_aclk`` chain in the
+       north band, about 2.6 mm from its pin, and ``scan_en`` reaches every
+       flop, so a first-register rule for every input could not hold. The scan
+       chain check counted every scan flop, so the unchained spare flops failed
+       it. A spare flop clocked later needs a leaf with room.
+     - medium
+     - The 100 um rule covers the functional data inputs and the resets, and
+       the last register or buffer in front of every functional output. Every
+       input but the clocks keeps its buffer within 50 um. The scan checks leave
+       the spare flops out by name. Spare flop clocks are tied low, and
+       ``flow/spare_leaves.tcl`` keeps one clock leaf of at most six sinks near
+       each group, which the spare map names.
+     - ``make check-floorplan``, items ``input_buffers``, ``input_registers``
+       and ``output_cells``; spare flops left out by name in
+       ``tools/scan_shift.sh`` and the chain checks; ``make check-spares`` and
+       ``make test-check-spares``
+   * - V5
+     - The goals were release 1.2's own results. +0.185 ns is where the repairs
+       stopped, not their aim (0.1 ns, then 0.03 ns in the fix stage), so it
+       would be met or missed by chance. The area goal left no room for about
+       0.05 mm2 of spare cells, the clock power goal ignored the balancing, and
+       the 10% wire goal had no estimate behind it.
+     - medium
+     - The specification's Release 1.3 estimate sets out each change before the
+       first layout, and ``signoff/spurrite_cfa.toml`` takes its goals from it:
+       cell area at most 2,893,000 um2 (release 1.2's 2.833 mm2 plus the spare
+       cells), power at most 83.8 mW, clock power at most 30.0 mW (27.3 mW plus
+       the balancing), wire at most 8,800,000 um and setup slack at least
+       +0.10 ns.
+     - the specification's Release 1.3 estimate; the goals of the release run
