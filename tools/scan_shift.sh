@@ -25,10 +25,7 @@ done
 
 # Copy the netlist without the spare cells, whose flops sit on no chain by design
 chain_netlist=$out/chain_netlist.v
-spare_start='^ *[A-Za-z0-9_]+ +spare_[0-9]+_[A-Za-z0-9_]+ *\('
-awk -v start="$spare_start" '$0 ~ start { skip = 1 } !skip { print } skip && /\); *$/ { skip = 0 }' "$netlist" > "$chain_netlist" \
-  || fail "the spare cells could not be taken out of $netlist"
-echo "scan shift: $(grep -c -E "$spare_start" "$netlist") spare cells left out of the chain trace"
+flow/netlist_without_spares.sh "$netlist" "$chain_netlist" || fail "the spare cells could not be taken out of $netlist"
 
 # Trace the chains and write the testbench parameters
 echo "scan shift: tracing the chains of $netlist"
