@@ -353,11 +353,12 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 SIGNOFF_RECORD ?= --record
 SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report repair-buffers test-repair-buffers \
   gating-estimate test-gating-estimate test-gating-margin model-check test-model-check handoff-views check-abstract test-check-abstract \
-  test-check-sdc-view seam-check test-seam-check
+  test-check-sdc-view seam-check test-seam-check check-floorplan test-check-floorplan check-spares test-check-spares
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(BUILD)/handoff/spurrite_cfa.lef \
-  $(BUILD)/models/spurrite_cfa_slow_1p08V_125C.lib $(BUILD)/models/spurrite_cfa_fast_1p32V_m40C.lib
+  $(BUILD)/models/spurrite_cfa_slow_1p08V_125C.lib $(BUILD)/models/spurrite_cfa_fast_1p32V_m40C.lib \
+  $(BUILD)/handoff/spurrite_cfa_pins.def $(BUILD)/handoff/spurrite_cfa_spares.txt
 	$(call side_by_side,signoff-whole signoff-scripts)
 signoff-whole:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j 4
@@ -374,4 +375,5 @@ include flow/handoff.mk
 include flow/gating.mk
 include flow/estimate.mk
 include flow/buffers.mk
+include flow/spares.mk
 include eco/eco.mk

@@ -8,9 +8,13 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/spurrite_cfa.gds $(HANDOFF_DIR)/spurrite_cfa.v 
   $(HANDOFF_DIR)/spurrite_cfa_slow_1p08V_125C.lib $(HANDOFF_DIR)/spurrite_cfa_fast_1p32V_m40C.lib \
   $(HANDOFF_DIR)/spurrite_cfa_max.spef $(HANDOFF_DIR)/spurrite_cfa_min.spef
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/spurrite_cfa.lef $(HANDOFF_DIR)/spurrite_cfa.pins \
+  $(HANDOFF_DIR)/spurrite_cfa_pins.def $(HANDOFF_DIR)/spurrite_cfa_spares.txt \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/spurrite_cfa_$(mode).sdc)
+# Views committed under views/, which sign-off holds to the built ones
+COMMITTED_VIEWS := spurrite_cfa.lef spurrite_cfa_slow_1p08V_125C.lib spurrite_cfa_fast_1p32V_m40C.lib \
+  spurrite_cfa_pins.def spurrite_cfa_spares.txt
 
-.PHONY: handoff handoff-views check-abstract test-check-abstract test-check-sdc-view picture-units
+.PHONY: handoff handoff-views views check-abstract test-check-abstract test-check-sdc-view picture-units
 
 # Every view, then their sizes
 handoff: handoff-views
@@ -20,6 +24,10 @@ handoff-views: $(HANDOFF_VIEWS)
 	  test -s $$view || { echo "handoff: FAIL $$view is missing or empty"; exit 1; }; \
 	  printf "  %-34s %12s bytes  %s\n" $$(basename $$view) $$(stat -c %s $$view) $$(du -h $$view | cut -f1); \
 	done
+
+# Copy the built views that are committed into views/
+views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+	@for view in $(COMMITTED_VIEWS); do cp $(HANDOFF_DIR)/$$view views/$$view; echo "views: $$view"; done
 
 # The final stage writes the netlist beside the DEF, and the extraction writes both RC corners beside the nominal SPEF
 $(FINAL_DIR)/spurrite_cfa.v: $(FINAL_DIR)/spurrite_cfa.def
@@ -50,8 +58,9 @@ PIN_VIEW_SITE_LEF = $(shell echo 'source flow/settings.tcl; puts $$cell_lef' | t
 PIN_VIEW_CORE = $(shell echo 'source flow/settings.tcl; source flow/outline.tcl; set y0 [expr {3.78 * ceil($$core_margin / 3.78)}]; \
   puts [format "%.2f %.2f %.2f %.2f" $$core_margin $$y0 [expr {$$core_margin + $$core_width}] [expr {$$y0 + $$core_height}]]' | tclsh)
 .PHONY: pin-view pin-view-1.2
-pin-view: views/spurrite_cfa_pins.def
-views/spurrite_cfa_pins.def: $(FINAL_DIR)/spurrite_cfa.def flow/pin_view.py flow/outline.tcl
+pin-view: $(HANDOFF_DIR)/spurrite_cfa_pins.def
+$(HANDOFF_DIR)/spurrite_cfa_pins.def: $(FINAL_DIR)/spurrite_cfa.def flow/pin_view.py flow/outline.tcl
+	@mkdir -p $(@D)
 	python3 flow/pin_view.py $< $@ --site-lef $(PIN_VIEW_SITE_LEF) --core $(PIN_VIEW_CORE)
 pin-view-1.2:
 	python3 flow/pin_view.py views_1.2/spurrite_cfa.lef flow/pins_1.2.def --site-lef $(PIN_VIEW_SITE_LEF) --core $(PIN_VIEW_CORE)
@@ -107,3 +116,7 @@ test-check-sdc-view: $(HANDOFF_DIR)/spurrite_cfa_func.sdc
 # Small layout picture of the units for the README
 picture-units: $(FINAL_DIR)/spurrite_cfa.def
 	PICTURE_DEF=$< PICTURE_PNG=doc/images/units.png klayout -zz -r flow/picture_units.py
+
+# Spare map of the final layout
+$(HANDOFF_DIR)/spurrite_cfa_spares.txt: $(FINAL_DIR)/spurrite_cfa.def flow/spare_map.tcl flow/check_spares.tcl
+	$(MAKE) --no-print-directory spare-map CHECK_DEF=$< SPARE_MAP=$@

@@ -21,8 +21,9 @@ scan-shift: $(SCAN_SHIFT_NETLIST)
 # The same run must fail on a copy of the placed netlist with links of chains 2 and 5 swapped
 test-scan-shift: $(SCAN_SHIFT_DIR)/place.v
 	@mkdir -p $(SCAN_SWAP_DIR)
-	@tclsh tb/scan_chains.tcl $< $(SCAN_SWAP_DIR)/original.svh $(SCAN_SWAP_DIR)/original.txt > $(SCAN_SWAP_DIR)/original.log
-	@tclsh tb/scan_swap_links.tcl $< $(SCAN_SWAP_DIR)/original.txt $(SCAN_SWAP_DIR)/swapped.v
+	@flow/netlist_without_spares.sh $< $(SCAN_SWAP_DIR)/original.v
+	@tclsh tb/scan_chains.tcl $(SCAN_SWAP_DIR)/original.v $(SCAN_SWAP_DIR)/original.svh $(SCAN_SWAP_DIR)/original.txt > $(SCAN_SWAP_DIR)/original.log
+	@tclsh tb/scan_swap_links.tcl $(SCAN_SWAP_DIR)/original.v $(SCAN_SWAP_DIR)/original.txt $(SCAN_SWAP_DIR)/swapped.v
 	@if BUILD_DIR=$(SCAN_SWAP_DIR) tools/scan_shift.sh $(SCAN_SWAP_DIR)/swapped.v; then \
 	  echo "test-scan-shift: FAIL the swapped links passed"; exit 1; \
 	elif ! grep -q "scan shift: FAIL 2 of 8 chains" $(SCAN_SWAP_DIR)/scan_shift.log || \

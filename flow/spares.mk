@@ -2,7 +2,7 @@
 
 SPARES_DIR := $(BUILD)/spares
 CHECK_DEF ?= $(FINAL_DIR)/spurrite_cfa.def
-SPARE_MAP := views/spurrite_cfa_spares.txt
+SPARE_MAP ?= $(BUILD)/handoff/spurrite_cfa_spares.txt
 
 .PHONY: check-spares test-check-spares spare-map
 
@@ -26,7 +26,7 @@ test-check-spares: $(CHECK_DEF)
 
 # Hand-off view of the groups, written only from a layout that passes the check
 spare-map: $(CHECK_DEF) flow/spare_map.tcl flow/check_spares.tcl
-	@mkdir -p $(SPARES_DIR)
+	@mkdir -p $(SPARES_DIR) $(dir $(SPARE_MAP))
 	@CHECK_DEF=$< SPARE_MAP=$(SPARE_MAP) $(OPENROAD) flow/spare_map.tcl > $(SPARES_DIR)/map.log 2>&1 \
 	  || { grep -E "^check spares:|Error" $(SPARES_DIR)/map.log || tail -20 $(SPARES_DIR)/map.log; exit 1; }
 	@grep -E "^(check spares|spare map):" $(SPARES_DIR)/map.log

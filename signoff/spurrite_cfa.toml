@@ -97,3 +97,11 @@ built = "build/handoff/spurrite_cfa.lef"
 [[rebuilt]]
 committed = "views/spurrite_cfa_*.lib"
 built = "build/models/spurrite_cfa_*.lib"
+
+[[rebuilt]]
+committed = "views/spurrite_cfa_pins.def"
+built = "build/handoff/spurrite_cfa_pins.def"
+
+[[rebuilt]]
+committed = "views/spurrite_cfa_spares.txt"
+built = "build/handoff/spurrite_cfa_spares.txt"
