@@ -34,7 +34,7 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc
 $(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/gating_except.txt $(FLOW_COMMON)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pins_1.2.def flow/outline.tcl flow/scan_swap.tcl flow/gate_merge.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
 
 # Synthesis
 synth: $(SYNTH_DIR)/spurrite_cfa.v

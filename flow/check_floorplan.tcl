@@ -773,7 +773,10 @@ if {![file exists $pin_view]} {
 if {$view_block ne ""} {
   set view_scale [expr {double($dbu) / [$view_block getDbUnitsPerMicron]}]
   set pin_changes {}
+  set supply_changes {}
   set view_names {}
+  # Supply pins are the grid's TopMetal1 stripes, which the chip's straps cross anywhere along their length,
+  # so a changed stripe end is noted and not failed
   foreach view_bterm [$view_block getBTerms] {
     set name [$view_bterm getName]
     lappend view_names $name
@@ -793,7 +796,11 @@ if {$view_block ne ""} {
           incr changed
         }
       }
-      lappend pin_changes "$name moved ($changed of [llength $expected] shapes)"
+      if {[$view_bterm getSigType] in {POWER GROUND}} {
+        lappend supply_changes "$name ($changed of [llength $expected] stripes)"
+      } else {
+        lappend pin_changes "$name moved ($changed of [llength $expected] shapes)"
+      }
     }
   }
   foreach bterm [$block getBTerms] {
@@ -805,6 +812,9 @@ if {$view_block ne ""} {
   verdict pin_view [expr {[llength $view_names] > 0 && [llength $pin_changes] == 0}] \
     [expr {[llength $pin_changes] ? "[llength $pin_changes] pins differ from $pin_view, such as [join [lrange $pin_changes 0 2] {, }]" : \
     "[llength $view_names] pins as in $pin_view"}]
+  if {[llength $supply_changes]} {
+    puts "check:      supply stripes that differ from the view in length or end: [join $supply_changes {, }]"
+  }
 }
 
 if {$failures} {

@@ -10,9 +10,11 @@ set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {$die_height / 2.0}]
 set trunk_cell sg13g2_buf_16
 
-# Repeat the trunk and the H-tree about every 700 um
+# Repeat the trunk and the H-tree about every 800 um
 # buf_16's own delay is most of a stage, so stages of 250 um reached the taps 0.5 ns later than stages of 700 um.
-set repeater_spacing 700.0
+# At 700 um the first level's 714 um runs took a repeater each for the last 14 um and the 1,552 um trunk took
+# two, which put the latest flops at 3.30 ns at the tree stage against the limit of 3.0 ns.
+set repeater_spacing 800.0
 
 # Keep clock cells off the SRAMs and their halos
 set macro_boxes {}

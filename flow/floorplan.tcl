@@ -400,6 +400,23 @@ foreach region $units {
   }
 }
 
+# Keep every region off the SRAMs of other units, with their halos
+foreach entry $placed_memories {
+  lassign $entry inst edge left bottom right top
+  set name [plain_name $inst]
+  set owner [expr {[string match u_select.* $name] ? "select" : [string match u_output.* $name] ? "output" : \
+    [string match {u_lane\[0\]*} $name] ? "lane0" : "lane1"}]
+  set cut [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] [expr {$right + $macro_halo}] [expr {$top + $macro_halo}]]
+  foreach region $units {
+    if {$region eq $owner} continue
+    set pieces {}
+    foreach box $boxes($region) {
+      lappend pieces {*}[subtract_box $box $cut]
+    }
+    set boxes($region) $pieces
+  }
+}
+
 # Report each region's density over the room that SRAMs, halos and the keep-out leave
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1

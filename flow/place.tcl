@@ -65,6 +65,10 @@ puts "place: global placement done, [llength $detached] clock gates put at the c
 # Spare cell groups for later metal-only changes, among the placed logic
 source flow/spares.tcl
 
+# First registers behind the functional inputs and resets at their pins
+source flow/port_cells.tcl
+first_registers_to_pins
+
 # Line each capture flop up under its SRAM read pin
 # The placer spread them along the fence in any order, and the read nets then crossed up to 500 um
 # of the macro's width, beyond the 64 fF that the SRAM output can drive.
@@ -215,12 +219,18 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved_ties SRAM tie cells moved beside their pins"
 
+# Port buffers on the rows at their pins, held there while the rest is legalized
+set port_buffers [port_buffers_to_pins]
+puts "place: [llength $port_buffers] port buffers packed at their pins"
 puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 foreach inst [$block getInsts] {
   set start($inst) [$inst getLocation]
 }
 detailed_placement
 improve_placement
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
 # Log how far legalization moved the cells
 set moves {}
