@@ -194,6 +194,7 @@ ci-models:
 	$(MAKE) model-check test-model-check
 	$(MAKE) handoff-views check-abstract test-check-abstract test-check-sdc-view
 	$(MAKE) seam-check test-seam-check
+	$(MAKE) check-spares test-check-spares
 
 # Layout pictures of the placed and the final design, committed under doc/images
 picture: $(PLACE_DIR)/place.def
