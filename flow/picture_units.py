@@ -24,12 +24,13 @@ units = [
     ("u_output", "current output", 0x8C564B),
     ("repair", "buffers added by repair", 0xC8C8C8),
     ("clock", "clock tree", 0x404040),
+    ("spare", "spare cell groups", 0xFF00FF),
 ]
 # Cells that an ECO added, drawn apart when a list of them is given
 added_cells = set()
 if os.environ.get("PICTURE_ADDED"):
     added_cells = set(open(os.environ["PICTURE_ADDED"]).read().split())
-    units.append(("added", "cells added by the ECO", 0xFF00FF))
+    units.append(("added", "cells added by the ECO", 0x00C0C0))
 memory_names = [
     ("u_select.u_geometry_ram", "geometry"),
     ("u_select.u_harmonic_ram[0]", "harmonic 0"),
@@ -98,6 +99,11 @@ for match in placement.finditer(components):
     name = name.replace("\\", "")
     if master.startswith("RM_"):
         memories.append((name, master, box))
+        continue
+    # Spare cells are drawn 4 um larger, so that each group shows at the picture's scale
+    if name.startswith("spare_"):
+        regions["spare"].insert(box.enlarged(4000, 4000))
+        counts["spare"] += 1
         continue
     key = "added" if name in added_cells else None
     if key is None:
