@@ -161,6 +161,12 @@ proc port_buffers_to_pins {} {
     set box [$row getBBox]
     lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
   }
+  # Sites under a placement blockage, such as an SRAM's halo, take no buffer
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set buffers {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk s_axi_aclk}} continue
@@ -176,6 +182,7 @@ proc port_buffers_to_pins {} {
   foreach entry [lsort -integer -index 2 $buffers] {
     lassign $entry buffer pin_x pin_y
     set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
     set best {}
     foreach row $rows {
       lassign $row row_y row_left row_right orient
@@ -187,6 +194,14 @@ proc port_buffers_to_pins {} {
         set left [expr {$row_left + $site_width * (($left - $row_left) / $site_width)}]
         if {$left < $row_left || $left + $width > $row_right} continue
         set clash 0
+        foreach box $blocked {
+          lassign $box block_left block_bottom block_right block_top
+          if {$left < $block_right && $left + $width > $block_left && $row_y < $block_top && $row_y + $height > $block_bottom} {
+            set clash 1
+            break
+          }
+        }
+        if {$clash} continue
         if {[dict exists $taken $row_y]} {
           foreach span [dict get $taken $row_y] {
             if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
