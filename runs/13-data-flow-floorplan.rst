@@ -1,0 +1,157 @@
+Release 1.3: a floorplan that follows the data flow
+====================================================
+
+Release 1.3 lays the macro out again from synthesis on bands that follow the
+data flow at two lanes, with 218 spare cell groups, on release 1.2's outline,
+pins and keep-out. The sources are release 1.2's patched RTL, model and
+testbench, now locked. The specification's "Floorplan", "Spare cells" and
+"Release 1.3 estimate" sections give the plan and the estimate, written before
+the first routed layout. This record gives each floorplan trial, the whole run
+and the estimate against the measured figures.
+
+Floorplan trials
+----------------
+
+Each trial was judged at placement, from the unit picture, the placed timing
+(ideal clocks, slow corner) and the floorplan check's region shares. The
+netlist is the same in every trial (150,175 cells, 18,027 registers, 2.239 mm2
+of logic before scan).
+
+.. list-table:: Placement trials
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placed setup WNS
+     - what the picture and the paths showed
+   * - A
+     - every unit fenced at the mean density, added cells left out of the
+       groups
+     - -30.25 ns, 641 endpoints
+     - the legalizer keeps a cell of no group out of every region, so repair
+       and port buffers were carried to the column between the tables, the one
+       free place (grey there in the picture); output buffers stood 2.3 mm from
+       their pins
+   * - B
+     - added cells moved to the group of the region where they stand before
+       legalization, the top's own cells unfenced
+     - -0.729 ns, 68 endpoints
+     - two steps led here: joining only the cells of no group left -6.76 ns,
+       since the repairs put a new buffer into its driver's group and the reset
+       tree ran north and south eight times; with the top's cells fenced in the
+       north band, a glue gate between the output unit and the lanes stood
+       there (-3.89 ns). What was left came from lane 0's column register
+       inverter, a wrapper gate fenced at the lane memory, on the multiplier
+       path
+   * - C
+     - only a wrapper's registers fenced at its SRAM, its gates in the unit
+     - +0.287 ns, none failing
+     - every unit in one piece; port buffers 50 to 100 um from their pins,
+       carried off by the legalizer into rows full of the unit's cells
+   * - D
+     - spare groups, port buffers packed on the rows at their pins, first
+       registers moved to their pins, regions cut around other units' SRAMs,
+       the top's cells given to their neighbours' unit
+     - -0.778 ns, 4 endpoints (reset recovery, repaired after the tree)
+     - floorplan check passes every item but ``input_registers``
+
+.. image:: ../doc/images/release_1.3_trial_a.png
+   :width: 45%
+.. image:: ../doc/images/release_1.3_trial_b.png
+   :width: 45%
+.. image:: ../doc/images/release_1.3_trial_c.png
+   :width: 45%
+.. image:: ../doc/images/release_1.3_trial_d.png
+   :width: 45%
+
+Two faults of the first whole run were found on the way. With every cell of
+the netlist in a group, global placement found no rows for the two tie cells
+(GPL-0303) once the column had a region, and with the column's region in
+place during placement's repairs, the tie fan-out repair found no free rows
+for 1,456 SRAM tie pins and left them on 11 tie cells across the die. The
+column's region is therefore made only at the first legalization.
+
+Trial D's floorplan check (``make check-floorplan``) on its placed DEF::
+
+   check: ok   unit_north             1 box in 1 piece, 99.6% of 11643 cells inside
+   check: ok   unit_lane0             4 boxes in 1 piece, 100.0% of 38283 cells inside
+   check: ok   sram_regions           8 SRAMs clear of other units' regions
+   check: ok   lane0_pipeline         423 of 423 sine and product registers north of u_lane[0].u_unit.u_column_ram
+   check: ok   input_buffers          147 buffers, median 13 um, largest 14 um
+   check: FAIL input_registers        137 ports, worst 805 um (s_axi_awvalid to u_axi.aw_held$_DFFE_PP0P_)
+   check: ok   output_cells           172 ports, worst 14 um (cmd_out_data[11] from output148)
+
+The first registers of trial D were moved to the pin of the last port that
+traced them. A register behind several ports, such as the AXI handshake
+registers behind ``s_axi_awvalid`` and ``s_axi_bready`` 819 um apart, was then
+far from the others. The whole run moves such a register to the middle of its
+ports' pins instead.
+
+Congestion
+----------
+
+Global routing of the first whole run (commit c4e2bbe's floorplan with the
+tie fix) reported 22,109 overflowed edges, 4.4% of the die above 100%, most of
+them where the north band's wires converge on the column between the tables
+and on the selection band's upper edge. 823 nets cross the table band, through
+the 240 um column on Metal2 and Metal4 or on TopMetal1 over the tables. Detailed
+routing nevertheless ended with 0 violations and 0 antenna violations. The
+worst paths at global route, -4.63 ns before the repair passes, ran from the
+register file's settings in the north band to the command unit's working copies
+at the west edge, 2.5 mm apart, and the command pass-through to the east pins.
+
+First whole run
+---------------
+
+The first whole run (the floorplan of commit c4e2bbe with the tie fix, in the
+working build, 8 threads) placed at -1.665 ns on 16 endpoints of ``u_select``,
+and the tree stage ended at +0.069 ns setup with propagated clocks. Detailed
+routing ended clean. The repair passes then did not converge::
+
+   route: worst setup slack at global route -4.192 ns, hold -0.876 ns
+   route: 0 router DRC violations, 0 antenna violations
+   eco: before repair, slow corner, setup -4.625 ns, hold -0.746 ns
+   eco: 5497 cells added, 3969 cells resized or moved, 15722 nets to route again
+   eco: before repair, slow corner, setup -4.972 ns, hold -0.101 ns   (second pass)
+   eco: before repair, fast corner, setup -0.433 ns, hold -0.012 ns
+
+The first pass took 51 minutes. The run was stopped at the start of the second
+pass. Its worst paths, read from the first pass's extracted layout:
+
+.. list-table:: Worst setup paths after the first repair pass, slow corner
+   :header-rows: 1
+
+   * - slack
+     - path
+     - cause
+   * - -4.972 ns
+     - ``u_axi.offset_x[23]`` to ``u_cmd.work_offset_x[23]``
+     - register file (north band) to the command unit's working copies (west
+       edge of the solver band), 2.5 mm through the column between the tables
+   * - -4.440 ns
+     - ``u_axi.stage[4][24]`` to ``harmonic_ram[1]`` ``A_DIN[24]``
+     - staging register to a lower table's write data, round the table band
+   * - -3.643 ns
+     - ``u_cmd.work_rz[1]`` to ``u_pose.rz[1]``
+     - the command unit's copy of the pose inputs back up to the north band
+   * - -3.581 ns
+     - ``u_output.cur_data[54]`` to ``cur_data[54]``
+     - four hold delay cells (2.5 ns) on the output path, put there because the
+       port budgets are taken at the mean clock arrival and the north half of
+       the tree arrived late
+
+The clock tree's upper nets were routed on the lower layers with the signal
+nets. The trunk's second stage went 1,859 um for a span of 705 um, round the
+table band, one H-tree branch to the north-west took 0.50 ns at the fast corner,
+and the core reset synchronizer, in the north band, was clocked at 4.31 ns. The
+reset tree from it was a chain of 40 slew buffers. Two changes follow:
+
+- the upper clock nets (trunk, H-tree and tree levels that reach no register)
+  keep to Metal5 and TopMetal1 (``set_routing_layers -clock``), which the table
+  band does not block;
+- a trial moves pose into the selection band (below), since 106 of the 823
+  nets across the table band come from pose and the command unit's copies of
+  the pose inputs cross it once more.
+
+The clean-checkout ``make signoff`` of commit 127c68a, started beside this run,
+was stopped in its first repair pass for the same reason.

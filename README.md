@@ -11,81 +11,77 @@ the saturated coil currents on a valid/ready stream. It is one flat hard macro,
 Releases 1.1 and 1.2 are built from commit 41cc7f8, which still holds release
 1.2's ECO flow.
 
-![Units of the final layout of release 1.2](doc/images/units_1.2.png)
+![Units of release 1.3's placed layout, with the spare cell groups](doc/images/units.png)
 
-The picture shows the final layout of release 1.2 with its cells colored by
-unit and the cells that the saturation-report ECO added in magenta, the eight
-SRAMs, the north-east keep-out and the interface on each edge. It is drawn by
-`flow/picture_units.py` with the ECO's list of added cells.
+The picture shows release 1.3's placed layout (placement trial D of its run
+record, drawn by `flow/picture_units.py`) with its cells colored by unit, the
+218 spare cell groups in magenta, the eight SRAMs, the north-east keep-out and
+the interface on each edge.
 
 ## Status
 
-Release 1.2 adds a saturation report to the register file: `SAT_COUNT` at
-0x002C counts the saturated and valid entries of the last allocation that
-`ALLOC_COUNT` counted, and `STATUS[11]` SATURATED is a sticky flag (interface
-document, Saturation report). It is made as a functional ECO on release 1.1's
-routed database: release 1.1's RTL, model, testbench, flow and settings stay as
-they are, the changes to the RTL, model and testbench are one patch
-(`eco/saturation_report.patch`), and the ECO's stages (`eco/`) copy the new
-registers' logic into the database, rectify the 22 changed registers with 32
-patch gates (`eco/rectify.txt`) and route only the changed nets, with every
-start cell locked and every other wire held (run record "Release 1.2:
-saturation report by ECO").
+Release 1.3 is a derivative of release 1.2 with the same function, ports, pins,
+pin order, outline and keep-out, laid out again from synthesis on a floorplan
+that follows the data flow at two lanes, with spare cells for later metal-only
+changes. Release 1.2's saturation report is now part of the RTL, model and
+testbench. The bands run north to south: AXI slave, register file and pose
+beside the keep-out; the geometry and harmonic tables in two rows back to
+back, the upper row facing north; selection with the fifth table at its foot;
+lane 0 and lane 1, each with its lane memory at its outer edge, and the Gram
+reduction between them; the command decode and the solver; and the output unit
+along the current pins, with the limits memory standing on it. Each unit has
+one fenced region sized at the mean density (specification, Floorplan). Every
+pin comes from release 1.2's pin-placement view (`flow/pins_1.2.def`), and
+sign-off's `[frozen]` table holds ports, pins, pin order and outline to it.
 
-Sign-off's `frozen` check on the ECO's layout at commit 178a25e: **373 cells
-added, 0 removed, 0 resized, 0 moved, 606 nets routed again**, within the
-specification's estimate (1,100, 400, 0 and 2,200), so `signoff/pending` is
-empty. The first version of the ECO (commit e671527), which copied the changed
-registers' cones and routed in place, missed the last goal with 2,678 nets.
+**Release 1.3 is not signed off.** The placed design meets the plan's
+floorplan rules except one (below), but its first whole run did not close:
+the table band leaves a 240 um column and TopMetal1 for the 823 nets between
+the north band and the rest of the die, global routing overflowed there, and
+the repair passes on the routed layout went from -4.63 ns to -4.97 ns instead
+of converging (run record "Release 1.3: a floorplan that follows the data
+flow", First whole run). No whole sign-off run, clean-checkout `make signoff`
+or release run of release 1.3 has been made, so `v1.3` is not tagged. The
+configuration, its goals derived from the specification's estimate, the
+frozen table, the spare checks and the hand-off targets are in place for it.
 
-**`make signoff` from a clean checkout of commit 178a25e, with `build/`
-empty, gave SIGNOFF PASS for both releases**: release 1.1's configuration 29
-checks passed, then the ECO's configuration (`signoff run
-signoff/spurrite_cfa_eco.toml --record`) 30 checks passed, DRC with the kit's
-extra rules (0 markers), LVS, `frozen`, `equiv`, `rtl`, `gatesim`, bench,
-coverage and mutants among them (`lock`, `levels`, `faults` and `record` not
-applicable there, since the clone has no lock folder beside it and the run
-writes the record). Every project script passed after each: on the ECO's
-layout the clock report, four-state check, scan shift through all eight
-chains, equivalence of the final netlist to the patched RTL, keep-out, clock
-gates (90.1%), gating report, repair buffers, model check, hand-off views, seam
-check and `make test-rectify`. The run took 2 h 55 min on this machine, with a
-largest process of 16.9 GB (`runs/12/clean_checkout.txt`), and its rows are the
-ones in `runs/signoff.csv`.
-
-| figure | release 1.1 | release 1.2 (ECO) |
+| figure | release 1.2 | release 1.3 (placed layout, trial D) |
 |---|---|---|
-| function | no `SAT_COUNT` (0x002C answers `SLVERR`) | `SAT_COUNT` and `STATUS[11]` |
-| cells, placed (no fill) | 175,574 | 175,947 (373 added, 0 removed, 0 moved) |
-| registers | 17,988 | 18,027 (39 added on ungated `clk` leaves) |
-| nets routed again | | 606 (estimate at most 2,200) |
-| setup WNS, main mode, slow / typical / fast | +0.185 / +1.985 / +2.466 ns | +0.185 / +1.982 / +2.464 ns |
-| hold WNS, main mode, slow / typical / fast | +0.221 / +0.135 / +0.067 ns | +0.219 / +0.135 / +0.067 ns |
-| hold WNS, shift mode, slow / typical / fast | +0.155 / +0.074 / +0.016 ns | +0.152 / +0.073 / +0.015 ns |
-| insertion and skew, slow corner, maximum RC | 2.840 ns, 0.494 ns | 2.865 ns, 0.492 ns |
-| insertion and skew, fast corner, minimum RC | 1.225 ns, 0.223 ns | 1.238 ns, 0.226 ns |
-| IR drop | 0.063% | 0.063% |
-| coverage; mutants | 97.7% / 97.5%; 26 of 30, 19 of 20 | passed; 26 of 30, 19 of 20 (patched copy) |
-| power, workload run, typical corner; clock power | 83.4 mW; 27.2 mW | 83.8 mW; 27.3 mW |
-| DRC, the kit's deck with its extra rules | 0 markers (run once on its GDS) | 0 markers |
-| gated share of the clock pins | 90.3% | 90.1% |
-| pins, outline, LEF abstract | | unchanged (`views_1.2/spurrite_cfa.lef` equals `views/`) |
+| cells, placed (no fill) | 175,947 | see the run record; not routed to sign-off |
+| spare cells | none | 218 groups, 3,706 cells, 0.063 mm2 |
+| unit regions, share of each unit's cells inside | not fenced | 99.6% (north) to 100% |
+| input buffers' distance to their pins | median 78 um, up to 299 um | median 13 um, up to 14 um |
+| last cell in front of each output | not measured | within 14 um of its pin |
+| first register behind each functional input | not measured | up to 805 um (AXI handshake registers, several pins apart) |
+| setup WNS, slow corner, ideal clocks, placed | | -0.778 ns (reset recovery, 4 endpoints) |
+| routed wire, setup and hold cells, power, clock | 9.01 m, 9,696 and 7,310, 83.78 mW, 27.30 mW | not measured: no routed layout closed |
 
-Release 1.2's figures come from the ECO's run in that clean checkout (slack,
-power, drop, DRC, `frozen`), its insertion and skew from `make
-clock-report-final` on the ECO's layout; release 1.1's figures
-from its own whole run (run record "Release 1.1: clock gating at the register
-enables"). The extra-rules DRC on release 1.1's GDS ran once before the ECO
-(`runs/12/drc_extra_release_1.1.txt`). What stays open for release 1.2:
+Open for release 1.3, each in `signoff/pending` or the run record:
 
-- the release run (`signoff run signoff/spurrite_cfa_eco.toml --release`) on commit 55989bd gave **SIGNOFF PASS**, 32 checks passed, record 16 of 16 (`runs/12/signoff_release.txt`); v1.2 is tagged there. Left open:
-- the testbench can't make a fault frame from the ports (no legal damping
-  faults the solver), so the fault frame's zero saturated count is checked on
-  the model only, and the bench accepts the old or the new value, whole, for a
-  read in the cycle in which `SAT_COUNT` changes, where the interface document
-  gives the old one;
-- the macro has no spare cells, so a later change is again an ECO on every
-  layer.
+- closure: the first whole run did not converge in the repair passes; the
+  upper clock nets now keep to Metal5 and TopMetal1, and a trial that moves
+  pose into the selection band is recorded in the run record;
+- the floorplan check's `input_registers` item fails: an AXI handshake register
+  behind several ports whose frozen pins stand up to 819 um apart cannot be
+  within 100 um of each; the flow puts such a register in the middle of its
+  pins;
+- the north band stands at 54.7% against a mean of 60.1%, 5.4 points, since the
+  keep-out sets its height;
+- the limits memory stands on the output strip facing south instead of flush
+  with the south edge, so that every current pin has a site within 100 um;
+- insertion at the tree stage reached 3.30 ns against the limit of 3.0 ns
+  before routing, and the flop-pin skew aim of 0.35 ns is not yet measured on a
+  routed layout;
+- the specification's estimate of the clock balancing (about 900 delay buffers,
+  2.7 mW) did not materialize: the tree builder already balances the trees
+  behind the gates, and the leaf pass found no early leaf;
+- CI at full size now runs the repair passes of this floorplan, which took 51
+  minutes a pass in the first run, so its time against the 30-minute aim was not
+  measured.
+
+Release 1.2 is signed off and tagged v1.2 at commit 55989bd; releases 1.1 and
+1.2 are built from commit 41cc7f8, which still holds release 1.2's ECO flow
+(README there).
 
 ## Release 1.1
 
@@ -184,11 +180,11 @@ the repair passes.
 | `tb/` | the self-checking testbench, the four-state reset check and the scan shift simulation |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one script a stage: floorplan, pins, power grid, scan, placement, clock tree, routing, repair, fix stage, final views, GDS merge, models, hand-off views, checks |
-| `views/` | release 1.1's LEF abstract and Liberty models |
-| `eco/` | release 1.2's ECO: the patch, the ECO's stages, its design description and the names that it fixes |
-| `views_1.2/` | release 1.2's LEF abstract and Liberty models |
+| `views/` | the committed hand-off views (LEF abstract, Liberty models, pin-placement view, spare map); they still hold release 1.1's LEF and Liberty until release 1.3 is signed off |
+| `eco/` | the stages of a metal-only change on the spare cells: cell placement with the start cells locked, clock leaves, scan stitching and the held route (`eco/README.rst`) |
+| `views_1.2/` | release 1.2's LEF abstract and Liberty models, from which `flow/pins_1.2.def` is written |
 | `tools/` | the synthesis script, the tool commands and which tool runs each step, with their versions |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits (the ECO limits file is kept for the next change) and the pending list |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -198,43 +194,30 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off checks that need only the sources (`lock`, `design`,
 `bench`, `coverage`, `mutants`) and the four-state reset check beside the flow
 at full size, from synthesis through the repair passes and the fix stage to the
-GDS. On the result it runs the floorplan and scan check, the placed-slack check,
-the early sign-off run and the keep-out check, and then side by side: the
-sign-off routing check, the other sign-off groups on the routed layout
-(constraints, placement, macros, supplies, antennas, parasitics and slack;
-failures not listed in `signoff/pending` fail CI), the scan shift simulation
-and the equivalence proof of the final netlist, and the clock-gate, gating
-report, model, hand-off and seam checks. Beside them CI applies the ECO's patch to a copy
-of the sources, synthesizes the reference netlist, runs the ECO configuration's
-`lock`, `design` and `bench` checks and proves the reference equal to the
-patched RTL (`make ci-eco`). The ECO's layout stages run in `make signoff`,
-not in CI: they take about 20 minutes and their checks about 40 more, on top of
-the 41 minutes that CI takes alone. Each of
-the project's own checks has a `test-` target that shows it failing on a bad
-input. On a fresh clone of commit bc58345 with an empty HOME, with no
-other run on the machine, CI passed in 41 minutes 23 seconds, within the
-45 minutes that the ECO's checks allow but over the 30-minute aim. Release 1.0's CI alone took 28 minutes 44
-seconds at commit d3a3851.
+GDS. On the result it runs the floorplan and scan check, the pin script's test,
+the placed-slack check, the early sign-off run and the keep-out check, and then
+side by side: the sign-off routing check, the other sign-off groups on the
+routed layout (constraints, placement, macros, supplies, antennas, parasitics
+and slack; failures not listed in `signoff/pending` fail CI), the scan shift
+simulation and the equivalence proof of the final netlist, and the clock-gate,
+gating report, model, hand-off, seam and spare checks. Each of the project's
+own checks has a `test-` target that shows it failing on a bad input. Release
+1.2's CI alone took 41 minutes 23 seconds at commit bc58345; release 1.3's has
+not been timed (see Status).
 
-`make gds` builds release 1.1 from synthesis to `build/final/spurrite_cfa.gds`,
-and `make eco-layout` builds release 1.2's ECO from it into `build/eco12/`.
+`make gds` builds the layout from synthesis to `build/final/spurrite_cfa.gds`.
 Each stage reruns only when the content of its inputs changes. `make handoff`
-builds both releases' hand-off views into `build/handoff/` and
-`build/eco12/handoff/` (see the integration notes).
-`make signoff` rebuilds what is missing, then runs the whole sign-off command
-with `--record`, which writes `runs/signoff.csv`, and beside it the project's
-own scripts: the clock report on the final layout, the four-state reset check,
-the scan shift simulation, the equivalence proof, the keep-out check, the
-clock-gate check (`make clock-gates`: the gated share of the clock pins and no
-gate behind another), the gating report (`make gating-report`: clock-gating
-checks in both modes at every corner, hold between gated and ungated registers,
-insertion, skew and each gate's lead), the repair buffers by stage and reason
-(`make repair-buffers`), the power estimate from release 1.0's workload
-activity (`make gating-estimate`), the synthesis gating-margin test, the model
-check, the hand-off views and their checks, and the seam check. It then runs the ECO's whole sign-off run the same way
-(`make signoff-eco`), with the same scripts on the ECO's layout, equivalence
-and the four-state check against the patched RTL. `make bench`
-runs every testbench run in Verilator.
+builds the hand-off views into `build/handoff/`, the pin-placement view and the
+spare map among them, and `make views` copies the committed ones into `views/`
+(see the integration notes). `make signoff` rebuilds what is missing, then runs
+the whole sign-off command with `--record`, which writes `runs/signoff.csv`,
+and beside it the project's own scripts: the clock report on the final layout,
+the four-state reset check, the scan shift simulation, the equivalence proof,
+the keep-out check, the clock-gate check, the gating report, the repair
+buffers by stage and reason, the power estimate, the synthesis gating-margin
+test, the model check, the hand-off views and their checks, the seam check, the
+floorplan check and the spare check. `make bench` runs every testbench run in
+Verilator.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD, OpenSTA, Verilator and KLayout, with the IHP SG13G2 kit in
