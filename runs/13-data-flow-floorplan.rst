@@ -144,12 +144,15 @@ The clock tree's upper nets were routed on the lower layers with the signal
 nets. The trunk's second stage went 1,859 um for a span of 705 um, round the
 table band, one H-tree branch to the north-west took 0.50 ns at the fast corner,
 and the core reset synchronizer, in the north band, was clocked at 4.31 ns. The
-reset tree from it was a chain of 40 slew buffers. Two changes follow:
+reset tree from it was a chain of 40 slew buffers. Two trials followed, each
+judged at global route:
 
-- the upper clock nets (trunk, H-tree and tree levels that reach no register)
-  keep to Metal5 and TopMetal1 (``set_routing_layers -clock``), which the table
-  band does not block;
-- a trial moves pose into the selection band (below), since 106 of the 823
+- trial E1 kept the upper clock nets (trunk, H-tree and the tree levels that
+  reach no register) on Metal5 and TopMetal1 (``set_routing_layers -clock``).
+  Metal5 is as thin as the layers below, and the tree stage already read
+  3.080 to 3.447 ns of insertion and -3.424 ns of setup; global routing gave
+  27,170 overflowed edges and -9.964 ns. It was taken back;
+- trial E2 moves pose into the selection band (below), since 106 of the 823
   nets across the table band come from pose and the command unit's copies of
   the pose inputs cross it once more.
 

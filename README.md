@@ -58,9 +58,10 @@ frozen table, the spare checks and the hand-off targets are in place for it.
 
 Open for release 1.3, each in `signoff/pending` or the run record:
 
-- closure: the first whole run did not converge in the repair passes; the
-  upper clock nets now keep to Metal5 and TopMetal1, and a trial that moves
-  pose into the selection band is recorded in the run record;
+- closure: the first whole run did not converge in the repair passes; keeping
+  the upper clock nets on Metal5 and TopMetal1 made global routing worse and was
+  taken back, and a trial that moves pose into the selection band is recorded
+  in the run record;
 - the floorplan check's `input_registers` item fails: an AXI handshake register
   behind several ports whose frozen pins stand up to 819 um apart cannot be
   within 100 um of each; the flow puts such a register in the middle of its
