@@ -782,9 +782,9 @@ their neighbours, except the two tie cells, which placement splits per pin.
      - density
    * - north, west of the keep-out
      - 241.2
-     - AXI slave, register file, staging register, reset synchronizers, pose,
-       clock entry
-     - 54.7%
+     - AXI slave, register file, staging register, reset synchronizers, clock
+       entry
+     - 21.0%
    * - tables
      - 325.1
      - geometry and harmonic 0 mirrored to face north, harmonic 1 and 2
@@ -792,24 +792,24 @@ their neighbours, except the two tie cells, which placement splits per pin.
        between them
      - capture boxes 15%
    * - selection
-     - 351.5
-     - selection; harmonic 3 at the band's foot, facing it
-     - 61.3%
+     - 446.0
+     - selection and pose; harmonic 3 at the band's foot, facing them
+     - 65.0%
    * - lanes
-     - 1,326.1
+     - 1,258.1
      - lane 0 west and lane 1 east, each with its lane memory flush with its
        outer edge at the band's foot, facing north; Gram reduction between them
        over the solver
-     - 60.8%, 60.2%, Gram 60.0%
+     - 64.6%, 64.0%, Gram 60.0%
    * - solver
-     - 491.4
+     - 464.9
      - command decode at the west edge beside the command pins, solver
-     - 60.2%, 60.7%
+     - 60.1%, 65.0%
    * - output
-     - 99.7
+     - 99.6
      - output unit along the current stream and scan pins; the limits memory
        stands on it, facing south
-     - 59.7%
+     - 59.8%
    * - total
      - 2,835.0
      -
@@ -819,10 +819,15 @@ Density is the synthesized cell area with scan flops over the region's room,
 the room being the region less SRAMs, halos and the keep-out. The mean is the
 2.500 mm2 of unit cells over 4.160 mm2 of room for units. The clock tree,
 repair and the spare cells add about 13% to the cell area, which puts the
-placed mean near 68%. The north band is 5.4 points under the mean, outside the
-five points that the other bands keep. Its height is set by the keep-out, since
-the upper tables must clear the keep-out with their capture boxes, and the
-units of the north band need less than its room.
+placed mean near 68%. The north band is far under the mean, outside the five
+points that the other bands keep. Its height is set by the keep-out, since the
+upper tables must clear the keep-out with their capture boxes. Pose was first
+placed there to fill it (54.7%), but then 106 of the 823 nets that cross the
+table band were pose's, and global routing overflowed at the column between the
+tables (run record "Release 1.3: a floorplan that follows the data flow").
+With pose in the selection band, beside selection, which takes its outputs,
+global routing overflowed on half as many edges and its worst setup rose from
+-4.19 to -2.01 ns, so routability is bought with an emptier north band.
 
 .. list-table:: SRAM places (lower-left corner, um)
    :header-rows: 1
@@ -848,15 +853,15 @@ units of the north band need less than its room.
      - R0
      - selection
    * - harmonic 3
-     - 562.56, 1969.38
+     - 562.56, 1874.88
      - MX
      - selection
    * - lane 0 column
-     - 10.08, 642.60
+     - 10.08, 616.14
      - MX
      - lane 0
    * - lane 1 column
-     - 1302.88, 642.60
+     - 1302.88, 616.14
      - MX
      - lane 1
    * - limits

@@ -107,10 +107,13 @@ set owners {}
 foreach memory $memories {
   lappend owners [list "[wrapper_of $memory]." [wrapper_of $memory]]
 }
-foreach unit {u_axi u_pose u_core_reset_sync u_axi_reset_sync} {
+foreach unit {u_axi u_core_reset_sync u_axi_reset_sync} {
   lappend owners [list "$unit." north]
 }
-lappend owners {u_select. select} {u_cmd. command} {u_gram. gram} {u_solver. solver} {u_output. output}
+# Pose shares the selection band. In the north band its wires to the command unit and to selection were 106 of
+# the 823 nets across the table band, whose 240 um column overflowed; moved, global routing overflowed on 10,393
+# edges instead of 22,109 and its worst setup went from -4.19 to -2.01 ns.
+lappend owners {u_select. select} {u_pose. select} {u_cmd. command} {u_gram. gram} {u_solver. solver} {u_output. output}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend owners [list "u_lane\[$lane\]." lane$lane]
 }

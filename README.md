@@ -24,9 +24,9 @@ Release 1.3 is a derivative of release 1.2 with the same function, ports, pins,
 pin order, outline and keep-out, laid out again from synthesis on a floorplan
 that follows the data flow at two lanes, with spare cells for later metal-only
 changes. Release 1.2's saturation report is now part of the RTL, model and
-testbench. The bands run north to south: AXI slave, register file and pose
-beside the keep-out; the geometry and harmonic tables in two rows back to
-back, the upper row facing north; selection with the fifth table at its foot;
+testbench. The bands run north to south: AXI slave and register file beside
+the keep-out; the geometry and harmonic tables in two rows back to back, the
+upper row facing north; selection and pose with the fifth table at its foot;
 lane 0 and lane 1, each with its lane memory at its outer edge, and the Gram
 reduction between them; the command decode and the solver; and the output unit
 along the current pins, with the limits memory standing on it. Each unit has
@@ -66,8 +66,9 @@ Open for release 1.3, each in `signoff/pending` or the run record:
   behind several ports whose frozen pins stand up to 819 um apart cannot be
   within 100 um of each; the flow puts such a register in the middle of its
   pins;
-- the north band stands at 54.7% against a mean of 60.1%, 5.4 points, since the
-  keep-out sets its height;
+- the north band stands at 21.0% against a mean of 60.1%: the keep-out sets its
+  height, and pose, which the plan put there to fill it, moved to the selection
+  band because its wires overflowed the table band's column;
 - the limits memory stands on the output strip facing south instead of flush
   with the south edge, so that every current pin has a site within 100 um;
 - insertion at the tree stage reached 3.30 ns against the limit of 3.0 ns
