@@ -241,7 +241,7 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 # Repair on extracted wires, with the changed nets routed in place, in four passes
 # Each pass repairs slew, hold and setup in the main mode at both corners and hold in shift mode. Each later
 # pass repairs what the last one's routes cost.
-ECO_PASSES := 1 2 3 4
+ECO_PASSES := 1 2
 .PHONY: eco
 $(eval $(call stamp,eco,flow/eco.tcl flow/regions.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
 eco: $(ECO_DIR)/route.def

@@ -285,7 +285,7 @@ Release 1.3 lays the macro out again on bands that follow the data flow, with
 spare cells for later metal-only changes. Its plan was reviewed from the plan
 and the requirements alone, and rows V1 to V5 give what that review showed.
 Where a figure can only come from the finished layout, the release run covers
-it.
+it; release 1.3 has had no release run yet.
 
 .. list-table::
    :header-rows: 1
@@ -303,14 +303,20 @@ it.
        in 3.45 mm2 (77%), and bands sized at the mean came to about 3,058 um
        against the 2,835 um core.
      - high
-     - Pose stays in the north band, and the solver band stands right over the
-       output strip. The mean density is stated, and every band's height and
-       density are given and must add up to the core. The north band stays at
-       54.7% against the mean of 60.1%, 5.4 points under it, because its height
-       is set by the keep-out, which the upper tables and their capture boxes
-       must clear.
+     - The solver band stands right over the output strip. The mean density
+       is stated, and every band's height and density are given and must add up
+       to the core. Pose was kept in the north band as the review asked, which
+       left that band at 54.7% against the mean of 60.1%; the first whole run
+       then overflowed the table band's column, 106 of whose 823 crossing nets
+       were pose's. Pose now shares the selection band, the other bands stay
+       within five points of the mean (60.0 to 65.0%), and the north band,
+       whose height the keep-out sets, stands at 21.0%. This finding is
+       therefore only partly fixed: routability was put ahead of an even north
+       band.
      - the band report of ``make floorplan`` (heights and densities, adding up
-       to 2,835 um); the specification's Floorplan section
+       to 2,835 um); the specification's Floorplan section; the run record
+       "Release 1.3: a floorplan that follows the data flow" (global route of
+       both placements)
    * - V2
      - With the pins of both table rows facing south, the channel under the
        upper row was closed at both edges by the row below and opened only into
@@ -337,7 +343,7 @@ it.
        estimates the clock power of the balancing before the first layout.
      - ``make clock-report`` and ``make clock-report-final`` (each SRAM's lead,
        skew over flop pins against the 0.35 ns aim and over all pins against the
-       0.6 ns limit); release run
+       0.6 ns limit); not yet run on a routed layout of release 1.3
    * - V4
      - ``scan_in[7]`` feeds the 94 flops of the ``s_axi_aclk`` chain in the
        north band, about 2.6 mm from its pin, and ``scan_en`` reaches every
@@ -368,4 +374,5 @@ it.
        cells), power at most 83.8 mW, clock power at most 30.0 mW (27.3 mW plus
        the balancing), wire at most 8,800,000 um and setup slack at least
        +0.10 ns.
-     - the specification's Release 1.3 estimate; the goals of the release run
+     - the specification's Release 1.3 estimate; the goals check of a whole
+       sign-off run, not yet made for release 1.3

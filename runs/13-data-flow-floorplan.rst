@@ -158,3 +158,41 @@ judged at global route:
 
 The clean-checkout ``make signoff`` of commit 127c68a, started beside this run,
 was stopped in its first repair pass for the same reason.
+
+.. list-table:: Global route, first whole run against the trials
+   :header-rows: 1
+
+   * - run
+     - overflowed edges
+     - die above 100%
+     - wire at global route
+     - setup at global route
+     - tree-stage insertion
+   * - first whole run, pose in the north band
+     - 22,109
+     - 4.4%
+     - 16.27 m
+     - -4.192 ns
+     - 2.946 to 3.298 ns
+   * - E1, upper clock nets on Metal5 and TopMetal1
+     - 27,170
+     - not read
+     - 16.24 m
+     - -9.964 ns
+     - 3.080 to 3.447 ns
+   * - E2, pose in the selection band
+     - 10,393
+     - 1.4%
+     - 15.06 m
+     - -2.005 ns
+     - 2.835 to 3.202 ns
+
+E2 moves pose, 127,000 um2 with scan, into the selection band, which grows from
+351.5 to 446.0 um while the lane band shrinks from 1,326.1 to 1,258.1 um. The
+selection, lane and solver regions go to 64 to 65%, within five points of the
+mean, and the north band, which the keep-out holds at 241.2 um, falls to 21%.
+Its tightest spot moved from the column between the tables to the corner of
+lane 0's memory (504, 634 um). Commit f0ecce6 takes E2 into the floorplan.
+
+.. image:: ../doc/images/release_1.3_trial_e2.png
+   :width: 45%
