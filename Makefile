@@ -238,9 +238,10 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 	FLOW_IN=$(CTS_DIR) FLOW_OUT=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -20 $(ROUTE_DIR)/route.log && false)
 	@grep -E "^route:" $(ROUTE_DIR)/route.log
 
-# Repair on extracted wires, with the changed nets routed in place, in four passes
+# Repair on extracted wires, with the changed nets routed in place, in two passes
 # Each pass repairs slew, hold and setup in the main mode at both corners and hold in shift mode. Each later
-# pass repairs what the last one's routes cost.
+# pass repairs what the last one's routes cost. Passes took 51 minutes each on release 1.3's first whole run, and
+# release 1.1's fourth pass gained nothing.
 ECO_PASSES := 1 2
 .PHONY: eco
 $(eval $(call stamp,eco,flow/eco.tcl flow/regions.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
