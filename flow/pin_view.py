@@ -141,7 +141,8 @@ def read_def(path, site_width, site_height):
                 if line.startswith(f"END {skipping}"):
                     skipping = None
                 continue
-            if word in ("COMPONENTS", "VIAS", "BLOCKAGES", "SPECIALNETS", "NETS", "REGIONS", "GROUPS"):
+            if word in ("COMPONENTS", "VIAS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "BLOCKAGES", "SPECIALNETS", "NETS",
+                        "REGIONS", "GROUPS", "FILLS"):
                 skipping = word
                 continue
             if word in ("TRACKS", "GCELLGRID"):
