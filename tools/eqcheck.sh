@@ -18,11 +18,13 @@ for input in "$netlist" "$reference" "$stages/hints.lec"; do
   fi
 done
 
-# Copy the netlist without the scan outputs, as the reference has none, one folder below the run
+# Copy the netlist without the spare cells, which have no function, and without the scan outputs, as the
+# reference has none, one folder below the run
 echo "eqcheck $name: preparing $netlist"
 rm -rf "$work"
 mkdir -p "$work/inputs"
-tclsh tools/remove_ports.tcl "$netlist" "$work/inputs/netlist.v" scan_out || exit 4
+flow/netlist_without_spares.sh "$netlist" "$work/inputs/functional.v" || exit 4
+tclsh tools/remove_ports.tcl "$work/inputs/functional.v" "$work/inputs/netlist.v" scan_out || exit 4
 
 # Write the job from the template
 liberty=$(tclsh <<'TCL'
