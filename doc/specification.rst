@@ -906,8 +906,8 @@ input is tied and every output is left open. A spare flop's clock is tied low
 and its reset held inactive, so it is no sink of the clock tree, and it sits on
 no scan chain. One group stands in each 150 x 150 um tile that is mostly logic,
 and four more among the registers of each of the register file, the current
-output unit, the command decode and selection's control: 218 groups, 3,706
-cells and 0.063 mm2 in the layout of release 1.3 (the estimate below counted 205). The gates and ties are kept from every repair. Near each
+output unit, the command decode and selection's control: 219 groups, 3,723
+cells and 0.064 mm2 in the layout of release 1.3 (the estimate below counted 205). The gates and ties are kept from every repair. Near each
 group, one clock leaf buffer keeps at most six sinks, so that a later change
 can clock a spare flop from it. The spare map (``views/spurrite_cfa_spares.txt``)
 names every group with its place, its cells and its clock leaf.

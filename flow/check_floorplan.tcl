@@ -378,21 +378,19 @@ proc wrapper_of {memory} {
   return $wrapper
 }
 set wrappers [lmap memory $memories { wrapper_of $memory }]
-array set unit_of_head {u_axi north u_pose north u_select select u_gram gram u_solver solver u_output output u_cmd command}
+array set unit_of_head {u_axi north u_pose select u_select select u_gram gram u_solver solver u_output output u_cmd command}
 foreach lane $lanes {
   set unit_of_head(u_lane\[$lane\]) lane$lane
 }
 set units [list north select {*}[lmap lane $lanes { string cat lane $lane }] gram solver output command]
 
-# Top-level cells go north, so do other top-level instances such as the reset synchronizers. Cells that the
+# Other top-level instances, such as the reset synchronizers, go north. Cells that the
 # flow added, such as repair and port buffers, carry no unit prefix and are not judged.
 proc unit_of {name} {
   if {[regexp {^([^.]+)\.} $name - head]} {
     return [expr {[info exists ::unit_of_head($head)] ? $::unit_of_head($head) : "north"}]
   }
-  if {[regexp {^_[0-9]+_$} $name] || [string first "\$" $name] >= 0} {
-    return north
-  }
+  # The top's own cells join the unit of most of their neighbours, so they count for none
   return ""
 }
 

@@ -196,3 +196,70 @@ lane 0's memory (504, 634 um). Commit f0ecce6 takes E2 into the floorplan.
 
 .. image:: ../doc/images/release_1.3_trial_e2.png
    :width: 45%
+
+Whole run of commit f0ecce6
+---------------------------
+
+The layout of commit f0ecce6 (trial E2's floorplan) was built in the working
+build: floorplan, scan swap, placement, tree and route in the trial's folder
+with the committed scripts, then the two repair passes, the fix stage, the
+final views, the models and ``make signoff`` by make. It is not a clean-checkout
+run. Detailed routing left 379 markers on TopMetal1 over the lane 0 memory and
+the west tables, which the first repair pass's routing rounds cleared.
+
+::
+
+   eco: before repair, slow corner, setup -1.739 ns, hold -0.069 ns
+   eco: 731 cells added, 690 cells resized or moved, 2645 nets to route again
+   eco: before repair, slow corner, setup -1.658 ns, hold 0.020 ns   (second pass)
+   eco: 1900 cells added, 1244 cells resized or moved, 5551 nets to route again
+   eco fix: before, slow corner, setup -2.675 ns, hold 0.087 ns
+   eco fix: 0 router DRC violations, 0 antenna violations
+   final: 0 unrouted nets
+
+The repair passes still do not converge: each pass's new buffers are routed
+round the table band and the lane memories and lose what they gained. The
+worst paths of the final layout run from ``u_axi.fetch_wait[1]`` (north band)
+to the address and enable pins of all five tables (-2.279 ns): the table-fetch
+select reaches both rows of tables and harmonic 3, on both sides of the table
+band. The core reset, from its synchronizer in the north band, runs through a
+chain of about 40 slew buffers to the south.
+
+.. list-table:: Clock report on the final layout (``make clock-report-final``)
+   :header-rows: 1
+
+   * - corner
+     - insertion, flops
+     - skew over flop pins (aim 0.35 ns)
+     - skew over all pins (limit 0.6 ns)
+     - gated against ungated flops, mean
+   * - slow, maximum RC
+     - 2.487 to 3.180 ns (limit 3.0 ns, missed)
+     - 0.693 ns
+     - 0.752 ns (missed)
+     - 2.772 ns against 2.829 ns
+   * - fast, minimum RC
+     - 1.061 to 1.473 ns
+     - 0.412 ns
+     - 0.446 ns
+     - 1.183 ns against 1.239 ns
+
+.. list-table:: Repair cells left at the end (``make repair-buffers``)
+   :header-rows: 1
+
+   * - reason
+     - release 1.2 (release 1.1's layout)
+     - release 1.3, this run
+   * - setup buffers and inverters
+     - 9,696
+     - 13,481
+   * - hold buffers and delay cells
+     - 7,310
+     - 4,150
+   * - buffers with a placement cause (nets over the 99th percentile span with
+       at most eight loads)
+     - 1,805 (over 350 um)
+     - 2,559 (over 500 um)
+   * - spare cells
+     - none
+     - 219 groups, 3,723 cells

@@ -15,7 +15,7 @@ Releases 1.1 and 1.2 are built from commit 41cc7f8, which still holds release
 
 The picture shows release 1.3's placed layout (placement trial D of its run
 record, drawn by `flow/picture_units.py`) with its cells colored by unit, the
-218 spare cell groups in magenta, the eight SRAMs, the north-east keep-out and
+219 spare cell groups in magenta, the eight SRAMs, the north-east keep-out and
 the interface on each edge.
 
 ## Status
@@ -48,7 +48,7 @@ frozen table, the spare checks and the hand-off targets are in place for it.
 | figure | release 1.2 | release 1.3 (placed layout, trial D) |
 |---|---|---|
 | cells, placed (no fill) | 175,947 | see the run record; not routed to sign-off |
-| spare cells | none | 218 groups, 3,706 cells, 0.063 mm2 |
+| spare cells | none | 219 groups, 3,723 cells, 0.064 mm2 |
 | unit regions, share of each unit's cells inside | not fenced | 99.6% (north) to 100% |
 | input buffers' distance to their pins | median 78 um, up to 299 um | median 13 um, up to 14 um |
 | last cell in front of each output | not measured | within 14 um of its pin |
