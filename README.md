@@ -13,8 +13,8 @@ Releases 1.1 and 1.2 are built from commit 41cc7f8, which still holds release
 
 ![Units of release 1.3's placed layout, with the spare cell groups](doc/images/units.png)
 
-The picture shows release 1.3's placed layout (placement trial D of its run
-record, drawn by `flow/picture_units.py`) with its cells colored by unit, the
+The picture shows release 1.3's placed layout (commit f0ecce6, drawn by
+`flow/picture_units.py`) with its cells colored by unit, the
 219 spare cell groups in magenta, the eight SRAMs, the north-east keep-out and
 the interface on each edge.
 
@@ -34,52 +34,65 @@ one fenced region sized at the mean density (specification, Floorplan). Every
 pin comes from release 1.2's pin-placement view (`flow/pins_1.2.def`), and
 sign-off's `[frozen]` table holds ports, pins, pin order and outline to it.
 
-**Release 1.3 is not signed off.** The placed design meets the plan's
-floorplan rules except one (below), but its first whole run did not close:
-the table band leaves a 240 um column and TopMetal1 for the 823 nets between
-the north band and the rest of the die, global routing overflowed there, and
-the repair passes on the routed layout went from -4.63 ns to -4.97 ns instead
-of converging (run record "Release 1.3: a floorplan that follows the data
-flow", First whole run). No whole sign-off run, clean-checkout `make signoff`
-or release run of release 1.3 has been made, so `v1.3` is not tagged. The
-configuration, its goals derived from the specification's estimate, the
-frozen table, the spare checks and the hand-off targets are in place for it.
+**Release 1.3 is not signed off.** Its layout closes neither setup nor the
+clock limits. The first whole run (pose in the north band, as the plan put it)
+overflowed global routing at the 240 um column between the tables, through
+which 823 nets cross the table band, and its repair passes went from -4.63 to
+-4.97 ns. With pose moved into the selection band (commit f0ecce6), global
+routing overflowed on half as many edges and the whole run reached the GDS with
+0 router violations, but the repair passes still lose what they gain, and the
+layout ends at -2.28 ns of setup at the slow corner (run record "Release 1.3: a
+floorplan that follows the data flow"). That layout was built in the working
+build, partly in a trial folder, and checked by `make signoff` there; no
+clean-checkout `make signoff` and no release run of release 1.3 were made, and
+`v1.3` is not tagged. `views/` still holds the signed-off views of release 1.1,
+which release 1.2's LEF equals.
 
-| figure | release 1.2 | release 1.3 (placed layout, trial D) |
+| figure | release 1.2 | release 1.3, layout of commit f0ecce6 |
 |---|---|---|
-| cells, placed (no fill) | 175,947 | see the run record; not routed to sign-off |
+| cells, placed (no fill) | 175,947 | 179,035 |
+| cell area | 2.833 mm2 | 2.845 mm2 (goal 2.893 mm2) |
+| setup buffers and inverters; hold cells | 9,696; 7,310 | 13,481; 4,150 |
+| buffers with a placement cause | 1,805 (nets over 350 um) | 2,559 (nets over 500 um) |
+| input buffers' distance to their pins | median 78 um, up to 299 um | median 13 um, up to 16 um |
 | spare cells | none | 219 groups, 3,723 cells, 0.064 mm2 |
-| unit regions, share of each unit's cells inside | not fenced | 99.6% (north) to 100% |
-| input buffers' distance to their pins | median 78 um, up to 299 um | median 13 um, up to 14 um |
-| last cell in front of each output | not measured | within 14 um of its pin |
-| first register behind each functional input | not measured | up to 805 um (AXI handshake registers, several pins apart) |
-| setup WNS, slow corner, ideal clocks, placed | | -0.778 ns (reset recovery, 4 endpoints) |
-| routed wire, setup and hold cells, power, clock | 9.01 m, 9,696 and 7,310, 83.78 mW, 27.30 mW | not measured: no routed layout closed |
+| setup WNS, main mode, slow / typical / fast | +0.185 / +1.982 / +2.464 ns | **-2.278** / -0.044 / +1.347 ns |
+| hold WNS, main mode, slow / typical / fast | +0.219 / +0.135 / +0.067 ns | +0.087 / +0.050 / +0.020 ns |
+| setup WNS, shift mode, slow / typical | | +9.108 / +11.114 ns |
+| insertion, flops, slow / fast | 2.865 / 1.238 ns (all pins) | **3.180** / 1.473 ns |
+| skew over flop pins, slow / fast | not measured | 0.693 / 0.412 ns (aim 0.35 ns) |
+| skew over all pins, slow / fast | 0.492 / 0.226 ns | **0.752** / 0.446 ns (limit 0.6 ns) |
+| routed wire, power, clock power, DRC with extra rules | 9.01 m, 83.78 mW, 27.30 mW, 0 | see the run record |
+
+Release 1.2's figures come from its clean-checkout run of commit 178a25e and its
+repair-buffer counts from release 1.1's layout, which the ECO kept. Release
+1.3's come from the sign-off command's timing reports of the run above, `make
+clock-report-final`, `make repair-buffers` and `make check-floorplan`.
 
 Open for release 1.3, each in `signoff/pending` or the run record:
 
-- closure: the first whole run did not converge in the repair passes; keeping
-  the upper clock nets on Metal5 and TopMetal1 made global routing worse and was
-  taken back, and a trial that moves pose into the selection band is recorded
-  in the run record;
-- the floorplan check's `input_registers` item fails: an AXI handshake register
-  behind several ports whose frozen pins stand up to 819 um apart cannot be
-  within 100 um of each; the flow puts such a register in the middle of its
-  pins;
+- closure: setup at -2.28 ns at the slow corner, from the table-fetch select
+  in the north band to the address pins of all five tables, and the repair
+  passes do not converge; a run with the upper clock nets on Metal5 and
+  TopMetal1 made global routing worse and was taken back;
+- clock: insertion 3.180 ns against 3.0 ns and skew over all pins 0.752 ns
+  against 0.6 ns at the slow corner, with the north half of the tree late;
+- the floorplan check's `input_registers` item fails on 58 AXI inputs, whose
+  far first register also stands behind another port with a frozen pin up to
+  800 um away; every other floorplan rule holds on the placed design;
 - the north band stands at 21.0% against a mean of 60.1%: the keep-out sets its
   height, and pose, which the plan put there to fill it, moved to the selection
   band because its wires overflowed the table band's column;
 - the limits memory stands on the output strip facing south instead of flush
   with the south edge, so that every current pin has a site within 100 um;
-- insertion at the tree stage reached 3.30 ns against the limit of 3.0 ns
-  before routing, and the flop-pin skew aim of 0.35 ns is not yet measured on a
-  routed layout;
 - the specification's estimate of the clock balancing (about 900 delay buffers,
   2.7 mW) did not materialize: the tree builder already balances the trees
-  behind the gates, and the leaf pass found no early leaf;
-- CI at full size now runs the repair passes of this floorplan, which took 51
-  minutes a pass in the first run, so its time against the 30-minute aim was not
-  measured.
+  behind the gates, and the leaf pass found no early leaf; setup buffers rose
+  by 39% instead of falling by 30%, and hold cells fell by 43%;
+- sign-off's `rebuilt` check fails until release 1.3's views are committed,
+  which waits for a closed layout;
+- CI at full size now runs this floorplan's repair passes, so its time against
+  the 30-minute aim was not measured.
 
 Release 1.2 is signed off and tagged v1.2 at commit 55989bd; releases 1.1 and
 1.2 are built from commit 41cc7f8, which still holds release 1.2's ECO flow
