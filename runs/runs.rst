@@ -184,3 +184,39 @@ Runs
      - 0 router; deck not run
      - 373 added, 0 removed, 0 moved, 606 nets
      - Release 1.2: saturation report by ECO
+   * - release 1.3 placement trials A to D
+     - placement
+     - -30.25 to -0.778 (placed, ideal clocks)
+     -
+     -
+     -
+     -
+     - 150,175 cells synthesized, 218 spare groups in D
+     - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 first whole run, pose in the north band
+     - first repair pass
+     - -4.972 (flow, slow, second pass)
+     -
+     - -0.101 (flow, slow)
+     - 22,109 edges at global route
+     - 0 router
+     -
+     - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 trial E1, upper clock nets on Metal5 and TopMetal1
+     - global route
+     - -9.964 (global route)
+     -
+     -
+     - 27,170 edges
+     -
+     -
+     - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 whole run, commit f0ecce6, pose in the selection band
+     - make signoff in the working build
+     - -2.278 (sign-off, slow)
+     -
+     - +0.020 (fast)
+     - 10,393 edges at global route, none at the end
+     - 0 router
+     - 179,035 cells, 2.845 mm2
+     - Release 1.3: a floorplan that follows the data flow
