@@ -263,3 +263,107 @@ chain of about 40 slew buffers to the south.
    * - spare cells
      - none
      - 219 groups, 3,723 cells
+
+Sign-off of the whole run
+-------------------------
+
+``make signoff`` in the working build, on the layout above, ran the sign-off
+command with ``--record`` beside the project's scripts. From the command's
+timing reports, the main mode misses setup at the slow corner (-2.278 ns) and
+the typical corner (-0.044 ns) and meets hold at every corner (+0.087, +0.050
+and +0.020 ns), and the shift mode meets both. Of the checks that had finished
+when this record was written, ``lock``, ``design``, ``size``, ``structure``,
+``equiv``, ``crossings``, ``placement``, ``grid``, ``antenna``, ``frozen``
+(ports, pins, pin order and outline against release 1.2's pin-placement view)
+and ``coverage`` passed, and ``rebuilt`` failed, since release 1.3's views are
+not committed. The project's scripts gave:
+
+.. list-table:: Project scripts on the layout of commit f0ecce6
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make clock-report-final``
+     - FAIL: insertion 3.180 ns and skew over all pins 0.752 ns at the slow
+       corner; fast corner met
+   * - ``make fourstate``
+     - PASS, no control output unknown after reset
+   * - ``make scan-shift`` (final netlist)
+     - PASS, every chain returned its pattern after exactly its traced length,
+       the 438 spare flops left out by name
+   * - ``make equiv-layout``
+     - FAIL in the run (the checker refused unread registers, the spare flops);
+       PASS after commit a0c538f, which proves a copy without the spare cells
+       (692 s)
+   * - ``make check-keepout``
+     - PASS
+   * - ``make clock-gates``
+     - PASS, 90.2% of the flop and SRAM clock pins behind a gate, none behind
+       another, 438 spare flops left out
+   * - ``make gating-report``
+     - FAIL on the insertion and skew rows at the slow corner; every
+       clock-gating setup and hold check met
+   * - ``make model-check``
+     - PASS, 1,312 arcs within 3% of the period at each corner
+   * - ``make check-floorplan``
+     - FAIL on ``input_registers`` (58 AXI inputs, worst 442 um); every other
+       item passes after commit 760c3be counts pose in the selection band
+   * - ``make check-spares``
+     - PASS, 219 groups whole, tied and open, each with a clock leaf of at
+       most six sinks within 120 um
+
+Every ``test-`` target of these scripts saw its check fail on its bad input.
+
+Estimate against measured
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - estimate
+     - measured, commit f0ecce6
+   * - setup buffers and inverters
+     - 9,696
+     - 6,800
+     - 13,481
+   * - hold buffers and delay cells
+     - 7,310
+     - 3,700
+     - 4,150
+   * - buffers with a placement cause
+     - 1,805
+     - 1,000
+     - 2,559 (threshold 500 um, against 350 um in release 1.2)
+   * - input buffers' distance to their pins
+     - median 78 um, up to 299 um
+     - within 50 um
+     - median 13 um, up to 16 um
+   * - spare cells
+     - none
+     - 0.060 mm2
+     - 0.064 mm2 (219 groups, 3,723 cells)
+   * - cell area
+     - 2.833 mm2
+     - 2.83 mm2
+     - 2.845 mm2
+   * - clock balancing
+     -
+     - about 900 delay buffers, 2.7 mW
+     - none: no ungated leaf was early, since the tree builder already
+       balances the trees behind the gates
+   * - setup WNS, slow corner
+     - +0.185 ns
+     - +0.10 ns or more
+     - -2.278 ns
+
+The estimate assumed that a floorplan following the data flow would shorten the
+distance-set paths. It did within the lanes and selection, but it did not
+foresee that the table band, with its two rows of two memories and a 240 um
+column, would carry every wire between the north band and the rest of the die,
+so setup buffers rose instead of falling and the repair passes lost their
+gains to detours. The next floorplan must give the north band's traffic more
+than the column, for example a wider column with the tables shifted toward the
+edges' ends of the band, or the table-fetch and write registers of the AXI
+slave placed at the column's mouth rather than spread over the north band.
