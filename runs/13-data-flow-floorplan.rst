@@ -275,7 +275,8 @@ and +0.020 ns), and the shift mode meets both. Of the checks that had finished
 when this record was written, ``lock``, ``design``, ``size``, ``structure``,
 ``equiv``, ``crossings``, ``placement``, ``grid``, ``antenna``, ``frozen``
 (ports, pins, pin order and outline against release 1.2's pin-placement view)
-and ``coverage`` passed, and ``rebuilt`` failed, since release 1.3's views are
+``coverage`` and ``lvs`` (12 of 12, spare cells included) passed, and
+``rebuilt`` failed, since release 1.3's views are
 not committed. The project's scripts gave:
 
 .. list-table:: Project scripts on the layout of commit f0ecce6
@@ -363,7 +364,8 @@ distance-set paths. It did within the lanes and selection, but it did not
 foresee that the table band, with its two rows of two memories and a 240 um
 column, would carry every wire between the north band and the rest of the die,
 so setup buffers rose instead of falling and the repair passes lost their
-gains to detours. The next floorplan must give the north band's traffic more
-than the column, for example a wider column with the tables shifted toward the
-edges' ends of the band, or the table-fetch and write registers of the AXI
-slave placed at the column's mouth rather than spread over the north band.
+gains to detours. The next floorplan must bring less traffic through the
+table band or give it more room than the column, for example with the AXI
+slave's table-fetch and write registers at the column's mouth, so that one
+buffered wire a signal crosses the band, and the reset synchronizer and the
+tree's trunk routed through the column ahead of the signal nets.
