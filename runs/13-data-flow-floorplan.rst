@@ -275,9 +275,18 @@ and +0.020 ns), and the shift mode meets both. Of the checks that had finished
 when this record was written, ``lock``, ``design``, ``size``, ``structure``,
 ``equiv``, ``crossings``, ``placement``, ``grid``, ``antenna``, ``frozen``
 (ports, pins, pin order and outline against release 1.2's pin-placement view)
-``coverage`` and ``lvs`` (12 of 12, spare cells included) passed, and
-``rebuilt`` failed, since release 1.3's views are
-not committed. The project's scripts gave:
+``coverage``, ``lvs`` (12 of 12, spare cells included), ``parasitics`` and
+``corners`` passed. ``rebuilt`` failed, since release 1.3's views are not
+committed, and so did these::
+
+   fail slew/func/slow_1p08V_125C: 39 pins over; worst u_select.u_harmonic_ram[0].u_ram.g_256x64.u_macro/A_BM[32] 1.773 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap8014/X 371.1 fF (at most 300)
+   fail recovery/func/slow_1p08V_125C: -0.12276 ns, u_core_reset_sync.stage[1]$_DFF_P_/Q to u_cmd.flag_overrun$_DFF_PP0_/RESET_B
+   fail setup/func/slow_1p08V_125C: -2.2783 ns, u_axi.fetch_wait[1]$_DFF_PP0_/Q_N to u_select.u_geometry_ram.g_256x64.u_macro/A_MEN
+   fail setup/func/typ_1p20V_25C: -0.044394 ns, u_axi.fetch_wait[1]$_DFF_PP0_/Q_N to u_select.u_geometry_ram.g_256x64.u_macro/A_ADDR[7]
+
+The SRAM pins over their slew limit are the tables' write data and bit masks,
+driven from the staging register in the north band across the table band. The project's scripts gave:
 
 .. list-table:: Project scripts on the layout of commit f0ecce6
    :header-rows: 1
