@@ -286,7 +286,15 @@ committed, and so did these::
    fail setup/func/typ_1p20V_25C: -0.044394 ns, u_axi.fetch_wait[1]$_DFF_PP0_/Q_N to u_select.u_geometry_ram.g_256x64.u_macro/A_ADDR[7]
 
 The SRAM pins over their slew limit are the tables' write data and bit masks,
-driven from the staging register in the north band across the table band. The project's scripts gave:
+driven from the staging register in the north band across the table band.
+
+``exceptions``, ``constrained``, ``clocks``, ``sdc``, ``bench`` (12 of 12),
+``power``, ``macros`` and ``gatesim`` passed later in the same run. ``drc``
+(the kit's deck with its extra rules), ``ir``, ``routing``, ``rtl``,
+``mutants`` and ``goals`` had not finished when this record was committed, so
+the routed wire, the power figures and the extra-rules DRC count of release 1.3
+are not given here, and ``runs/signoff.csv`` keeps release 1.2's recorded
+figures. The project's scripts gave:
 
 .. list-table:: Project scripts on the layout of commit f0ecce6
    :header-rows: 1

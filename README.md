@@ -62,7 +62,7 @@ which release 1.2's LEF equals.
 | insertion, flops, slow / fast | 2.865 / 1.238 ns (all pins) | **3.180** / 1.473 ns |
 | skew over flop pins, slow / fast | not measured | 0.693 / 0.412 ns (aim 0.35 ns) |
 | skew over all pins, slow / fast | 0.492 / 0.226 ns | **0.752** / 0.446 ns (limit 0.6 ns) |
-| routed wire, power, clock power, DRC with extra rules | 9.01 m, 83.78 mW, 27.30 mW, 0 | see the run record |
+| routed wire, power, clock power, DRC with extra rules | 9.01 m, 83.78 mW, 27.30 mW, 0 | not read: the sign-off run had not finished those checks when this was committed |
 
 Release 1.2's figures come from its clean-checkout run of commit 178a25e and its
 repair-buffer counts from release 1.1's layout, which the ECO kept. Release
