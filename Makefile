@@ -34,7 +34,7 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc
 $(eval $(call stamp,synth,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/gating_except.txt $(FLOW_COMMON)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pins_1.2.def flow/outline.tcl flow/scan_swap.tcl flow/gate_merge.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/port_cells.tcl flow/sram_ties.tcl flow/scan_stitch.tcl flow/trace.tcl $(FLOW_COMMON)))
 
 # Synthesis
 synth: $(SYNTH_DIR)/spurrite_cfa.v
@@ -79,7 +79,8 @@ $(PLACE_DIR)/place.def: $(FLOORPLAN_DIR)/scan.odb $(STAMP_DIR)/place.sum
 check-floorplan: $(PLACE_DIR)/place.def
 	CHECK_DEF=$(PLACE_DIR)/place.def $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a pin-order file with a moved pin, and on a far input buffer and a stray block of cells
+# The check must fail on a pin-order file with a moved pin, on a far input buffer and a stray block of cells,
+# and on the pending items once the pending list is empty
 CHECK_FLOORPLAN_DIR ?= $(BUILD)/check_floorplan
 test-check-floorplan: $(PLACE_DIR)/place.def
 	@mkdir -p $(CHECK_FLOORPLAN_DIR)
@@ -102,6 +103,15 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 	  echo "test-check-floorplan: PASS the check caught the far input buffer and the stray block"; \
 	else grep "^check: FAIL" $(CHECK_FLOORPLAN_DIR)/bad_placement.log; \
 	  echo "test-check-floorplan: FAIL the check missed the far input buffer or the stray block"; exit 1; fi
+	@if CHECK_DEF=$(PLACE_DIR)/place.def CHECK_PENDING=tests/cases/pending_empty \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN_DIR)/pending_empty.log 2>&1; then \
+	  echo "test-check-floorplan: FAIL the check passed the pending items with an empty pending list"; exit 1; \
+	elif grep -q "^check: FAIL input_registers_pins .*[0-9]" $(CHECK_FLOORPLAN_DIR)/pending_empty.log && \
+	  ! grep -q "listed in" $(CHECK_FLOORPLAN_DIR)/pending_empty.log; then \
+	  grep "^check: FAIL" $(CHECK_FLOORPLAN_DIR)/pending_empty.log | cut -c1-160; \
+	  echo "test-check-floorplan: PASS the check failed the pin-bound first registers once they were not listed"; \
+	else grep "^check: FAIL" $(CHECK_FLOORPLAN_DIR)/pending_empty.log | cut -c1-160; \
+	  echo "test-check-floorplan: FAIL the check stopped for another reason with an empty pending list"; exit 1; fi
 
 # The pin script must fail on a view with one port renamed: one port without a pin, one pin without a port
 .PHONY: test-pins

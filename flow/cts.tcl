@@ -211,6 +211,7 @@ puts "cts: worst setup slack after hold repair [format %.3f [sta::worst_slack -m
 # Repair setup once more where hold repair took it, and hold behind that
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
+puts "regions: [rehome_cells] sent to the middle of their neighbours in other regions"
 puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 detailed_placement
 check_placement -verbose

@@ -179,6 +179,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved_outputs output buffers stood at their pins"
 
+# Constant SRAM inputs on tie cells of their own beside the pins
+source flow/sram_ties.tcl
+puts "place: [tie_sram_constants]"
+
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement
 repair_design
@@ -222,14 +226,20 @@ puts "place: $moved_ties SRAM tie cells moved beside their pins"
 # Port buffers on the rows at their pins, held there while the rest is legalized
 set port_buffers [port_buffers_to_pins]
 puts "place: [llength $port_buffers] port buffers packed at their pins"
+puts "regions: [rehome_cells] sent to the middle of their neighbours in other regions"
 puts "regions: [join_regions] added cells moved to the group of the region where they stand"
 foreach inst [$block getInsts] {
   set start($inst) [$inst getLocation]
 }
 detailed_placement
+# The first registers moved to their pins stay there while placement improves: its swaps had pulled them back
+# toward their loads, up to 150 um from the pins
+foreach register $first_registers {
+  $register setPlacementStatus FIRM
+}
 improve_placement
-foreach buffer $port_buffers {
-  $buffer setPlacementStatus PLACED
+foreach cell [concat $port_buffers $first_registers] {
+  $cell setPlacementStatus PLACED
 }
 
 # Log how far legalization moved the cells

@@ -2,7 +2,7 @@
 
 set functional_inputs {cmd_in_* cur_ready s_axi_* rst_n s_axi_aresetn}
 set reset_ports {rst_n s_axi_aresetn}
-set first_register_reach 60.0
+set first_register_reach 25.0
 set first_register_limit 48
 
 proc port_is_functional {name} {
@@ -75,9 +75,11 @@ proc port_region_group {x y} {
 # Move the first registers behind each functional input and reset to their pins
 # Global placement pulls a port's first register toward the logic that it feeds, up to 800 um from the pin.
 # Each one farther than the reach from the middle of its pins is moved there, 20 um inside the core, and
-# joins the region that holds that place. A register behind several ports, such as an AXI handshake
-# register, goes to the middle of their pins. A port whose first registers are many is left to placement.
+# joins the region that holds that place. A register behind several ports goes to the place nearest the pins
+# of those with the fewest first registers that lies within 65 um of all its pins, or else to those pins.
+# A port whose first registers are many is left to placement.
 proc first_registers_to_pins {} {
+  set ::first_registers {}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -96,7 +98,7 @@ proc first_registers_to_pins {} {
       continue
     }
     set pin [$bterm getBBox]
-    set place [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set place [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [llength $found]]
     foreach inst $found {
       if {[[$inst getMaster] isBlock]} continue
       dict lappend registers $inst $place
@@ -106,8 +108,28 @@ proc first_registers_to_pins {} {
   set shared 0
   dict for {inst places} $registers {
     set count [llength $places]
-    set pin_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $count}]
-    set pin_y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $count}]
+    # A register behind several ports starts at the middle of the pins of those with the fewest first
+    # registers: a data bit's register at its own pin, not halfway to the valid that enables it with 31 others.
+    # It moves from there toward the middle of all its pins only as far as it takes to come within 65 um of
+    # every one of them, where that is possible, leaving room for the inset from the core edge and legalization.
+    set fewest [tcl::mathfunc::min {*}[lmap place $places { lindex $place 2 }]]
+    set own [lsearch -all -inline -index 2 -integer $places $fewest]
+    set own_x [expr {[tcl::mathop::+ {*}[lmap place $own { lindex $place 0 }]] / double([llength $own])}]
+    set own_y [expr {[tcl::mathop::+ {*}[lmap place $own { lindex $place 1 }]] / double([llength $own])}]
+    set all_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double($count)}]
+    set all_y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double($count)}]
+    set pin_x [expr {round($own_x)}]
+    set pin_y [expr {round($own_y)}]
+    for {set step 0} {$step <= 20} {incr step} {
+      set try_x [expr {$own_x + ($all_x - $own_x) * $step / 20.0}]
+      set try_y [expr {$own_y + ($all_y - $own_y) * $step / 20.0}]
+      set farthest [tcl::mathfunc::max {*}[lmap place $places { expr {abs([lindex $place 0] - $try_x) + abs([lindex $place 1] - $try_y)} }]]
+      if {$farthest <= 65.0 * $dbu} {
+        set pin_x [expr {round($try_x)}]
+        set pin_y [expr {round($try_y)}]
+        break
+      }
+    }
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
     if {$distance <= $reach} continue
@@ -122,6 +144,7 @@ proc first_registers_to_pins {} {
       $group addInst $inst
     }
     incr moved
+    lappend ::first_registers $inst
     if {$count > 1} {
       incr shared
     }
