@@ -254,7 +254,7 @@ $(ROUTE_DIR)/route.def: $(CTS_DIR)/cts.def $(STAMP_DIR)/route.sum
 # release 1.1's fourth pass gained nothing.
 ECO_PASSES := 1 2
 .PHONY: eco
-$(eval $(call stamp,eco,flow/eco.tcl flow/regions.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/regions.tcl flow/extract.tcl flow/route_changes.tcl flow/route_rounds.tcl flow/clock_trim.tcl flow/clock_balance.tcl $(FLOW_COMMON)))
 eco: $(ECO_DIR)/route.def
 $(ECO_DIR)/route.def: $(ROUTE_DIR)/route.def $(STAMP_DIR)/eco.sum $(STAMP_DIR)/route.sum
 	@mkdir -p $(ECO_DIR)

@@ -57,6 +57,11 @@ foreach corner {slow fast} {
 source flow/route_changes.tcl
 set before [changes_begin]
 if {$mode eq "func"} {
+  source flow/clock_trim.tcl
+  puts "eco: [trim_clock_delays]"
+  foreach corner {slow fast} {
+    puts "eco: after the clock trim, $corner corner, setup [worst_slack $corner max] ns, hold [worst_slack $corner min] ns"
+  }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"

@@ -45,9 +45,10 @@ slack_line "before"
 
 # Mend slew and capacitance, then size and buffer on the failing paths only
 # The routes of the last repair pass can leave a long net over its limits, which the repair mends here.
-# This session times the same parasitics as sign-off to within a picosecond, so the margin only covers
-# the new wires of the changed nets, which are estimated here and routed afterwards.
-set setup_margin 0.03
+# This session times the same parasitics as sign-off to within a picosecond. The setup margin is the
+# configuration's goal of +0.10 ns plus 0.03 ns for the new wires of the changed nets, which are estimated here
+# and routed afterwards; with 0.03 ns alone commit 8a9e39b's layout ended at +0.084 ns.
+set setup_margin 0.13
 set hold_margin 0.02
 source flow/route_changes.tcl
 set before [changes_begin]

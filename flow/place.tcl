@@ -182,6 +182,11 @@ puts "place: $moved_outputs output buffers stood at their pins"
 # Constant SRAM inputs on tie cells of their own beside the pins
 source flow/sram_ties.tcl
 puts "place: [tie_sram_constants]"
+set ::sram_pin_buffers {}
+puts "place: [buffer_far_sram_inputs sg13g2_buf_8 150.0]"
+foreach buffer $::sram_pin_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
 
 # Repair drive and fanout, scan_en and the resets included, then legalise
 estimate_parasitics -placement

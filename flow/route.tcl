@@ -64,6 +64,14 @@ if {$diode_count == 0} {
       set pin_x [$pin_box xMin]
       set pin_y [expr {[$pin_box yMin] - int(4 * $dbu)}]
       if {[$iterm isInputSignal]} {
+        # A tie cell beside the pin drives the net from its own diffusion over a few microns
+        set tied 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {$tied} continue
         add_diode $net $pin_x $pin_y
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {

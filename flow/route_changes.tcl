@@ -57,6 +57,15 @@ proc changes_route {before prefix drc_report antenna_report} {
       }
     }
   }
+  # Nets that a step before the repair joined, such as clock nets whose delay buffers were taken out
+  if {[info exists ::changes_extra_nets]} {
+    foreach name [dict keys $::changes_extra_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -116,3 +116,52 @@ proc tie_sram_constants {} {
   }
   return "$tied SRAM pins tied beside the pin, $removed buffers, inverters and ties removed"
 }
+
+# A buffer at each SRAM write-data input whose driver stands far away
+# The write data of the lower tables comes from the register file's staging registers in the north band, and the
+# addresses of the upper tables from selection, across a row of tables that no buffer can stand in. Repair put
+# the last buffer on the driver's side, and on commit 8a9e39b's layout 19 to 21 write-data pins of the lower
+# tables broke the SRAM slew limit (1.21 ns against 0.595 ns at the slow corner). A write-data input whose driver
+# stands over 150 um away gets a buffer beside the pin, kept from repair, and the long wire ends at that buffer's
+# input. Buffered too, the address and enable pins of the table fetch, whose paths have no time to spare, ended
+# 1.8 ns short before the first repair pass and did not converge.
+proc buffer_far_sram_inputs {buffer_cell reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set gap [expr {round(4 * $dbu)}]
+  set added 0
+  foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    set memory_box [$memory getBBox]
+    foreach iterm [$memory getITerms] {
+      if {![$iterm isInputSignal] || ![string match A_DIN* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {[string match sg13g2_tie* [[$driver_inst getMaster] getName]]} continue
+      set pin_box [$iterm getBBox]
+      set driver_box [$driver_inst getBBox]
+      set distance [expr {(abs([$pin_box xMin] - [$driver_box xMin]) + abs([$pin_box yMin] - [$driver_box yMin])) / double($dbu)}]
+      if {$distance <= $reach} continue
+      set buffer [odb::dbInst_create $block $master "sram_pin_buf_$added"]
+      set pin_net [odb::dbNet_create $block "sram_pin_buf_${added}_net"]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+      $iterm connect $pin_net
+      if {[$pin_box yMin] - [$memory_box yMin] < [$memory_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$memory_box yMin] - $gap - [$master getHeight]}]
+      } else {
+        set y [expr {[$memory_box yMax] + $gap}]
+      }
+      $buffer setLocation [$pin_box xMin] $y
+      $buffer setPlacementStatus PLACED
+      lappend ::sram_pin_buffers $buffer
+      incr added
+    }
+  }
+  return "$added SRAM write-data inputs with a driver over $reach um away buffered beside the pin"
+}
