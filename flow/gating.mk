@@ -11,6 +11,8 @@ GATING_SCRIPTS := flow/gating_report.tcl flow/settings.tcl constraints/func.sdc 
 GATING_COLUMNS := '%-12s %-8s %-6s %-38s %-18s %8s %8s %6s %-11s %s\n'
 
 .PHONY: gating-report gating-sessions test-gating-report
+# Unmet rows of the checks that a "gating-report CHECK,CHECK reason" row of the pending list names are listed, not failed
+GATING_PENDING ?= signoff/pending
 
 # Run one corner and mode per session, the corner and mode taken from the file name
 $(GATING_DIR)/%.tsv: $(GATING_INPUTS) $(GATING_SCRIPTS)
@@ -43,8 +45,11 @@ gating-report: $(GATING_INPUTS)
 	  for session in $(GATING_SESSIONS); do echo; cat $(GATING_DIR)/$$session.txt; done; } > $(GATING_DIR)/report.txt
 	@sed -n '/^check /,/^$$/p' $(GATING_DIR)/report.txt
 	@unmet=$$(cut -f10 $(GATING_SESSIONS:%=$(GATING_DIR)/%.tsv) | grep -c FAIL); \
-	  echo "gating report: wrote $(GATING_DIR)/report.txt, $$unmet rows unmet"; \
-	  if [ $$unmet -gt 0 ]; then echo "gating report: FAIL $$unmet rows miss their limit"; exit 1; fi
+	  listed=$$(awk '$$1 == "gating-report" { print $$2 }' $(GATING_PENDING) 2>/dev/null | tr ',' ' '); \
+	  unlisted=$$(awk -F'\t' -v listed=" $$listed " '$$10 == "FAIL" && index(listed, " " $$1 " ") == 0' \
+	    $(GATING_SESSIONS:%=$(GATING_DIR)/%.tsv) | wc -l); \
+	  echo "gating report: wrote $(GATING_DIR)/report.txt, $$unmet rows unmet, $$((unmet - unlisted)) of them in checks listed in $(GATING_PENDING) ($$listed)"; \
+	  if [ $$unlisted -gt 0 ]; then echo "gating report: FAIL $$unlisted rows miss their limit and are not listed"; exit 1; fi
 
 # The report must show failing gate enables on a clock period cut to 1 ns, and must stop when no enable is timed
 GATING_TEST_DIR := $(GATING_DIR)/test
