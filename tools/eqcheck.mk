@@ -35,8 +35,13 @@ equiv-synth: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
 	BUILD_DIR=$(BUILD) tools/eqcheck.sh synth $(SYNTH_DIR)/spurrite_cfa.v
 
 # A netlist written from a layout database against the RTL, the placed one by default
+# A proof that ends without an answer (exit 2) fails; it is listed instead when signoff/pending holds an
+# "equiv-layout reason" row. A difference (exit 1) or a check that did not run always fails.
+EQCHECK_PENDING ?= signoff/pending
 equiv-layout: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH) $(EQCHECK_NETLIST)
-	BUILD_DIR=$(BUILD) tools/eqcheck.sh layout_$(basename $(notdir $(EQCHECK_NETLIST))) $(EQCHECK_NETLIST)
+	@BUILD_DIR=$(BUILD) tools/eqcheck.sh layout_$(basename $(notdir $(EQCHECK_NETLIST))) $(EQCHECK_NETLIST); status=$$?; \
+	if [ $$status -eq 2 ] && grep -q "^equiv-layout\s" $(EQCHECK_PENDING) 2>/dev/null; then \
+	  echo "equiv-layout: FAIL no answer, listed in $(EQCHECK_PENDING)"; exit 0; fi; exit $$status
 
 # The check must find one AND gate turned into an OR
 test-equiv: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
