@@ -343,7 +343,10 @@ it; release 1.3 has had no release run yet.
        estimates the clock power of the balancing before the first layout.
      - ``make clock-report`` and ``make clock-report-final`` (each SRAM's lead,
        skew over flop pins against the 0.35 ns aim and over all pins against the
-       0.6 ns limit); not yet run on a routed layout of release 1.3
+       0.6 ns limit). On the clean-checkout run of commit 4b86407 the leads
+       were 0.177 to 0.412 ns at the slow corner and the limit was missed:
+       insertion 3.408 ns and skew over all pins 0.689 ns (run record "Release
+       1.3: a floorplan that follows the data flow")
    * - V4
      - ``scan_in[7]`` feeds the 94 flops of the ``s_axi_aclk`` chain in the
        north band, about 2.6 mm from its pin, and ``scan_en`` reaches every
@@ -357,8 +360,12 @@ it; release 1.3 has had no release run yet.
        the spare flops out by name. Spare flop clocks are tied low, and
        ``flow/spare_leaves.tcl`` keeps one clock leaf of at most six sinks near
        each group, which the spare map names.
-     - ``make check-floorplan``, items ``input_buffers``, ``input_registers``
-       and ``output_cells``; spare flops left out by name in
+     - ``make check-floorplan``, items ``input_buffers``, ``input_registers``,
+       ``input_registers_pins`` and ``output_cells``. Three AXI valids
+       (``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_arvalid``) have a first
+       register that also stands behind another frozen pin over 200 um away,
+       so the rule cannot hold for them; the check judges them in
+       ``input_registers_pins``, which is listed in ``signoff/pending``; spare flops left out by name in
        ``tools/scan_shift.sh`` and the chain checks; ``make check-spares`` and
        ``make test-check-spares``
    * - V5
@@ -374,5 +381,7 @@ it; release 1.3 has had no release run yet.
        cells), power at most 83.8 mW, clock power at most 30.0 mW (27.3 mW plus
        the balancing), wire at most 8,800,000 um and setup slack at least
        +0.10 ns.
-     - the specification's Release 1.3 estimate; the goals check of a whole
-       sign-off run, not yet made for release 1.3
+     - the specification's Release 1.3 estimate; the goals check of the
+       clean-checkout whole run of commit 4b86407 (run record "Release 1.3: a
+       floorplan that follows the data flow"). The fix stage's setup margin is
+       now the goal plus 0.03 ns (0.13 ns) instead of 0.03 ns

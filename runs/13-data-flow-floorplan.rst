@@ -386,3 +386,320 @@ table band or give it more room than the column, for example with the AXI
 slave's table-fetch and write registers at the column's mouth, so that one
 buffered wire a signal crosses the band, and the reset synchronizer and the
 tree's trunk routed through the column ahead of the signal nets.
+
+
+Causes found on the layout of commit f0ecce6
+--------------------------------------------
+
+Reading the worst path of the layout of commit f0ecce6 cell by cell showed that
+the table-fetch select did not cross the table band once but ran to the south
+edge and back: a buffer named ``u_output.u_limits_ram._076_``, which
+placement's setup repair had reconnected to drive eight gates of harmonic 2's
+wrapper, stood in the output strip with the limits memory's other cells, 2 mm
+from every cell it connected. The fences go by name, and repair reuses and
+reconnects cells by name. Two more causes showed up on the same layout:
+
+- 1,432 SRAM inputs are constants (bit masks, BIST inputs), and synthesis drove
+  them through buffers and inverters from tie cells shared with unrelated
+  registers. Those buffers stood with the logic, up to 400 um from their pins;
+  the bit masks of the upper tables crossed the table band and were the worst
+  slew misses (1.773 ns on harmonic 0's ``A_BM[32]``);
+- the first registers of the AXI data inputs had been moved to the middle of
+  all their ports' pins, so ``u_axi.write_data[k]`` stood halfway between
+  ``s_axi_wdata[k]`` and ``s_axi_wvalid``, up to 427 um apart, and placement's
+  improvement pass then pulled them further toward their loads.
+
+Commit 8a9e39b therefore (a) sends a gate whose region holds none of its
+neighbours to the middle of those neighbours and lets it take the region there
+(``rehome_cells``, before each legalization of placement and the tree stage),
+(b) gives each constant SRAM input a tie cell beside the pin and removes the
+dead buffers (``flow/sram_ties.tcl``), (c) starts each first register at the
+pins of its ports with the fewest first registers, moves it toward the rest
+only as far as it takes to come within 65 um of all of them, and holds it
+while placement improves, and (d) judges the ports whose far register also
+stands behind a pin over 200 um away in an item of their own,
+``input_registers_pins``, since no place can be within 100 um of both.
+
+Trials on the floorplan of commit f0ecce6
+-----------------------------------------
+
+The floorplan (bands, regions and SRAM places) is unchanged from commit
+f0ecce6 in these trials; each was built by make in the working build with
+8 threads.
+
+.. list-table:: Trials after commit f0ecce6
+   :header-rows: 1
+
+   * - trial
+     - change
+     - global route
+     - repair passes
+     - result
+   * - T1, commit 8a9e39b
+     - the three fixes above
+     - 10,123 overflowed edges, 14.93 m, setup -1.064 ns
+     - -0.415 ns before the first pass, -0.576 ns before the second, +0.077
+       ns before the fix stage
+     - routed and extracted: setup +0.084 ns, hold +0.024 ns (slow) and
+       +0.021 ns (fast); 19 to 21 write-data pins of the lower tables over
+       the SRAM slew limit; insertion 3.154 ns, skew over all pins 0.719 ns
+   * - T2
+     - T1, a kept buffer beside every SRAM input whose driver stood over
+       150 um away (519), and the clock trim below
+     - setup -0.800 ns, hold -0.554 ns
+     - -1.824 ns before the first pass (table-fetch address and enable pins,
+       one more stage on a path without time to spare), -2.040 ns before the
+       second; stopped
+     - not converging
+   * - T3, commit 4b86407
+     - T1, the kept buffer at write-data pins alone (444), the clock trim,
+       the fix stage's setup margin at the goal (0.13 ns), no antenna diode
+       on tied SRAM inputs (984 diodes instead of 2,440)
+     - setup -1.054 ns, hold -0.468 ns; detailed routing clean in its first
+       round
+     - -1.689 ns before the first pass, -1.366 ns before the second, -0.682
+       ns before the fix stage, which added 7 cells
+     - the clean-checkout whole run below: setup -0.64 ns at the slow corner
+   * - T4
+     - T3 with each of the top's glue gates given to the region of its
+       output's loads instead of all its neighbours
+     - setup -2.517 ns
+     - stopped at global route
+     - placed setup -0.412 ns (AXI write address to the limits memory, 13
+       gates rehomed), worse than T3's +0.222 ns; taken back
+
+T1's floorplan check passed every item but ``input_registers_pins``, which
+lists 3 ports (``s_axi_awvalid`` 839 um, ``s_axi_wvalid`` 611 um and
+``s_axi_arvalid`` 275 um); ``input_registers`` passed with the worst port at
+86 um. Its global-route congestion sat in the solver band west of the limits
+memory (solver and repair nets, at 65% region density), no longer at the
+column between the tables.
+
+T1's sign-off checks ``slack``, ``parasitics``, ``power`` and ``clocks``
+(``--only``, working build) gave::
+
+   setup  slow +0.084 ns, typical +1.742 ns, fast +2.288 ns (main mode); shift +9.187 / +11.303 / +12.476 ns
+   hold   slow +0.023 ns, typical +0.013 ns, fast +0.021 ns
+   fail slew/func/slow_1p08V_125C: 19 pins over; worst u_select.u_harmonic_ram[1].u_ram.g_256x64.u_macro/A_DIN[12] 1.21 ns (at most 0.5952)
+   power 85.30 mW, clock power 28.38 mW
+
+Every slack check passed, reset recovery included. The write-data misses come
+from the AXI staging registers in the north band, whose last buffer stood on
+the north side of the upper table row while the lower row's pins face south.
+
+Clock: the latest flops of T1 (3.00 to 3.15 ns at the slow corner, 2,959 of
+them) were all below the solver's clock gate, whose tree of nine levels spans
+the solver band. The tree stage, balancing on placement estimates, had given
+that branch two delay buffers (0.43 ns); on the routed wires it came out
+0.35 ns later than the rest. ``flow/clock_trim.tcl`` now takes such buffers
+back at the start of each repair pass: on T1's routed design it took one of
+the two (0.212 ns), which left the branch's mean (2.878 ns) above the other
+flops' mean (2.797 ns).
+
+Clean-checkout whole run of commit 4b86407
+------------------------------------------
+
+``make signoff`` ran on a fresh clone of commit 4b86407 with ``build/`` empty
+and the lock beside it, 8 threads, on the 15-core machine shared with the
+trials above. It started at 04:31:49 UTC; the flow reached the final GDS and
+its extraction at 05:22 (51 minutes from synthesis), and the sign-off command
+and the project's scripts then ran side by side.
+
+::
+
+   route: worst setup slack at global route -1.054 ns, hold -0.468 ns
+   route: round 1, 0 router DRC violations, 0 antenna violations
+   clock trim: clock_delay_net29635 3.287 ns over 1134 flops, 1 of 8 delay buffers taken out (0.142 ns), others' mean 3.106 ns
+   eco: before repair, slow corner, setup -1.689 ns, hold -0.431 ns
+   eco: before repair, slow corner, setup -1.366 ns, hold 0.004 ns      (second pass)
+   eco fix: before, slow corner, setup -0.682 ns, hold 0.023 ns
+   eco fix: 7 cells added, 4 cells resized or moved, 19 nets to route again
+   final: 0 unrouted nets
+
+The worst path of the final layout runs from ``u_axi.fetch_wait[1]`` (north
+band) through the top's glue gates ``_2884_`` (placed at the command unit,
+y = 563 um, since one of its two inputs is ``u_cmd.busy``) and ``_2885_``
+(north band, y = 2,608 um) to the read and memory enables of the geometry
+table, on nets of 0.2 to 0.5 pF after the repair passes' routes went round the
+SRAM rows. Three repair passes on this layout (a third tried afterwards in the
+working build) added 15 cells and no longer moved the worst slack.
+
+Sign-off command, excerpt of the run's log (``build/ci/signoff-whole.log``)
+as far as it had come when this record was committed::
+
+   OPEN  rebuilt      0 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 212 s
+   PASS  crossings    4 of 4 items passed, 607 s
+   PASS  frozen       4 of 4 items passed, 898 s
+   PASS  placement    3 of 3 items passed, 1056 s
+   PASS  coverage     3 of 3 items passed, 1299 s
+   PASS  antenna      1 of 1 items passed, 1495 s
+   PASS  parasitics   3 of 3 items passed, 1730 s
+   FAIL  electrical   13 of 19 items passed, 1730 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_select.u_geometry_ram.g_256x64.u_macro/A_ADDR[0] 0.6169 ns (at most 0.5952)
+   FAIL  slack        40 of 42 items passed, 1733 s
+           fail recovery/func/slow_1p08V_125C: -0.17549 ns (at least 0), u_core_reset_sync.stage[1]$_DFF_P_/Q to u_select.lane_pointer[1]$_DFFE_PP0P_/RESET_B; 6 of 1195 endpoints miss
+           fail setup/func/slow_1p08V_125C: -0.63738 ns (at least 0), u_axi.fetch_wait[1]$_DFF_PP0_/Q_N to u_select.u_geometry_ram.g_256x64.u_macro/A_REN; 33 of 36884 endpoints miss
+   PASS  corners      12 of 12 items passed, 1733 s
+   PASS  grid         7 of 7 items passed, 1980 s
+   PASS  bench        12 of 12 items passed, 2435 s
+   PASS  lvs          12 of 12 items passed, 2709 s
+   PASS  rtl          7 of 7 items passed, 2952 s
+   PASS  constrained  19 of 19 items passed, 3141 s
+   PASS  exceptions   3 of 3 items passed, 3141 s
+   PASS  clocks       16 of 16 items passed, 3142 s
+   PASS  sdc          23 of 23 items passed, 3142 s
+   PASS  equiv        6 of 6 items passed, 3388 s
+   PASS  power        4 of 4 items passed, 5568 s
+
+The run was made at commit 4b86407, whose pending list did not yet hold the
+slack and electrical rows, so those two checks show FAIL rather than OPEN;
+commits a95ba7a and f3d19da list them. ``drc`` (the kit's deck with its extra
+rules), ``ir``, ``routing``, ``mutants``, ``macros``, ``gatesim`` and
+``goals`` had not finished when this record was committed, and the verdict
+line had not been written. From the run's timing reports, the worst slacks
+over every path group are:
+
+.. list-table:: Worst slack of the clean-checkout layout, sign-off's timing reports
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - main, setup and recovery
+     - -0.637 ns
+     - +1.531 ns
+     - +2.389 ns
+   * - main, hold
+     - +0.039 ns
+     - +0.046 ns
+     - +0.005 ns
+   * - shift, setup
+     - +8.895 ns
+     - +11.053 ns
+     - +12.225 ns
+   * - shift, hold
+     - +0.039 ns
+     - +0.046 ns
+     - +0.005 ns
+
+The power check had passed; summed from its instance table (``power/instances.tsv``),
+the workload's power is 86.59 mW and the clock group's 29.79 mW, at the typical
+corner. The routed signal and clock wire summed from the final DEF's routed
+segments is 11.79 m.
+
+.. list-table:: Project scripts in the same ``make signoff``
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make clock-report-final``
+     - FAIL at the slow corner: insertion 2.879 to 3.408 ns (limit 3.0 ns),
+       skew over flop pins 0.544 ns (aim 0.35 ns), over all pins 0.689 ns
+       (limit 0.6 ns); fast corner met (1.574 ns, 0.305 ns, 0.348 ns); SRAM
+       leads 0.177 to 0.412 ns at the slow corner
+   * - ``make fourstate``
+     - PASS
+   * - ``make scan-shift`` (final netlist)
+     - PASS, every chain after exactly its traced length
+   * - ``make equiv-layout``
+     - FAIL, no answer within 3,600 s (2,148 compare points undecided); now
+       listed in ``signoff/pending`` (commit f3d19da). Sign-off's ``equiv``
+       and ``rtl`` checks passed on the same netlist
+   * - ``make check-keepout``
+     - PASS
+   * - ``make clock-gates``
+     - PASS, 90.2% of the flop and SRAM clock pins behind a gate, none behind
+       another
+   * - ``make gating-report``
+     - FAIL on 4 insertion and skew rows at the slow corner, every
+       clock-gating check met; listed after commit a95ba7a
+   * - ``make repair-buffers``
+     - ran; 444 added cells of no known reason, the write-data buffers beside
+       the SRAM pins, which the script does not yet classify
+   * - ``make gating-estimate``
+     - FAIL: release 1.1's enable table has no row for release 1.2's
+       saturation-report registers (``u_output.report_number[0]`` first)
+   * - ``make model-check``
+     - PASS, 1,312 arcs within 3% of the period at each corner
+   * - ``make seam-check``
+     - PASS, 65 of 65 pins meet; setup +1.31 ns slow, hold +0.645 ns fast
+   * - ``make check-floorplan``
+     - no unlisted failure; ``input_registers_pins`` fails on 3 ports
+       (``s_axi_awvalid`` 859 um, ``s_axi_wvalid`` 618 um, ``s_axi_arvalid``
+       271 um) and is listed; input buffers median 13 um, up to 16 um
+   * - ``make check-spares``
+     - PASS, 219 groups whole, tied and open, each with a clock leaf of at
+       most six sinks within 120 um
+
+Every ``test-`` target saw its check fail on its bad input.
+
+.. list-table:: Estimate against the clean-checkout run of commit 4b86407
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - estimate
+     - measured
+   * - routed wire
+     - 9.01 m
+     - 8.3 m
+     - 11.79 m (summed from the final DEF)
+   * - setup buffers and inverters, added over all stages
+     - 9,696
+     - 6,800
+     - 8,874
+   * - hold buffers and delay cells, added over all stages
+     - 7,310
+     - 3,700
+     - 3,519
+   * - buffers with a placement cause
+     - 1,805 (nets over 350 um)
+     - 1,000
+     - 2,501 (nets over 500 um, at most 8 loads)
+   * - input buffers' distance to their pins
+     - median 78 um, up to 299 um
+     - within 50 um
+     - median 13 um, up to 16 um
+   * - spare cells
+     - none
+     - 0.060 mm2
+     - 0.064 mm2 (219 groups, 3,723 cells)
+   * - cell area, standard cells
+     - 2.833 mm2
+     - 2.83 mm2
+     - 2.873 mm2
+   * - clock power
+     - 27.30 mW
+     - 30.0 mW
+     - 29.79 mW
+   * - total power
+     - 83.78 mW
+     - 82 mW
+     - 86.59 mW
+   * - setup WNS, slow corner
+     - +0.185 ns
+     - +0.10 ns or more
+     - -0.637 ns
+
+Hold cells halved as estimated and the setup buffers fell by 8%, not 30%.
+The wire rose by 31% instead of falling: the AXI slave's paths to the command
+unit, the tables and the limits memory, and the table-fetch enable, cross the
+die between the north band and the solver band, and their changed routes go
+round the SRAM rows; the write-data buffers add 444 cells beside the pins.
+
+
+The clock tree of this run came out later than T1's as a whole (flops 2.879 to
+3.408 ns at the slow corner, against 2.591 to 3.154 ns): the tree stage gave
+one gate feed a chain of eight delay buffers to match a branch that it
+estimated late, and routing did not confirm the estimate.
+
+.. image:: ../doc/images/units.png
+   :width: 60%
+
+.. image:: ../doc/images/final.png
+   :width: 45%

@@ -220,3 +220,39 @@ Runs
      - 0 router
      - 179,035 cells, 2.845 mm2
      - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 trial T1, commit 8a9e39b (misnamed gate, SRAM ties, first registers)
+     - working build, to the final GDS; sign-off slack, electrical, power, clocks
+     - +0.084 (sign-off, slow)
+     - 0
+     - +0.013 (sign-off, typical)
+     - 10,123 edges at global route
+     - 0 router; 19 to 21 SRAM write-data pins over their slew limit
+     - 85.30 mW, clock 28.38 mW
+     - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 trial T2, buffers at every far SRAM input
+     - working build, stopped before the second repair pass
+     - -2.040 (flow, slow, second pass)
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 trial T4, glue gates with their output's loads
+     - working build, stopped at global route
+     - -2.517 (global route)
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 clean-checkout run, commit 4b86407
+     - make signoff on a fresh clone, build empty (not finished when recorded)
+     - -0.637 (sign-off, slow)
+     - -7.696 (33 endpoints)
+     - +0.005 (fast)
+     -
+     - 0 router; one SRAM address pin over its slew limit
+     - 175,829 cells, 2.873 mm2, 86.59 mW
+     - Release 1.3: a floorplan that follows the data flow

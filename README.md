@@ -13,8 +13,8 @@ Releases 1.1 and 1.2 are built from commit 41cc7f8, which still holds release
 
 ![Units of release 1.3's placed layout, with the spare cell groups](doc/images/units.png)
 
-The picture shows release 1.3's placed layout (commit f0ecce6, drawn by
-`flow/picture_units.py`) with its cells colored by unit, the
+The picture shows release 1.3's final layout of commit 4b86407 (clean-checkout
+run, drawn by `flow/picture_units.py`) with its cells colored by unit, the
 219 spare cell groups in magenta, the eight SRAMs, the north-east keep-out and
 the interface on each edge.
 
@@ -34,52 +34,73 @@ one fenced region sized at the mean density (specification, Floorplan). Every
 pin comes from release 1.2's pin-placement view (`flow/pins_1.2.def`), and
 sign-off's `[frozen]` table holds ports, pins, pin order and outline to it.
 
-**Release 1.3 is not signed off.** Its layout closes neither setup nor the
-clock limits. The first whole run (pose in the north band, as the plan put it)
-overflowed global routing at the 240 um column between the tables, through
-which 823 nets cross the table band, and its repair passes went from -4.63 to
--4.97 ns. With pose moved into the selection band (commit f0ecce6), global
-routing overflowed on half as many edges and the whole run reached the GDS with
-0 router violations, but the repair passes still lose what they gain, and the
-layout ends at -2.28 ns of setup at the slow corner (run record "Release 1.3: a
-floorplan that follows the data flow"). That layout was built in the working
-build, partly in a trial folder, and checked by `make signoff` there; no
-clean-checkout `make signoff` and no release run of release 1.3 were made, and
-`v1.3` is not tagged. `views/` still holds the signed-off views of release 1.1,
-which release 1.2's LEF equals.
+**Release 1.3 is not signed off.** `make signoff` on a fresh clone of commit
+4b86407 with `build/` empty (8 threads, 15 cores shared with other runs)
+built the layout from synthesis in 51 minutes and ran the sign-off command with `--record` beside the
+project's scripts; the command had not finished (its DRC with extra rules, IR, routing, mutants, macros,
+gate-level simulation and goals checks) when this was committed, and every check that had finished passed
+but `electrical`, `slack` and `rebuilt` (run record). Its layout misses
+setup by 0.637 ns at the slow corner on 33 endpoints, the reset recovery by
+0.175 ns, one SRAM address pin's slew limit by 0.022 ns, and the clock limits
+at the slow corner (insertion 3.408 ns, skew over all pins 0.689 ns). The
+three fixes of commit 8a9e39b (a misnamed gate, constant SRAM inputs, first
+registers) took the layout of commit f0ecce6 from -2.278 ns to +0.084 ns in
+the working build, but the repair passes still depend on how the changed nets
+find their way round the SRAM rows, and the clean-checkout layout, with the
+write-data buffers added, did not converge (run record "Release 1.3: a
+floorplan that follows the data flow"). No release run was made, `v1.3` is not
+tagged, and `views/` still holds the signed-off views of release 1.1, which
+release 1.2's LEF equals; `runs/signoff.csv` keeps release 1.2's figures.
 
-| figure | release 1.2 | release 1.3, layout of commit f0ecce6 |
+| figure | release 1.2 | release 1.3, clean-checkout run of commit 4b86407 |
 |---|---|---|
-| cells, placed (no fill) | 175,947 | 179,035 |
-| cell area | 2.833 mm2 | 2.845 mm2 (goal 2.893 mm2) |
-| setup buffers and inverters; hold cells | 9,696; 7,310 | 13,481; 4,150 |
-| buffers with a placement cause | 1,805 (nets over 350 um) | 2,559 (nets over 500 um) |
+| cells, placed (no fill) | 175,947 | 175,829 standard cells and 8 SRAMs |
+| cell area (no fill) | 2.833 mm2 | 2.873 mm2 of standard cells (goal 2.893 mm2) |
+| utilization, placed, with SRAMs | 65.1% (release 1.1) | 62.6% |
+| setup buffers and inverters; hold cells | 9,696; 7,310 | 8,874; 3,519 (added over all stages) |
+| buffers with a placement cause | 1,805 (nets over 350 um) | 2,501 (nets over 500 um, at most 8 loads) |
 | input buffers' distance to their pins | median 78 um, up to 299 um | median 13 um, up to 16 um |
 | spare cells | none | 219 groups, 3,723 cells, 0.064 mm2 |
-| setup WNS, main mode, slow / typical / fast | +0.185 / +1.982 / +2.464 ns | **-2.278** / -0.044 / +1.347 ns |
-| hold WNS, main mode, slow / typical / fast | +0.219 / +0.135 / +0.067 ns | +0.087 / +0.050 / +0.020 ns |
-| setup WNS, shift mode, slow / typical | | +9.108 / +11.114 ns |
-| insertion, flops, slow / fast | 2.865 / 1.238 ns (all pins) | **3.180** / 1.473 ns |
-| skew over flop pins, slow / fast | not measured | 0.693 / 0.412 ns (aim 0.35 ns) |
-| skew over all pins, slow / fast | 0.492 / 0.226 ns | **0.752** / 0.446 ns (limit 0.6 ns) |
-| routed wire, power, clock power, DRC with extra rules | 9.01 m, 83.78 mW, 27.30 mW, 0 | not read: the sign-off run had not finished those checks when this was committed |
+| setup WNS, main mode, slow / typical / fast | +0.185 / +1.982 / +2.464 ns | **-0.637** / +1.531 / +2.389 ns |
+| hold WNS, main mode, slow / typical / fast | +0.219 / +0.135 / +0.067 ns | +0.039 / +0.046 / +0.005 ns |
+| setup and hold WNS, shift mode, slow / typical / fast | | setup +8.895 / +11.053 / +12.225 ns, hold +0.039 / +0.046 / +0.005 ns |
+| reset recovery, slow corner | met | **-0.175 ns** |
+| insertion, flops, slow / fast | 2.865 / 1.238 ns (all pins) | **3.408** / 1.574 ns |
+| skew over flop pins, slow / fast | not measured | 0.544 / 0.305 ns (aim 0.35 ns) |
+| skew over all pins, slow / fast | 0.492 / 0.226 ns | **0.689** / 0.348 ns (limit 0.6 ns) |
+| routed wire, power, clock power, DRC with extra rules | 9.01 m, 83.78 mW, 27.30 mW, 0 | 11.79 m (summed from the final DEF), 86.59 mW, 29.79 mW (summed from sign-off's power tables); DRC not finished when committed |
 
 Release 1.2's figures come from its clean-checkout run of commit 178a25e and its
 repair-buffer counts from release 1.1's layout, which the ECO kept. Release
-1.3's come from the sign-off command's timing reports of the run above, `make
-clock-report-final`, `make repair-buffers` and `make check-floorplan`.
+1.3's come from the clean-checkout run of commit 4b86407: the sign-off
+command's report and timing reports, `make clock-report-final`, `make
+repair-buffers`, `make check-floorplan` and `make check-spares` in the same
+`make signoff`.
 
 Open for release 1.3, each in `signoff/pending` or the run record:
 
-- closure: setup at -2.28 ns at the slow corner, from the table-fetch select
-  in the north band to the address pins of all five tables, and the repair
-  passes do not converge; a run with the upper clock nets on Metal5 and
-  TopMetal1 made global routing worse and was taken back;
-- clock: insertion 3.180 ns against 3.0 ns and skew over all pins 0.752 ns
-  against 0.6 ns at the slow corner, with the north half of the tree late;
-- the floorplan check's `input_registers` item fails on 58 AXI inputs, whose
-  far first register also stands behind another port with a frozen pin up to
-  800 um away; every other floorplan rule holds on the placed design;
+- closure: setup at -0.637 ns at the slow corner, from the AXI slave's fetch
+  state to the enable pins of the tables and the limits memory, through glue
+  gates that combine it with the command unit's state and that placement puts
+  beside each unit; the repair passes and the fix stage end short of it. A
+  trial that gave each glue gate the region of its output's loads made global
+  route worse (-2.517 ns) and was taken back;
+- reset recovery at -0.175 ns at the slow corner, through the reset tree from
+  the synchronizer in the north band;
+- electrical: geometry table `A_ADDR[0]` at 0.617 ns against its 0.595 ns
+  slew limit;
+- clock: insertion 3.408 ns against 3.0 ns and skew over all pins 0.689 ns
+  against 0.6 ns at the slow corner. The tree stage balances every branch to
+  the latest on placement estimates, and routing does not confirm them; the
+  repair passes now take back delay buffers that routing made too many
+  (`flow/clock_trim.tcl`), which took 0.21 ns off the solver's gate tree in
+  the working build but only one buffer in the clean-checkout run;
+- goals: setup slack and power (85.30 mW against 83.8 mW on commit 8a9e39b's
+  layout, 86.59 mW in the clean-checkout run; the clock power, 29.79 mW, meets its goal of 30.0 mW, and the cell area, 2.873 mm2, its goal of 2.893 mm2; the routed wire, 11.79 m, misses 8.8 m);
+- the floorplan check's `input_registers_pins` item: three AXI valids have a
+  first register that also stands behind another frozen pin over 200 um
+  away, so no place is within 100 um of both; every other functional input has
+  its first registers within 100 um;
 - the north band stands at 21.0% against a mean of 60.1%: the keep-out sets its
   height, and pose, which the plan put there to fill it, moved to the selection
   band because its wires overflowed the table band's column;
@@ -87,12 +108,17 @@ Open for release 1.3, each in `signoff/pending` or the run record:
   with the south edge, so that every current pin has a site within 100 um;
 - the specification's estimate of the clock balancing (about 900 delay buffers,
   2.7 mW) did not materialize: the tree builder already balances the trees
-  behind the gates, and the leaf pass found no early leaf; setup buffers rose
-  by 39% instead of falling by 30%, and hold cells fell by 43%;
+  behind the gates, and the leaf pass found no early leaf;
 - sign-off's `rebuilt` check fails until release 1.3's views are committed,
   which waits for a closed layout;
-- CI at full size now runs this floorplan's repair passes, so its time against
-  the 30-minute aim was not measured.
+- CI alone has not been timed for release 1.3: the clean-checkout sign-off run
+  took the machine in this session; its flow from synthesis to the final views
+  took 51 minutes there;
+- the project's own equivalence proof of the final netlist ended without an answer within its
+  3,600 s (listed in `signoff/pending`); sign-off's `equiv` and `rtl` checks passed on the same netlist;
+- `make gating-estimate` fails: its enable table, measured for release 1.1, has no row for release 1.2's
+  saturation-report registers;
+- `make repair-buffers` counts the 444 write-data buffers beside the SRAM pins as of no known reason.
 
 Release 1.2 is signed off and tagged v1.2 at commit 55989bd; releases 1.1 and
 1.2 are built from commit 41cc7f8, which still holds release 1.2's ECO flow
