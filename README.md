@@ -89,6 +89,10 @@ Open for release 1.3, each in `signoff/pending` or the run record:
   the synchronizer in the north band;
 - electrical: geometry table `A_ADDR[0]` at 0.617 ns against its 0.595 ns
   slew limit;
+- routing: sign-off's routing check, still running when this was committed,
+  had found about 300 spacing and minimum-width markers on Metal2 to Metal5 in
+  three of its strips, where the flow's router had reported none after its
+  last incremental route; not yet diagnosed, and listed in `signoff/pending`;
 - clock: insertion 3.408 ns against 3.0 ns and skew over all pins 0.689 ns
   against 0.6 ns at the slow corner. The tree stage balances every branch to
   the latest on placement estimates, and routing does not confirm them; the
