@@ -554,12 +554,15 @@ as far as it had come when this record was committed::
    PASS  sdc          23 of 23 items passed, 3142 s
    PASS  equiv        6 of 6 items passed, 3388 s
    PASS  power        4 of 4 items passed, 5568 s
+   PASS  routing      6 of 6 items passed, 8700 s
+   PASS  macros       15 of 15 items passed, 8774 s
 
-The run was made at commit 4b86407, whose pending list did not yet hold the
+The routing check's router DRC had first reported about 100 spacing and
+width markers in each of three strips; it checked each again in halves and
+passed all six items. The run was made at commit 4b86407, whose pending list did not yet hold the
 slack and electrical rows, so those two checks show FAIL rather than OPEN;
 commits a95ba7a and f3d19da list them. ``drc`` (the kit's deck with its extra
-rules), ``ir``, ``routing``, ``mutants``, ``macros``, ``gatesim`` and
-``goals`` had not finished when this record was committed, and the verdict
+rules), ``ir``, ``mutants``, ``gatesim`` and ``goals`` had not finished when this record was committed, and the verdict
 line had not been written. From the run's timing reports, the worst slacks
 over every path group are:
 
