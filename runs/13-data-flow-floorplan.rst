@@ -556,13 +556,18 @@ as far as it had come when this record was committed::
    PASS  power        4 of 4 items passed, 5568 s
    PASS  routing      6 of 6 items passed, 8700 s
    PASS  macros       15 of 15 items passed, 8774 s
+   PASS  ir           2 of 2 items passed, 9006 s
+   PASS  gatesim      16 of 16 items passed, 9029 s
+   PASS  mutants      2 of 2 items passed, 9764 s
+           note: survivor 4 (all): rtl/cfa_pose.sv:83: u_pose.sum_y[9] inverted in 'if (step[1]) begin'
+           note: survivor 7 (all): rtl/cfa_fp_fma.sv:175: bit 5 of leading_zeros stuck at 1
 
 The routing check's router DRC had first reported about 100 spacing and
 width markers in each of three strips; it checked each again in halves and
 passed all six items. The run was made at commit 4b86407, whose pending list did not yet hold the
 slack and electrical rows, so those two checks show FAIL rather than OPEN;
 commits a95ba7a and f3d19da list them. ``drc`` (the kit's deck with its extra
-rules), ``ir``, ``mutants``, ``gatesim`` and ``goals`` had not finished when this record was committed, and the verdict
+rules) and ``goals`` had not finished when this record was committed, and the verdict
 line had not been written. From the run's timing reports, the worst slacks
 over every path group are:
 
@@ -639,7 +644,10 @@ segments is 11.79 m.
      - PASS, 219 groups whole, tied and open, each with a clock leaf of at
        most six sinks within 120 um
 
-Every ``test-`` target saw its check fail on its bad input.
+Every ``test-`` target saw its check fail on its bad input. The mutants check
+passed with survivors, among them the two above on the locked sources; they
+are listed here as weaknesses of the bench, which no test of this session
+was written for.
 
 .. list-table:: Estimate against the clean-checkout run of commit 4b86407
    :header-rows: 1

@@ -37,8 +37,7 @@ sign-off's `[frozen]` table holds ports, pins, pin order and outline to it.
 **Release 1.3 is not signed off.** `make signoff` on a fresh clone of commit
 4b86407 with `build/` empty (8 threads, 15 cores shared with other runs)
 built the layout from synthesis in 51 minutes and ran the sign-off command with `--record` beside the
-project's scripts; the command had not finished (its DRC with extra rules, IR, mutants, gate-level simulation
-and goals checks) when this was committed, and every check that had finished passed
+project's scripts; the command had not finished (its DRC with extra rules and its goals check) when this was committed, and every check that had finished passed
 but `electrical`, `slack` and `rebuilt` (run record). Its layout misses
 setup by 0.637 ns at the slow corner on 33 endpoints, the reset recovery by
 0.175 ns, one SRAM address pin's slew limit by 0.022 ns, and the clock limits
