@@ -68,7 +68,9 @@
       "+test=resets",
       "+test=review",
       "+test=precision",
-      "+test=races"
+      "+test=races",
+      "+test=saturation",
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",

@@ -96,6 +96,8 @@ module cfa_axi (
   // Requests to the core and their payload
   logic        write_request;
   logic        read_request;
+  logic        write_live;
+  logic        read_live;
   logic [4:0]  aw_index;
   logic        aw_outside;
   logic [4:0]  ar_index;
@@ -177,8 +179,6 @@ module cfa_axi (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      write_request <= 1'b0;
-      read_request <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= 2'b00;
       s_axi_rvalid <= 1'b0;
@@ -196,11 +196,7 @@ module cfa_axi (
         ar_held <= 1'b1;
       end
 
-      if (write_issue) begin
-        write_request <= 1'b1;
-      end
       if (write_finish) begin
-        write_request <= 1'b0;
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= {write_ack ? write_error : 1'b1, 1'b0};
       end
@@ -210,11 +206,7 @@ module cfa_axi (
         w_held <= 1'b0;
       end
 
-      if (read_issue) begin
-        read_request <= 1'b1;
-      end
       if (read_finish) begin
-        read_request <= 1'b0;
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= {read_ack ? read_error : !local_id_read, 1'b0};
       end
@@ -224,6 +216,33 @@ module cfa_axi (
       end
     end
   end
+
+  // The requests cross into the core domain, so their reset clear comes at a clock edge: the core sees it
+  // as a timed data path and never a clear-to-output transition.
+  always_ff @(posedge s_axi_aclk) begin
+    if (!axi_reset_n) begin
+      write_request <= 1'b0;
+      read_request <= 1'b0;
+    end else begin
+      if (write_issue) begin
+        write_request <= 1'b1;
+      end
+      if (write_finish) begin
+        write_request <= 1'b0;
+      end
+      if (read_issue) begin
+        read_request <= 1'b1;
+      end
+      if (read_finish) begin
+        read_request <= 1'b0;
+      end
+    end
+  end
+
+  // The core side takes the requests only while the AXI domain is out of reset, so a request held one
+  // edge into the reset does nothing the asynchronous clear would not have prevented
+  assign write_live = write_request && axi_reset_n;
+  assign read_live = read_request && axi_reset_n;
 
   // Capture address, data and read data
   always_ff @(posedge s_axi_aclk) begin
@@ -250,32 +269,30 @@ module cfa_axi (
     end
   end
 
-  // Mark the core out of reset
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      core_active <= 1'b0;
-    end else begin
-      core_active <= 1'b1;
-    end
+  // Mark the core out of reset. The flag gates the table enables, so it is cleared at a clock edge, and
+  // the synchronized reset itself stops the requests from the edge at which it falls.
+  always_ff @(posedge clk) begin
+    core_active <= core_reset_n;
   end
 
   // Decode the requests on the core side
-  assign write_pending = write_request && !write_ack && core_active;
-  assign read_pending = read_request && !read_ack && core_active;
+  assign write_pending = write_live && !write_ack && core_active && core_reset_n;
+  assign read_pending = read_live && !read_ack && core_active && core_reset_n;
   assign table_request = !aw_outside && (aw_index == INDEX_TABLE_COMMIT || aw_index == INDEX_TABLE_FETCH);
   assign register_write_access = write_pending && !table_request;
   assign register_write = register_write_access && !write_refused;
   assign write_stage = aw_index[4] && aw_index[3:0] < 4'(STAGE_WORDS);
   assign read_stage = ar_index[4] && ar_index[3:0] < 4'(STAGE_WORDS);
 
-  // Hold a read one cycle behind a register write that arrived with it, so it returns the written value
-  assign read_access = read_pending && !register_write_access;
+  // Hold a read behind a register write that arrived with it, and behind a performed table fetch until its
+  // words are staged, so that it returns the written or fetched value
+  assign read_access = read_pending && !register_write_access && !tbl_fetch && fetch_wait == 2'b00;
 
   // Perform table commit and fetch in the first cycle without an allocation
   // Reads go on while they wait, which is what lets software see TABLE_PENDING.
   assign tbl_write = write_pending && table_request && aw_index == INDEX_TABLE_COMMIT && !busy;
   assign tbl_fetch = write_pending && table_request && aw_index == INDEX_TABLE_FETCH && !busy && fetch_wait == 2'b00;
-  assign table_pending = write_request && !write_ack && table_request && busy;
+  assign table_pending = write_live && !write_ack && table_request && busy;
 
   // Merge the written bytes
   assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
@@ -329,8 +346,8 @@ module cfa_axi (
   // The acknowledges have no reset, so a core reset right after an access can't hide its completion from the
   // AXI side. Each clears one cycle after its request falls, which the AXI reset also forces.
   always_ff @(posedge clk) begin
-    write_ack <= write_request && (write_ack || register_write_access || tbl_write || fetch_wait[1]);
-    read_ack <= read_request && (read_ack || read_access);
+    write_ack <= write_live && (write_ack || register_write_access || tbl_write || fetch_wait[1]);
+    read_ack <= read_live && (read_ack || read_access);
   end
 
   always_ff @(posedge clk) begin

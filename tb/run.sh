@@ -19,6 +19,7 @@ runs=(
   "+test=precision"
   "+test=races"
   "+test=saturation"
+  "+test=ordering"
 )
 if [ -n "${RUNS:-}" ]; then
   IFS=',' read -r -a runs <<< "$RUNS"

@@ -2693,6 +2693,100 @@ module spurrite_cfa_tb;
     check_register(REG_ALLOC_COUNT, 32'(completed));
   endtask
 
+  // Staging-word reads taken with or after a table fetch (interface, Ordering; Table commit and fetch): the
+  // fetch loads the staging words, so a read taken at the fetch's edge or while the words are on their way
+  // returns the fetched word. A fetch that waits for an allocation lets reads go on meanwhile.
+  task automatic fetch_read_case(int delay, logic [31:0] fetched, output int offset);
+    int          write_response;
+    int          read_response;
+    logic [31:0] data;
+    write_register(REG_STAGE, 32'hAAAA_AAAA);
+    write_register(REG_TABLE_COIL, 32'd5);
+    // Queue both requests clear of a falling clk edge, so that both bus servers start them together
+    @(posedge clk);
+    #1;
+    fork
+      bus_write(REG_TABLE_FETCH, 32'd0, 4'hf, TOGETHER, write_response);
+      begin
+        repeat (delay) @(posedge s_axi_aclk);
+        read_watch = 1;
+        bus_read(REG_STAGE, data, read_response);
+      end
+    join
+    if (address_accept_time != data_accept_time) fail("bench: TABLE_FETCH address and data taken at different edges");
+    offset = int'((read_accept_time - address_accept_time) / 12.5);
+    if (write_response != OKAY || read_response != OKAY || data !== fetched) begin
+      fail($sformatf("STAGE_GEOMETRY0 read taken %0d s_axi_aclk edges after a TABLE_FETCH: read %08x response %0d, fetch response %0d, expected %08x",
+                     offset, data, read_response, write_response, fetched));
+    end
+    staging[0] = fetched;
+    check_register(REG_STAGE, fetched);
+  endtask
+
+  task automatic test_ordering();
+    coil_record_t record;
+    settings_t    settings;
+    sample_t      sample;
+    int           offset;
+    bit           seen [3];
+    int           write_response;
+    int           read_response;
+    int           fetch_done;
+    logic [31:0]  data;
+
+    $display("ordering: staging read taken at the edge of a TABLE_FETCH and in the edges after it");
+    record = random_record(5, 1, 0);
+    record.geometry = 64'h1111_2222_3333_4444;
+    load_coil(5, record);
+    foreach (seen[i]) seen[i] = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      fetch_read_case(delay, 32'h3333_4444, offset);
+      $display("ordering: read taken %0d edges after the fetch", offset);
+      if (offset >= 0 && offset <= 2) seen[offset] = 1;
+    end
+    foreach (seen[i]) if (!seen[i]) fail($sformatf("bench: no staging read taken %0d edges after a TABLE_FETCH", i));
+
+    $display("ordering: staging reads while a TABLE_FETCH waits for an allocation");
+    settings = standard_settings(2'($urandom));
+    settings.offset_x = '0;
+    settings.offset_y = '0;
+    load_region(3, 12, 4, 11);
+    configure(settings);
+    sample = sample_near(settings, 8 * PITCH, 9 * PITCH, 8 * PITCH, 9 * PITCH);
+    choose_wrench(settings, sample);
+    write_register(REG_STAGE, 32'hAAAA_AAAA);
+    write_register(REG_TABLE_COIL, 32'd5);
+    ready_percent = 0;
+    run_sample(sample, settings.array_number);
+    wait_cycles(300);
+    fetch_done = 0;
+    fork
+      begin
+        bus_write(REG_TABLE_FETCH, 32'd0, 4'hf, TOGETHER, write_response);
+        fetch_done = cycle;
+      end
+      begin
+        bus_read(REG_STAGE, data, read_response);
+        if (read_response != OKAY || data !== 32'hAAAA_AAAA || fetch_done != 0) begin
+          fail($sformatf("STAGE_GEOMETRY0 read beside a waiting TABLE_FETCH: read %08x response %0d, fetch ended %0d",
+                         data, read_response, fetch_done));
+        end
+        wait_cycles(40);
+        bus_read(REG_STAGE, data, read_response);
+        if (read_response != OKAY || data !== 32'hAAAA_AAAA || fetch_done != 0) begin
+          fail($sformatf("STAGE_GEOMETRY0 read while a TABLE_FETCH waits: read %08x response %0d, fetch ended %0d",
+                         data, read_response, fetch_done));
+        end
+        wait_cycles(100);
+        ready_percent = 100;
+      end
+    join
+    if (write_response != OKAY) fail($sformatf("waiting TABLE_FETCH: response %0d", write_response));
+    wait_idle();
+    staging[0] = 32'h3333_4444;
+    check_register(REG_STAGE, 32'h3333_4444);
+  endtask
+
   // Watchdog and run selection
   initial begin
     int     seed;
@@ -2724,6 +2818,7 @@ module spurrite_cfa_tb;
       "precision": test_precision();
       "races":    test_races();
       "saturation": test_saturation();
+      "ordering": test_ordering();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
