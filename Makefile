@@ -80,7 +80,7 @@ check-floorplan: $(PLACE_DIR)/place.def
 	CHECK_DEF=$(PLACE_DIR)/place.def $(OPENROAD) flow/check_floorplan.tcl
 
 # The check must fail on a pin-order file with a moved pin, on a far input buffer and a stray block of cells,
-# and on the pending items once the pending list is empty
+# and on the pending items once the pending list is empty or lists them at smaller distances
 CHECK_FLOORPLAN_DIR ?= $(BUILD)/check_floorplan
 test-check-floorplan: $(PLACE_DIR)/place.def
 	@mkdir -p $(CHECK_FLOORPLAN_DIR)
@@ -112,6 +112,14 @@ test-check-floorplan: $(PLACE_DIR)/place.def
 	  echo "test-check-floorplan: PASS the check failed the pin-bound first registers once they were not listed"; \
 	else grep "^check: FAIL" $(CHECK_FLOORPLAN_DIR)/pending_empty.log | cut -c1-160; \
 	  echo "test-check-floorplan: FAIL the check stopped for another reason with an empty pending list"; exit 1; fi
+	@if CHECK_DEF=$(PLACE_DIR)/place.def CHECK_PENDING=tests/cases/pending_tight \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(CHECK_FLOORPLAN_DIR)/pending_tight.log 2>&1; then \
+	  echo "test-check-floorplan: FAIL the check passed pin-bound ports listed at smaller distances"; exit 1; \
+	elif grep -q "^check: FAIL input_registers_pins .*[0-9]" $(CHECK_FLOORPLAN_DIR)/pending_tight.log && \
+	  ! grep -q "listed in" $(CHECK_FLOORPLAN_DIR)/pending_tight.log; then \
+	  echo "test-check-floorplan: PASS the check failed ports whose distances exceed the listed ones"; \
+	else grep "^check: FAIL" $(CHECK_FLOORPLAN_DIR)/pending_tight.log | cut -c1-160; \
+	  echo "test-check-floorplan: FAIL the check stopped for another reason with listed distances too small"; exit 1; fi
 
 # The pin script must fail on a view with one port renamed: one port without a pin, one pin without a port
 .PHONY: test-pins
@@ -198,9 +206,9 @@ ci-proofs:
 	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/spurrite_cfa.v
 	$(MAKE) test-scan-shift
 	$(MAKE) equiv-layout NETLIST=$(FINAL_DIR)/spurrite_cfa.v
-	$(MAKE) test-equiv
+	$(MAKE) test-equiv test-equiv-listed
 ci-models:
-	$(MAKE) clock-gates test-clock-gates gating-report
+	$(MAKE) clock-gates test-clock-gates gating-report test-gating-pending
 	$(MAKE) model-check test-model-check
 	$(MAKE) handoff-views check-abstract test-check-abstract test-check-sdc-view
 	$(MAKE) seam-check test-seam-check
@@ -363,9 +371,9 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report repair-buffers test-repair-buffers \
+SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report test-gating-pending repair-buffers test-repair-buffers \
   gating-estimate test-gating-estimate test-gating-margin model-check test-model-check handoff-views check-abstract test-check-abstract \
-  test-check-sdc-view seam-check test-seam-check check-floorplan test-check-floorplan check-spares test-check-spares
+  test-check-sdc-view seam-check test-seam-check check-floorplan test-check-floorplan check-spares test-check-spares test-equiv-listed
 .PHONY: signoff-whole signoff-scripts
 # The released views that [[rebuilt]] compares are built ahead of the run.
 signoff: $(FINAL_DIR)/spurrite_cfa.gds $(FINAL_DIR)/spurrite_cfa.spef $(BUILD)/handoff/spurrite_cfa.lef \

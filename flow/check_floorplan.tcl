@@ -7,22 +7,38 @@ set def_file $::env(CHECK_DEF)
 set pin_order_file [expr {[info exists ::env(CHECK_PIN_ORDER)] ? $::env(CHECK_PIN_ORDER) : "flow/pin_order.cfg"}]
 set failures 0
 
-# Items that fail and stand in the pending list, on a row "check-floorplan ITEM reason", are reported as
-# failing and listed, and only failures of other items make the check fail
+# A failing item is listed, not failed, when a pending row "check-floorplan ITEM NAME:FIGURE,... reason" names
+# every one of its faults with a figure no better than the fault's own (distances in um)
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-set pending_items {}
+set pending_rows [dict create]
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^check-floorplan\s+(\S+)\s} $line -> item]} {
-      lappend pending_items $item
+    if {[regexp {^check-floorplan\s+(\S+)\s+(\S+)} $line -> item names]} {
+      foreach entry [split $names ","] {
+        if {[regexp {^([^:]+):(-?[0-9.]+)$} $entry -> name figure]} {
+          dict set pending_rows $item $name $figure
+        }
+      }
     }
   }
   close $handle
 }
 set listed_failures {}
-proc verdict {item ok detail} {
-  set listed [expr {!$ok && $item in $::pending_items}]
+proc covered {item faults} {
+  if {![dict exists $::pending_rows $item] || [llength $faults] == 0} {
+    return 0
+  }
+  foreach fault $faults {
+    lassign $fault name figure
+    if {![dict exists $::pending_rows $item $name] || $figure > [dict get $::pending_rows $item $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc verdict {item ok detail {faults {}}} {
+  set listed [expr {!$ok && [covered $item $faults]}]
   puts [format "check: %-4s %-22s %s%s" [expr {$ok ? "ok" : "FAIL"}] $item $detail [expr {$listed ? " (listed in $::pending_file)" : ""}]]
   if {$listed} {
     lappend ::listed_failures $item
@@ -671,6 +687,7 @@ proc first_registers {net buffers_only} {
 set worst_input {0.0 none}
 set input_faults {}
 set bound_faults {}
+set bound_named {}
 set input_count 0
 set traced {}
 foreach bterm [$block getBTerms] {
@@ -717,6 +734,7 @@ foreach entry $traced {
     set fault [list $farthest [format "%s %.0f um" $name $farthest]]
     if {$bound} {
       lappend bound_faults $fault
+      lappend bound_named [list $name [format %.0f $farthest]]
     } else {
       lappend input_faults $fault
     }
@@ -728,7 +746,8 @@ verdict input_registers [expr {$input_count > 0 && [llength $input_faults] == 0}
   [format "%d ports, worst %.0f um (%s) of those not bound by the pins%s" $input_count {*}$worst_input \
   [expr {[llength $input_faults] ? ", [llength $input_faults] ports over 100 um such as [join [lrange $input_faults 0 2] {, }]" : ""}]]
 verdict input_registers_pins [expr {[llength $bound_faults] == 0}] \
-  [expr {[llength $bound_faults] ? "[llength $bound_faults] ports over 100 um whose far register also stands behind a pin over 200 um away: [join $bound_faults {, }]" : "no port has a far register behind two pins over 200 um apart"}]
+  [expr {[llength $bound_faults] ? "[llength $bound_faults] ports over 100 um whose far register also stands behind a pin over 200 um away: [join $bound_faults {, }]" : "no port has a far register behind two pins over 200 um apart"}] \
+  $bound_named
 
 # Last register or buffer in front of each functional output, back through logic
 proc last_cells {net} {

@@ -10,8 +10,9 @@ GATING_INPUTS := $(addprefix $(FINAL_DIR)/spurrite_cfa,.def .spef _max.spef _min
 GATING_SCRIPTS := flow/gating_report.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 GATING_COLUMNS := '%-12s %-8s %-6s %-38s %-18s %8s %8s %6s %-11s %s\n'
 
-.PHONY: gating-report gating-sessions test-gating-report
-# Unmet rows of the checks that a "gating-report CHECK,CHECK reason" row of the pending list names are listed, not failed
+.PHONY: gating-report gating-sessions test-gating-report test-gating-pending
+# An unmet row is listed, not failed, when the pending list names its check, corner, mode and figure
+# (flow/gating_unlisted.sh)
 GATING_PENDING ?= signoff/pending
 
 # Run one corner and mode per session, the corner and mode taken from the file name
@@ -45,11 +46,22 @@ gating-report: $(GATING_INPUTS)
 	  for session in $(GATING_SESSIONS); do echo; cat $(GATING_DIR)/$$session.txt; done; } > $(GATING_DIR)/report.txt
 	@sed -n '/^check /,/^$$/p' $(GATING_DIR)/report.txt
 	@unmet=$$(cut -f10 $(GATING_SESSIONS:%=$(GATING_DIR)/%.tsv) | grep -c FAIL); \
-	  listed=$$(awk '$$1 == "gating-report" { print $$2 }' $(GATING_PENDING) 2>/dev/null | tr ',' ' '); \
-	  unlisted=$$(awk -F'\t' -v listed=" $$listed " '$$10 == "FAIL" && index(listed, " " $$1 " ") == 0' \
-	    $(GATING_SESSIONS:%=$(GATING_DIR)/%.tsv) | wc -l); \
-	  echo "gating report: wrote $(GATING_DIR)/report.txt, $$unmet rows unmet, $$((unmet - unlisted)) of them in checks listed in $(GATING_PENDING) ($$listed)"; \
-	  if [ $$unlisted -gt 0 ]; then echo "gating report: FAIL $$unlisted rows miss their limit and are not listed"; exit 1; fi
+	  if unlisted=$$(flow/gating_unlisted.sh $(GATING_PENDING) $(GATING_SESSIONS:%=$(GATING_DIR)/%.tsv)); then \
+	    echo "gating report: wrote $(GATING_DIR)/report.txt, $$unmet rows unmet, each listed in $(GATING_PENDING) at its corner, mode and figure"; \
+	  else printf '%s\n' "$$unlisted"; \
+	    echo "gating report: FAIL rows above miss their limit and are not listed at their corner, mode and figure"; exit 1; fi
+
+# The pending filter must fail a listed check at a worse figure, another corner or another mode, and pass a listed
+# figure or a better one
+test-gating-pending: flow/gating_unlisted.sh $(wildcard tests/cases/gating_pending*)
+	@echo "test-gating-pending: three cases"
+	@if flow/gating_unlisted.sh tests/cases/gating_pending tests/cases/gating_pending_met.tsv; then \
+	  echo "test-gating-pending: PASS rows at or under the listed figures are covered"; \
+	else echo "test-gating-pending: FAIL a row at the listed figure was not covered"; exit 1; fi
+	@for case in worse other_corner; do \
+	  if flow/gating_unlisted.sh tests/cases/gating_pending tests/cases/gating_pending_$$case.tsv; then \
+	    echo "test-gating-pending: FAIL case $$case passed"; exit 1; fi; \
+	  echo "test-gating-pending: PASS case $$case failed"; done
 
 # The report must show failing gate enables on a clock period cut to 1 ns, and must stop when no enable is timed
 GATING_TEST_DIR := $(GATING_DIR)/test
