@@ -7,7 +7,7 @@ EQCHECK_PLACED := $(EQCHECK_DIR)/place_netlist.v
 EQCHECK_THREADS ?= 2
 EQCHECK_NETLIST := $(if $(NETLIST),$(NETLIST),$(EQCHECK_PLACED))
 
-.PHONY: equiv-synth equiv-layout test-equiv
+.PHONY: equiv-synth equiv-layout test-equiv test-equiv-listed
 
 # Reference from the RTL
 $(EQCHECK_REFERENCE): $(STAMP_DIR)/synth.sum tools/eqcheck_ref.sh
@@ -36,12 +36,28 @@ equiv-synth: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
 
 # A netlist written from a layout database against the RTL, the placed one by default
 # A proof that ends without an answer (exit 2) fails; it is listed instead when signoff/pending holds an
-# "equiv-layout reason" row. A difference (exit 1) or a check that did not run always fails.
+# "equiv-layout DIGEST reason" row whose DIGEST begins the netlist's SHA-256. A difference (exit 1) or a check
+# that did not run always fails.
 EQCHECK_PENDING ?= signoff/pending
 equiv-layout: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH) $(EQCHECK_NETLIST)
 	@BUILD_DIR=$(BUILD) tools/eqcheck.sh layout_$(basename $(notdir $(EQCHECK_NETLIST))) $(EQCHECK_NETLIST); status=$$?; \
-	if [ $$status -eq 2 ] && grep -q "^equiv-layout\s" $(EQCHECK_PENDING) 2>/dev/null; then \
+	if [ $$status -eq 2 ] && tools/equiv_listed.sh $(EQCHECK_PENDING) $(EQCHECK_NETLIST) 2; then \
 	  echo "equiv-layout: FAIL no answer, listed in $(EQCHECK_PENDING)"; exit 0; fi; exit $$status
+
+# The pending row must cover only the netlist that it names, and only a proof without an answer
+test-equiv-listed: tools/equiv_listed.sh
+	@mkdir -p $(EQCHECK_DIR)/listed
+	@printf 'module listed_case;\nendmodule\n' > $(EQCHECK_DIR)/listed/netlist.v
+	@digest=$$(sha256sum $(EQCHECK_DIR)/listed/netlist.v | cut -c1-16); \
+	  printf 'equiv-layout  %s test row\n' $$digest > $(EQCHECK_DIR)/listed/pending; \
+	  printf 'equiv-layout  0123456789abcdef test row\n' > $(EQCHECK_DIR)/listed/pending_other
+	@tools/equiv_listed.sh $(EQCHECK_DIR)/listed/pending $(EQCHECK_DIR)/listed/netlist.v 2 \
+	  || { echo "test-equiv-listed: FAIL the named netlist was not covered"; exit 1; }
+	@if tools/equiv_listed.sh $(EQCHECK_DIR)/listed/pending_other $(EQCHECK_DIR)/listed/netlist.v 2; then \
+	  echo "test-equiv-listed: FAIL a row naming another netlist covered this one"; exit 1; fi
+	@if tools/equiv_listed.sh $(EQCHECK_DIR)/listed/pending $(EQCHECK_DIR)/listed/netlist.v 1; then \
+	  echo "test-equiv-listed: FAIL the row covered a difference"; exit 1; fi
+	@echo "test-equiv-listed: PASS the row covers its own netlist's undecided proof, and not another netlist or a difference"
 
 # The check must find one AND gate turned into an OR
 test-equiv: $(EQCHECK_REFERENCE) $(EQCHECK_RESYNTH)
