@@ -136,8 +136,9 @@ Current stream
 ``cur_data`` carries two coil entries a word, the first in ``[31:0]`` and the
 second in ``[63:32]``, in active-index order. A word is transferred in a cycle
 with ``cur_valid`` and ``cur_ready`` both high. Once ``cur_valid`` is high, it
-stays high and ``cur_data`` and ``cur_last`` stay unchanged until the transfer.
-``cur_last`` marks the last word of an allocation.
+stays high and ``cur_data`` and ``cur_last`` stay unchanged until the transfer,
+unless a core reset abandons the allocation. ``cur_last`` marks the last word of
+an allocation.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,9 @@ only the empty flag and the array number set, and whose second entry is zero.
 Each allocation's frame, up to and including its ``cur_last`` word, replaces the
 instance's previous set of coil currents. The amplifier link must drive to zero
 every coil that is absent from the latest frame of every instance. This also
-covers a fault frame and an empty frame.
+covers a fault frame and an empty frame. A core reset ends a frame without
+``cur_last``, so the amplifier link must discard an unfinished frame when the
+instance's ``rst_n`` is asserted, for example by taking the same reset.
 
 Registers
 ---------
@@ -177,9 +180,11 @@ The register file lives in the core domain and is reached through the AXI4-Lite
 slave. Addresses are byte addresses; accesses are 32-bit, and ``wstrb`` selects
 the bytes written. Address bits 1:0 are ignored. An address that is not listed
 answers ``SLVERR``. A write to a read-only register is ignored and a read of a
-write-only register returns 0, both with ``OKAY``. While the
-core is in reset every access except a read of ``ID`` answers ``SLVERR`` with no
-effect.
+write-only register returns 0, both with ``OKAY``. While the core is in reset,
+every access except a read of ``ID`` answers ``SLVERR`` with no effect (the
+specification, Core reset alone, gives the edges). A read samples the registers
+in the ``clk`` cycle that starts at the ``s_axi_aclk`` edge at which its address
+is taken, after a write taken at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +290,10 @@ effect.
 
 Unused bits read as zero and ignore writes. ``DAMPING`` accepts only a finite,
 positive value of at least 2^41 (0x54000000), the specification's floor. Any
-other write answers ``SLVERR`` and leaves it unchanged. The floor is about 2^-10
-of the largest diagonal that 48 coils can give (48 x 2^46).
+other write answers ``SLVERR`` and leaves it unchanged. The check applies to the
+value that ``DAMPING`` would hold after the write, with the bytes that ``wstrb``
+leaves unwritten. The floor is about 2^-10 of the largest diagonal that 48 coils
+can give (48 x 2^46).
 
 ``STATUS.BUSY`` is 1 while an allocation is running. ``TABLE_PENDING`` is 1
 while a table commit or fetch waits for the allocation to end.
@@ -303,11 +310,12 @@ bus above), and the bit reads as 1 from the cycle after that. ``FAULT`` is raise
 in the cycle after the solver ends with a fault, before the first current word
 of that allocation is sent.
 
-A write to ``STATUS`` clears its bits in the ``clk`` cycle that starts at the
-``s_axi_aclk`` edge at which its address and data have both been accepted,
-provided that no earlier write response is still outstanding. Where the clear
-of a flag and the raise of the same flag fall in one cycle, the raise wins and
-the bit stays set:
+A write to a register takes effect in the ``clk`` cycle that starts at the
+``s_axi_aclk`` edge at which its address and data have both been accepted. A
+commit word that the decode sees in that cycle uses the old value, and one that
+it sees in the next cycle uses the new. A write to ``STATUS`` clears its bits in
+that cycle. Where the clear of a flag and the raise of the same flag fall in one
+cycle, the raise wins and the bit stays set:
 
 .. list-table::
    :header-rows: 1
@@ -321,25 +329,27 @@ the bit stays set:
    * - one cycle later, or any later cycle
      - 0
 
-So a clear can never lose an event that it did not see.
+So a raise in the cycle of the clear, or later, always survives it.
 
 Saturation report
 ~~~~~~~~~~~~~~~~~
 
-``SAT_COUNT`` and ``SATURATED`` are added in release 1.2. ``SAT_COUNT`` describes
-the last allocation that ``ALLOC_COUNT`` has counted: the entries of its frame
-with the saturated bit set, the entries with the valid bit set, and the low
-eight bits of ``ALLOC_COUNT`` after that allocation was counted. It changes in
-the same ``clk`` cycle as ``ALLOC_COUNT``, so one read of ``SAT_COUNT`` names the
-allocation that its counts belong to, even when allocations run back to back. A
-fault frame counts its valid entries and 0 saturated ones, and an empty frame
-counts 0 of both. ``SATURATED`` is raised in the cycle in which ``ALLOC_COUNT``
-counts an allocation with at least one saturated entry, so it means that an
-allocation saturated since the last clear. Its clear against its raise follows
-the table above. A core reset clears both, and an allocation that the reset cut
-short is never counted. The AXI reset alone leaves both as they are. No legal damping makes
-the solver fault (the specification, Solver), so you can't produce the
-``FAULT`` race from the ports.
+``SAT_COUNT`` and ``SATURATED`` are added in release 1.2. ``SAT_COUNT``
+describes the last allocation that ``ALLOC_COUNT`` has counted: the entries of
+its frame with the saturated bit set, the entries with the valid bit set, and
+the low eight bits of ``ALLOC_COUNT`` after that allocation was counted.
+``ALLOC_COUNT`` counts an allocation in the ``clk`` cycle that starts at the
+edge after the one at which its last current word is transferred. ``SAT_COUNT``
+changes in the same ``clk`` cycle as ``ALLOC_COUNT``, so one read of
+``SAT_COUNT`` names the allocation that its counts belong to, even when
+allocations run back to back. A fault frame counts its valid entries and 0
+saturated ones, and an empty frame counts 0 of both. ``SATURATED`` is raised in
+the cycle in which ``ALLOC_COUNT`` counts an allocation with at least one
+saturated entry, so it means that an allocation saturated since the last clear.
+Its clear against its raise follows the table above. A core reset clears both,
+and an allocation that the reset cut short is never counted. The AXI reset alone
+leaves both as they are. No legal damping makes the solver fault (the
+specification, Solver), so you can't produce the ``FAULT`` race from the ports.
 
 Tables
 ------
@@ -393,7 +403,9 @@ and then writing ``TABLE_COMMIT``. A fetch loads the staging words from the
 memories. The write response of ``TABLE_COMMIT`` or ``TABLE_FETCH`` is sent once
 the memories have been written or read. Both wait while an allocation is
 running, so the response can be held for as long as the current stream is
-stalled.
+stalled. A read of a staging word taken at the edge at which a table fetch is
+performed, or at any later edge, returns the fetched word, unless a later write
+has changed it.
 
 Ordering
 --------
@@ -407,11 +419,13 @@ Where two requests can meet on one address or resource, the outcome is:
      - outcome
    * - write address before write data, or data before address
      - the slave waits for both; the order is free
-   * - a read and a write presented in the same ``s_axi_aclk`` cycle
-     - the write is performed first, so the read returns the written value
-   * - a read address that arrives while a write still lacks its address or
-       data
-     - the read is performed first
+   * - reads and writes, including a read and a write taken at the same edge
+     - Reads and writes are performed in the order in which the slave takes
+       them. A write is taken at the edge at which the later of its address and
+       data is accepted, and a read and a write taken at the same edge are
+       performed write first. The slave takes no further write address or data
+       until the previous write response has been accepted, and no further read
+       address until the previous read response has been accepted.
    * - a write to a register while an allocation runs
      - the register changes at once; the running allocation keeps its working
        copies, and the next allocation uses the new value
@@ -420,9 +434,11 @@ Where two requests can meet on one address or resource, the outcome is:
    * - a table commit when a commit word is accepted in the same cycle
      - the table is written in that cycle, and the allocation sees the new
        record
-   * - a write to a staging word while a commit or fetch waits
-     - the slave accepts no further write until the commit or fetch ends,
-       and reads are still answered
+   * - a read or a write while a table commit or fetch waits
+     - The slave takes no further write until the commit or fetch has ended and
+       its response has been accepted. Reads taken meanwhile, at the waiting
+       operation's own edge included, are performed at once, from the values
+       before it.
    * - a commit word while an allocation runs
      - dropped, ``STATUS.OVERRUN`` set
    * - ``STATUS`` write of 1 in the cycle a flag is raised

@@ -65,12 +65,13 @@ allocation is running, and the core is out of reset. Otherwise it is dropped:
 * while an allocation is running, with the sticky ``OVERRUN`` status bit;
 * with an incomplete mask, with the sticky ``INCOMPLETE`` status bit.
 
-Every commit word, accepted or dropped, clears the received-word mask. Where
-an allocation is running and the mask is also incomplete, only ``OVERRUN`` is
-set. A word of any type other than the commit word sets its bit of the mask
-and replaces the value held for it, so the last word of each type before the
-commit counts. Wrench words tagged for another array are ignored by the decode
-and never touch the mask.
+Every commit word, accepted or dropped, clears the received-word mask. Where an
+allocation is running and the mask is also incomplete, only ``OVERRUN`` is set.
+While the enable bit is clear, a commit word is dropped with no flag, whatever
+else holds. A word of any type other than the commit word sets its bit of the
+mask and replaces the value held for it, so the last word of each type before
+the commit counts. Wrench words tagged for another array are ignored by the
+decode and never touch the mask.
 
 An allocation is running from the cycle after its commit is accepted until the
 second cycle after its last current word is transferred (``cur_valid`` and
@@ -83,10 +84,11 @@ Latency
 The latency of an allocation is counted in ``clk`` cycles from the rising edge
 that samples the commit word on ``cmd_in_data`` to the rising edge at which the
 last current word is transferred. With four lanes, 48 active coils and
-``cur_ready`` held high it must not exceed 320 cycles. The evaluation and
-back-product steps scale with the lane count, so the same allocation takes
-about 430 cycles at two lanes. The testbench workload measures it with the
-commit word right after the position words.
+``cur_ready`` held high it must not exceed 320 cycles. The bound holds for every
+allocation with ``cur_ready`` held high, whatever its number of active coils.
+The evaluation and back-product steps scale with the lane count, so the same
+allocation takes about 430 cycles at two lanes. The testbench workload measures
+it with the commit word right after the position words.
 
 .. list-table:: Latency budget at four lanes and 48 active coils
    :header-rows: 1
@@ -526,10 +528,17 @@ clock pin and skew at most 0.6 ns across both clocks.
 
 Each reset is synchronized in its own domain by a two-flop synchronizer, in
 assertion as well as in release. Every flop of the domain is cleared from the
-synchronized reset, so a clear always follows a clock edge and is timed by
-recovery and removal checks, and no live flop can sample a word that the other
-domain is clearing. Payload flops have no reset. In ``test_mode`` the
-synchronizers pass the reset port straight through.
+synchronized reset, so a clear always follows a clock edge. Most are cleared
+asynchronously, and their release is timed by recovery and removal checks.
+Payload flops have no reset. The write and read request flops, which the core
+domain reads, and the core's activity flag, which gates the table memories'
+enables, are cleared synchronously at a clock edge instead, so that a reset
+reaches the other domain and the table enables only along timed paths. The core
+domain takes a request only while the synchronized AXI reset is high, and the
+synchronized core reset stops the requests from the edge at which it falls.
+Paths from the other clear pins to SRAM inputs are timed by the project's
+clear-path check. In ``test_mode`` the synchronizers pass the reset port
+straight through.
 
 The minimum length of each reset is 8 cycles of its own clock (8 ``clk`` cycles
 for ``rst_n``, 8 ``s_axi_aclk`` cycles for ``s_axi_aresetn``). That covers the two
@@ -549,9 +558,15 @@ edge after it is released):
   copies are reloaded by the next accepted commit;
 * the pass-through register keeps forwarding every command word east, because
   it has no reset;
-* the AXI slave still completes every access, but answers each one except to
-  ``ID`` with ``SLVERR`` and no effect (reads return 0). A table commit or fetch
-  that was waiting ends with ``SLVERR``.
+* the AXI slave still completes every access.
+
+An access taken at or after the second ``clk`` edge that samples ``rst_n`` low,
+and before the edge that precedes the second edge after its release, answers
+``SLVERR`` with no effect, and a read returns 0. A read of ``ID`` is answered
+normally. An access taken at any other edge is performed, except that a table
+commit or fetch that has not completed when the reset acts ends with
+``SLVERR``. A write is taken at the edge at which it holds both its address and
+its data (interface document, Ordering).
 
 After the core reset the enable bit is clear, so no commit is accepted until
 software has loaded the registers again. The table memories keep their
