@@ -209,6 +209,7 @@ ci-proofs:
 	$(MAKE) test-equiv test-equiv-listed
 ci-models:
 	$(MAKE) clock-gates test-clock-gates gating-report test-gating-pending
+	$(MAKE) clear-paths test-clear-paths
 	$(MAKE) model-check test-model-check
 	$(MAKE) handoff-views check-abstract test-check-abstract test-check-sdc-view
 	$(MAKE) seam-check test-seam-check
@@ -371,7 +372,7 @@ signoff-layout: $(FINAL_DIR)/spurrite_cfa.def
 # Whole sign-off run from the sources to the GDS, with the project's own scripts beside it; outside CI
 # The run writes its figures to runs/signoff.csv, which later runs and the release compare against.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report test-gating-pending repair-buffers test-repair-buffers \
+SIGNOFF_SCRIPTS := check-keepout clock-gates test-clock-gates gating-report test-gating-report test-gating-pending clear-paths test-clear-paths repair-buffers test-repair-buffers \
   gating-estimate test-gating-estimate test-gating-margin model-check test-model-check handoff-views check-abstract test-check-abstract \
   test-check-sdc-view seam-check test-seam-check check-floorplan test-check-floorplan check-spares test-check-spares test-equiv-listed
 .PHONY: signoff-whole signoff-scripts
@@ -393,6 +394,7 @@ include flow/scan_shift.mk
 include flow/models.mk
 include flow/handoff.mk
 include flow/gating.mk
+include flow/clear_paths.mk
 include flow/estimate.mk
 include flow/buffers.mk
 include flow/spares.mk
