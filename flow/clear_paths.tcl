@@ -119,6 +119,17 @@ foreach pin $memory_pins {
 }
 puts "clear paths: $session [llength $clear_pins] clear pins, [llength $memory_pins] SRAM inputs, [llength $flop_pins] flop data inputs"
 
+# Flop whose clear pin a path passes
+proc clear_flop_of {path_end} {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+      return [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return "?"
+}
+
 # Worst path to each end through a clear pin; keep the SRAM inputs and the ends in the other clock
 set summary [open $out_dir/$session.tsv w]
 set details [open $out_dir/$session.txt w]
@@ -132,6 +143,7 @@ foreach delay {max min} {
     set worst($kind) ""
     set count($kind) 0
     set failing($kind) 0
+    set unmet($kind) {}
   }
   foreach path_end $path_ends {
     set end_pin [get_full_name [$path_end pin]]
@@ -150,6 +162,7 @@ foreach delay {max min} {
     incr count($kind)
     if {$slack < 0} {
       incr failing($kind)
+      lappend unmet($kind) [list $slack $end_pin [clear_flop_of $path_end]]
     }
     if {$worst($kind) eq "" || $slack < [lindex $worst($kind) 0]} {
       set worst($kind) [list $slack $end_pin $start_name $end_name]
@@ -174,6 +187,9 @@ foreach delay {max min} {
     puts [format "clear paths: %-7s %-5s %-5s %-8s worst %7.3f ns at %s (%s to %s), %d of %d ends failing" \
       $corner $mode $check $kind $slack $end_pin $start_name $end_name $failing($kind) $count($kind)]
     puts $details "\n$check, $kind: worst slack [format %.3f $slack] ns, $failing($kind) of $count($kind) ends failing"
+    foreach entry [lsort -real -index 0 $unmet($kind)] {
+      puts $details [format "  %8.3f  %s  through the clear of %s" {*}$entry]
+    }
   }
   set ::sta_report_default_digits 3
   report_checks -path_delay $delay -through $clear_pins -to $endpoints -group_path_count 3 -format full_clock_expanded \
