@@ -38,7 +38,7 @@ rtl_files=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
 kit_files="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 kit_files="$kit_files $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 kit_files="$kit_files $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
-bench_files="model/cfa_model_pkg.sv tb/cfa_expected_pkg.sv tb/cfa_axi_master.sv tb/spurrite_cfa_tb.sv"
+bench_files="model/cfa_model_pkg.sv tb/cfa_expected_pkg.sv tb/cfa_axi_master.sv tb/spurrite_cfa_tb.sv tb/clear_edge_check.sv"
 
 # Build
 echo "run.sh: building the testbench in $build"
