@@ -191,6 +191,7 @@ ci:
 ci-sources:
 	$(MAKE) signoff-sources SIGNOFF_SOURCE_JOBS=4
 	$(MAKE) fourstate test-fourstate
+	$(MAKE) bench
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan test-check-floorplan test-pins

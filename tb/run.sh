@@ -58,7 +58,7 @@ for plusargs in "${runs[@]}"; do
   start=$(date +%s.%N)
   taskset -c 0 "$build/obj/Vspurrite_cfa_tb" $plusargs +period_ns=6.25 > "$log" 2>&1
   status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk -v now="$(date +%s.%N)" -v start="$start" 'BEGIN { printf "%.2f", now - start }')
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     printf 'run.sh: %-22s PASS %6.2f s\n' "$name" "$seconds"
