@@ -250,7 +250,9 @@ says so.
        carries that count's low byte; ``SATURATED`` means that an allocation
        saturated since the last clear.
      - patched testbench, ``SAT_COUNT`` checked after every allocation and read
-       in the cycle in which it changes (``+test=saturation``)
+       in the cycle in which it changes (``+test=saturation``, in
+       ``design.json``'s bench list, so sign-off's bench, coverage, mutants and
+       gate-level simulation run it)
    * - U4
      - A configuration sharing the name ``spurrite_cfa`` would share the build
        folder, recorded rows, pending keys and ``rebuilt`` views with release

@@ -256,3 +256,12 @@ Runs
      - 0 router; one SRAM address pin over its slew limit
      - 175,829 cells, 2.873 mm2, 86.59 mW
      - Release 1.3: a floorplan that follows the data flow
+   * - release 1.3 clean-checkout run, commit f4b7582 (staging read, clock-edge clears)
+     - make signoff on a fresh clone, build empty; sign-off and project scripts finished
+     - +0.023 (sign-off, slow, clock groups); recovery -0.389
+     - 0 for setup; recovery -1.935 (6 endpoints)
+     - +0.037 (sign-off, slow)
+     -
+     - 0 router; DRC 3 (NW.b1); 22 SRAM inputs over their slew limit
+     - 175,901 cells, 2.875 mm2, 84.29 mW
+     - Release 1.3: staging reads after a fetch, clock-edge clears and one layout

@@ -11,9 +11,9 @@ the saturated coil currents on a valid/ready stream. It is one flat hard macro,
 Releases 1.1 and 1.2 are built from commit 41cc7f8, which still holds release
 1.2's ECO flow.
 
-![Units of release 1.3's placed layout, with the spare cell groups](doc/images/units.png)
+![Units of release 1.3's final layout, with the spare cell groups](doc/images/units_f4b7582.png)
 
-The picture shows release 1.3's final layout of commit 4b86407 (clean-checkout
+The picture shows release 1.3's final layout of commit f4b7582 (clean-checkout
 run, drawn by `flow/picture_units.py`) with its cells colored by unit, the
 219 spare cell groups in magenta, the eight SRAMs, the north-east keep-out and
 the interface on each edge.
@@ -35,71 +35,69 @@ pin comes from release 1.2's pin-placement view (`flow/pins_1.2.def`), and
 sign-off's `[frozen]` table holds ports, pins, pin order and outline to it.
 
 **Release 1.3 is not signed off.** `make signoff` on a fresh clone of commit
-4b86407 with `build/` empty (8 threads, 15 cores shared with other runs)
-built the layout from synthesis in 51 minutes and ran the sign-off command with `--record` beside the
-project's scripts; the command had not finished (its DRC with extra rules and its goals check) when this was committed, and every check that had finished passed
-but `electrical`, `slack` and `rebuilt` (run record). Its layout misses
-setup by 0.637 ns at the slow corner on 33 endpoints, the reset recovery by
-0.175 ns, one SRAM address pin's slew limit by 0.022 ns, and the clock limits
-at the slow corner (insertion 3.408 ns, skew over all pins 0.689 ns). The
-three fixes of commit 8a9e39b (a misnamed gate, constant SRAM inputs, first
-registers) took the layout of commit f0ecce6 from -2.278 ns to +0.084 ns in
-the working build, but the repair passes still depend on how the changed nets
-find their way round the SRAM rows, and the clean-checkout layout, with the
-write-data buffers added, did not converge (run record "Release 1.3: a
-floorplan that follows the data flow"). No release run was made, `v1.3` is not
-tagged, and `views/` still holds the signed-off views of release 1.1, which
-release 1.2's LEF equals; `runs/signoff.csv` keeps release 1.2's figures.
+f4b7582 with `build/` empty (8 threads) built the layout from synthesis in 38
+minutes and ran the sign-off command with `--record` beside the project's
+scripts (run record "Release 1.3: staging reads after a fetch, clock-edge
+clears and one layout"). Later commits change documents, the bench, CI and the
+clear-path check, and no input of the layout. The command ended with **SIGNOFF
+FAIL**: 26 checks passed, `drc` failed, and `slack`, `electrical`, `rebuilt`
+and `goals` are open on rows of `signoff/pending`. Every setup and hold check
+is met at every corner in both modes (setup +0.023 ns at the slow corner). The
+layout misses reset recovery by 0.389 ns at the slow corner, the slew limit at
+22 SRAM inputs (up to 1.319 ns against 0.595 ns), and DRC at three NW.b1
+markers. The project's clear-path check finds paths through reset clears to
+SRAM inputs that miss setup by up to 4.658 ns at the slow corner. No release
+run was made, `v1.3` is not tagged, and `views/` still holds the signed-off
+views of release 1.1, which release 1.2's LEF equals; `runs/signoff.csv` keeps
+release 1.2's figures.
 
-| figure | release 1.2 | release 1.3, clean-checkout run of commit 4b86407 |
+| figure | release 1.2 | release 1.3, clean-checkout run of commit f4b7582 |
 |---|---|---|
-| cells, placed (no fill) | 175,947 | 175,829 standard cells and 8 SRAMs |
-| cell area (no fill) | 2.833 mm2 | 2.873 mm2 of standard cells (goal 2.893 mm2) |
-| utilization, placed, with SRAMs | 65.1% (release 1.1) | 62.6% |
-| setup buffers and inverters; hold cells | 9,696; 7,310 | 8,874; 3,519 (added over all stages) |
-| buffers with a placement cause | 1,805 (nets over 350 um) | 2,501 (nets over 500 um, at most 8 loads) |
-| input buffers' distance to their pins | median 78 um, up to 299 um | median 13 um, up to 16 um |
-| spare cells | none | 219 groups, 3,723 cells, 0.064 mm2 |
-| setup WNS, main mode, slow / typical / fast | +0.185 / +1.982 / +2.464 ns | **-0.637** / +1.531 / +2.389 ns |
-| hold WNS, main mode, slow / typical / fast | +0.219 / +0.135 / +0.067 ns | +0.039 / +0.046 / +0.005 ns |
-| setup and hold WNS, shift mode, slow / typical / fast | | setup +8.895 / +11.053 / +12.225 ns, hold +0.039 / +0.046 / +0.005 ns |
-| reset recovery, slow corner | met | **-0.175 ns** |
-| insertion, flops, slow / fast | 2.865 / 1.238 ns (all pins) | **3.408** / 1.574 ns |
-| skew over flop pins, slow / fast | not measured | 0.544 / 0.305 ns (aim 0.35 ns) |
-| skew over all pins, slow / fast | 0.492 / 0.226 ns | **0.689** / 0.348 ns (limit 0.6 ns) |
-| routed wire, power, clock power, DRC with extra rules | 9.01 m, 83.78 mW, 27.30 mW, 0 | 11.79 m (summed from the final DEF), 86.59 mW, 29.79 mW (summed from sign-off's power tables); DRC not finished when committed; routing check passed |
+| standard cells, placed (no fill, no antenna diodes) | 175,947 | 175,901 and 8 SRAMs |
+| cell area (no fill) | 2.833 mm2 | 2.875 mm2 (goal 2.893 mm2) |
+| utilization, placed, with SRAMs | 65.1% (release 1.1) | 62.3% |
+| setup WNS of the clock groups, main mode, slow / typical / fast | +0.185 / +1.982 / +2.464 ns | +0.023 / +1.840 / +2.337 ns |
+| hold WNS, main mode, slow / typical / fast | +0.219 / +0.135 / +0.067 ns | +0.037 / +0.048 / +0.038 ns |
+| setup WNS, shift mode, slow / typical / fast | | +8.473 / +10.736 / +11.962 ns |
+| reset recovery, slow corner | met | **-0.389 ns** (6 of 1192 clear pins) |
+| clear paths to SRAM inputs, setup, slow / typical / fast | not checked | **-4.658** / **-0.925** / +1.229 ns; hold and shift mode met; no path into the other clock |
+| SRAM inputs over their slew limit | 0 | **22**, up to 1.319 ns against 0.595 ns |
+| insertion to flops, slow / fast | 2.865 / 1.238 ns (all pins) | 2.727 to **3.088** / 1.235 to 1.401 ns |
+| skew over all pins, slow / fast | 0.492 / 0.226 ns | 0.556 / 0.294 ns (limit 0.6 ns) |
+| routed wire, power, clock power | 9.01 m, 83.78 mW, 27.30 mW | 11.65 m, 84.29 mW, 27.59 mW |
+| DRC with extra rules | 0 | **3** (NW.b1) |
 
-Release 1.2's figures come from its clean-checkout run of commit 178a25e and its
-repair-buffer counts from release 1.1's layout, which the ECO kept. Release
-1.3's come from the clean-checkout run of commit 4b86407: the sign-off
-command's report and timing reports, `make clock-report-final`, `make
-repair-buffers`, `make check-floorplan` and `make check-spares` in the same
-`make signoff`.
+Release 1.2's figures come from its clean-checkout run of commit 178a25e.
+Release 1.3's come from the clean-checkout run of commit f4b7582: the
+sign-off command's report and timing reports, and `make clock-report-final`,
+`make check-floorplan` and `make clear-paths` on the same build.
 
 Open for release 1.3, each in `signoff/pending` or the run record:
 
-- closure: setup at -0.637 ns at the slow corner, from the AXI slave's fetch
-  state to the enable pins of the tables and the limits memory, through glue
-  gates that combine it with the command unit's state and that placement puts
-  beside each unit; the repair passes and the fix stage end short of it. A
-  trial that gave each glue gate the region of its output's loads made global
-  route worse (-2.517 ns) and was taken back;
-- reset recovery at -0.175 ns at the slow corner, through the reset tree from
-  the synchronizer in the north band;
-- electrical: geometry table `A_ADDR[0]` at 0.617 ns against its 0.595 ns
-  slew limit;
-- clock: insertion 3.408 ns against 3.0 ns and skew over all pins 0.689 ns
-  against 0.6 ns at the slow corner. The tree stage balances every branch to
-  the latest on placement estimates, and routing does not confirm them; the
-  repair passes now take back delay buffers that routing made too many
-  (`flow/clock_trim.tcl`), which took 0.21 ns off the solver's gate tree in
-  the working build but only one buffer in the clean-checkout run;
-- goals: setup slack and power (85.30 mW against 83.8 mW on commit 8a9e39b's
-  layout, 86.59 mW in the clean-checkout run; the clock power, 29.79 mW, meets its goal of 30.0 mW, and the cell area, 2.873 mm2, its goal of 2.893 mm2; the routed wire, 11.79 m, misses 8.8 m);
+- reset recovery, -0.389 ns at the slow corner: the core reset leaves its
+  synchronizer as one net that repair split into a serial chain of 27
+  buffers, so the clear pins in the selection band see it about 4.1 ns after
+  the synchronizer;
+- clear paths (`make clear-paths`): setup through a clear pin to an SRAM input
+  misses at the slow corner on 193 of 536 ends (-4.658 ns) and at the typical
+  corner on 67 (-0.925 ns), through the clears of the command unit's busy
+  flag, the lanes' step registers, the staging words and two coil counts, on
+  the same reset chain. The timer counts a path whatever the logic values, so
+  paths that a held value blocks are counted too;
+- electrical: 21 write-data pins of harmonic memory 1 and one address pin of
+  the geometry memory over their slew limit; repair put the write-data
+  drivers in the channel north of the memory, whose pins face south, so each
+  net runs round the memory's east end (about 2 mm);
+- DRC: three NW.b1 markers along the top edges of the two lane memories and
+  harmonic memory 3, which stand flipped: the first standard-cell row above
+  each has its NWell 1.57 um from the memory's, against 1.8 um;
+- clock: insertion up to 3.088 ns against 3.0 ns at the slow corner (skew
+  and the fast corner pass);
+- goals: power 84.29 mW against 83.8 mW, routed wire 11.65 m against 8.8 m,
+  and the setup-slack goal, which takes the recovery miss;
 - the floorplan check's `input_registers_pins` item: three AXI valids have a
   first register that also stands behind another frozen pin over 200 um
-  away, so no place is within 100 um of both; every other functional input has
-  its first registers within 100 um;
+  away, so no place is within 100 um of both;
 - the north band stands at 21.0% against a mean of 60.1%: the keep-out sets its
   height, and pose, which the plan put there to fill it, moved to the selection
   band because its wires overflowed the table band's column;
@@ -110,14 +108,16 @@ Open for release 1.3, each in `signoff/pending` or the run record:
   behind the gates, and the leaf pass found no early leaf;
 - sign-off's `rebuilt` check fails until release 1.3's views are committed,
   which waits for a closed layout;
-- CI alone has not been timed for release 1.3: the clean-checkout sign-off run
-  took the machine in this session; its flow from synthesis to the final views
-  took 51 minutes there;
-- the project's own equivalence proof of the final netlist ended without an answer within its
-  3,600 s (listed in `signoff/pending`); sign-off's `equiv` and `rtl` checks passed on the same netlist;
-- `make gating-estimate` fails: its enable table, measured for release 1.1, has no row for release 1.2's
-  saturation-report registers;
-- `make repair-buffers` counts the 444 write-data buffers beside the SRAM pins as of no known reason.
+- CI alone has not been timed for release 1.3;
+- the project's own equivalence proof of the final netlist ended without an
+  answer within its 3,600 s (listed for that netlist in `signoff/pending`);
+  sign-off's `equiv` and `rtl` checks passed on the same netlist;
+- `make gating-estimate` fails: its enable table, measured for release 1.1, has
+  no row for release 1.2's saturation-report registers;
+- `make repair-buffers` counts 435 write-data buffers beside the SRAM pins as
+  of no known reason;
+- five mutants survive (four of 30, one of 20 in control logic), as in the
+  earlier whole runs.
 
 Release 1.2 is signed off and tagged v1.2 at commit 55989bd; releases 1.1 and
 1.2 are built from commit 41cc7f8, which still holds release 1.2's ECO flow
@@ -232,7 +232,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off checks that need only the sources (`lock`, `design`,
-`bench`, `coverage`, `mutants`) and the four-state reset check beside the flow
+`bench`, `coverage`, `mutants`), the four-state reset check and `make bench`
+beside the flow
 at full size, from synthesis through the repair passes and the fix stage to the
 GDS. On the result it runs the floorplan and scan check, the pin script's test,
 the placed-slack check, the early sign-off run and the keep-out check, and then
@@ -240,7 +241,7 @@ side by side: the sign-off routing check, the other sign-off groups on the
 routed layout (constraints, placement, macros, supplies, antennas, parasitics
 and slack; failures not listed in `signoff/pending` fail CI), the scan shift
 simulation and the equivalence proof of the final netlist, and the clock-gate,
-gating report, model, hand-off, seam and spare checks. Each of the project's
+gating report, clear-path, model, hand-off, seam and spare checks. Each of the project's
 own checks has a `test-` target that shows it failing on a bad input. Release
 1.2's CI alone took 41 minutes 23 seconds at commit bc58345; release 1.3's has
 not been timed (see Status).
@@ -253,11 +254,13 @@ spare map among them, and `make views` copies the committed ones into `views/`
 the whole sign-off command with `--record`, which writes `runs/signoff.csv`,
 and beside it the project's own scripts: the clock report on the final layout,
 the four-state reset check, the scan shift simulation, the equivalence proof,
-the keep-out check, the clock-gate check, the gating report, the repair
+the keep-out check, the clock-gate check, the gating report, the clear-path
+check, the repair
 buffers by stage and reason, the power estimate, the synthesis gating-margin
 test, the model check, the hand-off views and their checks, the seam check, the
 floorplan check and the spare check. `make bench` runs every testbench run in
-Verilator.
+Verilator, with a checker bound into the AXI slave that sign-off's bench, which
+also runs on the flat netlists, leaves out.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD, OpenSTA, Verilator and KLayout, with the IHP SG13G2 kit in
