@@ -69,8 +69,9 @@ release 1.2's figures.
 
 Release 1.2's figures come from its clean-checkout run of commit 178a25e.
 Release 1.3's come from the clean-checkout run of commit f4b7582: the
-sign-off command's report and timing reports, and `make clock-report-final`,
-`make check-floorplan` and `make clear-paths` on the same build.
+sign-off command's report and timing reports, `make clock-report-final` and
+`make check-floorplan` in the same `make signoff`, and the clear-path sessions
+of commit de7e04a run afterwards on the same final layout.
 
 Open for release 1.3, each in `signoff/pending` or the run record:
 
