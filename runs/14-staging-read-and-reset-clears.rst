@@ -202,7 +202,10 @@ Not done or unchecked
 - The mutants check passed with five survivors (4, 7, 15, 26 and 102), four of
   30 and one of 20 in control logic, the same counts as the earlier whole
   runs. The new runs did not kill them, and none has had a better test here.
-- CI alone was not timed. `make bench` now runs in CI.
+- CI: `.ci/run` on a fresh clone of commit f29df48, empty `HOME`, alone on
+  the machine, passed in 6,007 s. Its final netlist has the same digest
+  (e67d7c6f6eae83f0), its floorplan check, gating report and clear-path check
+  gave the same figures, and its proof again ended without an answer, listed.
 - `runs/signoff.csv` keeps release 1.2's figures.
 
 Pictures

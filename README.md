@@ -109,7 +109,6 @@ Open for release 1.3, each in `signoff/pending` or the run record:
   behind the gates, and the leaf pass found no early leaf;
 - sign-off's `rebuilt` check fails until release 1.3's views are committed,
   which waits for a closed layout;
-- CI alone has not been timed for release 1.3;
 - the project's own equivalence proof of the final netlist ended without an
   answer within its 3,600 s (listed for that netlist in `signoff/pending`);
   sign-off's `equiv` and `rtl` checks passed on the same netlist;
@@ -244,8 +243,10 @@ and slack; failures not listed in `signoff/pending` fail CI), the scan shift
 simulation and the equivalence proof of the final netlist, and the clock-gate,
 gating report, clear-path, model, hand-off, seam and spare checks. Each of the project's
 own checks has a `test-` target that shows it failing on a bad input. Release
-1.2's CI alone took 41 minutes 23 seconds at commit bc58345; release 1.3's has
-not been timed (see Status).
+1.2's CI alone took 41 minutes 23 seconds at commit bc58345. Release 1.3's,
+`.ci/run` on a fresh clone of commit f29df48 with an empty `HOME` and nothing
+else running, passed in 6,007 s (100 minutes), most of it the flow and the
+3,600 s equivalence proof.
 
 `make gds` builds the layout from synthesis to `build/final/spurrite_cfa.gds`.
 Each stage reruns only when the content of its inputs changes. `make handoff`
