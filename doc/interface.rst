@@ -184,7 +184,11 @@ write-only register returns 0, both with ``OKAY``. While the core is in reset,
 every access except a read of ``ID`` answers ``SLVERR`` with no effect (the
 specification, Core reset alone, gives the edges). A read samples the registers
 in the ``clk`` cycle that starts at the ``s_axi_aclk`` edge at which its address
-is taken, after a write taken at the same edge.
+is taken. A read taken at the same edge as a write to any address other than
+``TABLE_COMMIT`` and ``TABLE_FETCH`` samples in the next cycle, after the write
+is performed. A read taken at the edge at which a table fetch is performed, or
+at either of the two ``clk`` edges after it, samples in the third cycle after
+the fetch's edge, when the fetched words are staged.
 
 .. list-table::
    :header-rows: 1
